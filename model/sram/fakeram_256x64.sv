@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram_256x64.sv: behavioural model of the kit macro fakeram_256x64
+// ============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  fae_sram_model #(
+    .WIDTH (64),
+    .DEPTH (256)
+  ) u_array (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule
