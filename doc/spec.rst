@@ -1,0 +1,295 @@
+.. ============================================================================
+.. spec.rst: FAE block specification
+.. ============================================================================
+
+==============================================================
+FAE: Four-Site NAND Compare and Fail-Analysis Engine
+==============================================================
+
+1 Design
+========
+
+The engine compares the read data of four NAND sites with one expected stream
+and keeps the fail analysis of each site. Each site is x8 NAND at 3.0 GT/s,
+which the adjacent PHY deserializes to 16 bits, so the core runs at 1.5 GHz
+and takes one 16-bit beat per site in every cycle. A tester channel ASIC holds
+eight engines.
+
+The block is one flat ASAP7 layout named ``fae``. Every register runs on
+``core_clk`` except the APB bridge (``apb_clk``) and the TAP (``tck``). Each
+site is served by one lane. The number of lanes is ``LANES`` in ``fae_pkg``,
+set to 4 by the first synthesis (Section 7.1).
+
+For each lane the engine produces:
+
+- rise and fall fail masks of every beat, sent east 4 cycles after the beat;
+- a verdict for each codeword (error count against the ECC correction limit),
+  sent east 6 cycles after the codeword's last beat;
+- 32-bit flip tallies per bit position and edge, in flops;
+- a column tally with two 16-bit counts per 16-byte column group, SEC-DED
+  protected, for pages up to 32 KB;
+- a read-retry histogram in two ping-ponged banks, with flip counts per
+  offset step and codeword;
+- an error-count histogram;
+- a fail log of failing codewords, drained east as a 64-bit record stream.
+
+Ports, registers, record formats and the exact behaviour at the ports are
+given in the FAE Interface Specification, which is the reference for
+verification.
+
+2 Clocks and Modes
+==================
+
+The clocks are listed in the table below. All three are mutually asynchronous
+in the functional, capture and MBIST modes.
+
+========== ========== ========= ==========================================
+Clock      Port       Period    Domain
+========== ========== ========= ==========================================
+core_clk   core_clk   0.666 ns  lanes, MBIST, registers, record stream
+apb_clk    apb_clk    5.0 ns    APB bridge
+tck        tck        20.0 ns   TAP controller and its data registers
+========== ========== ========= ==========================================
+
+The four timing modes are listed below.
+
+========= ========= ========== ============================================
+Mode      test_mode scan_en    Clocks
+========= ========= ========== ============================================
+func      0         0          functional periods
+shift     1         1          every clock port at 10 ns from the tester
+capture   1         0          functional periods (at-speed capture)
+mbist     0         0          functional periods, MBIST owns the macros
+========= ========= ========== ============================================
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps for every clock in every
+mode. Setup and hold are signed off at SS (0.63 V, 100 C), hold also at FF,
+and power at TT. Cells and nets carry 5% OCV, and the typical-only SRAM views
+10%. The TAP port budgets bind in func, capture and mbist only, because the
+tester does not strobe TDO during scan shift.
+
+Crossings between the clocks are toggle handshakes through two-stage
+synchronizers, with the data held stable and qualified by the synchronized
+toggle. Every crossing path carries a maximum-delay bound instead of a clock
+group, so the layout keeps it short.
+
+3 Resets
+========
+
+The resets ``core_rst_n``, ``apb_rst_n`` and ``tap_rst_n`` are active low.
+``core_rst_n`` and ``apb_rst_n`` are asserted and released through a
+two-stage synchronizer in their own domain, and the registers behind them use
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In
+``test_mode`` the synchronizer outputs are taken from the reset ports
+directly, so that scan controls every reset. The TAP follows 1149.1: its
+state, instruction and update registers are cleared asynchronously by
+``tap_rst_n``, without ``tck``, and are held in reset in ``test_mode``.
+
+Each handshake between two domains is reset from both sides. Each end takes
+the other domain's reset through its own synchronizer, and a receiver loads
+its edge detector from its synchronizer during reset, so that no release
+shows a false edge. The TAP's MBIST start toggle reaches the core through two
+more flops than the synchronized TAP reset, so that a toggle cleared by
+``tap_rst_n`` is always masked.
+
+The minimum length of every reset is 40 ns. It is derived from the slowest
+chain that a reset must clear, the APB bridge's view of a core reset:
+
+============================================================ ==========
+Step                                                          Time
+============================================================ ==========
+core reset seen by the bridge (two apb_clk stages plus phase) 15 ns
+bridge request toggle cleared and resynchronized to core_clk  5 ns
+margin for the release through both synchronizers             20 ns
+minimum core_rst_n                                            40 ns
+============================================================ ==========
+
+The same 40 ns (eight apb_clk cycles, 60 core_clk cycles) covers
+``apb_rst_n`` and the core's view of ``tap_rst_n``. A reset of one domain
+alone has the effects given in the FAE Interface Specification, Section 6.1.
+
+4 Pipeline
+==========
+
+Latency is counted from the edge that captures a beat at the west ports to
+the edge at which an outside register captures its result at the east ports.
+The latency-bound paths are pipelined as below.
+
+===== ========================================== =================================
+Edge  Fail masks                                 Verdict (last beat)
+===== ========================================== =================================
+0     input registers at the west edge           same
+1     rise and fall masks and popcount per lane  same
+2     transit register (mid-width)               codeword error count final
+3     output register at the east edge           verdict registered
+4     captured outside: latency 4, limit 5       transit register
+5                                                output register at the east edge
+6                                                captured outside: latency 6, limit 7
+===== ========================================== =================================
+
+Every tally and histogram update is a read-modify-write on a single-port
+macro: read, macro output register, decode (column tally only), accumulate,
+encode and write. An update that meets an address still in flight takes the
+newest value from the accumulate register and the write-stage registers, so
+the loop through the accumulate register is one cycle. Accumulation within a
+codeword or column group is kept in flops, so a macro sees at most one update
+per 8 beats (column tally) or per codeword (histograms and log). Register
+accesses and commanded clears are operations of the same pipeline.
+
+The codeword length, ECC limit, retry step, bank select and seed are shadowed
+at each page start. The codeword-end event carries the ECC limit, step,
+codeword index, bank and page number down the pipeline, so that a codeword
+ended by the next page start is judged and filed with its own page's values.
+
+5 Units
+=======
+
+The RTL has one module per file. The units are listed below.
+
+===================== =========== ====================================================
+Unit                  Instances   Function
+===================== =========== ====================================================
+fae_column_tally      1 per lane  2048x39 column tally update pipeline with SEC-DED
+fae_retry_hist        1 per lane  two 256x64 retry banks, ping-ponged at page starts
+fae_error_hist        1 per lane  256x32 error-count histogram
+fae_fail_log          1 per lane  256x64 fail record FIFO
+fae_flip_tally        1 per lane  32 flip tallies of 32 bits in flops
+fae_compare           1 per lane  fail masks, popcount, error count, verdict
+fae_mem_clear         1 per lane  zeroes the lane's macros after a core reset
+fae_lane              1 per lane  one site's lane
+fae_randomizer        1           LFSR reloaded at page start, expected word
+fae_record_arbiter    1           round-robin merge of the fail logs
+fae_mbist             1           March C- on all macros, results per macro
+fae_regs              1           control and status registers, memory access
+fae_apb_bridge        1           APB slave and toggle handshake into core_clk
+fae_tap               1           1149.1 TAP, IDCODE, BYPASS, MBIST_CTRL, MBIST_STATUS
+fae_sram_*            20          macro wrappers with MBIST input registers and mux
+fae_clock_gate        many        ICG wrapper, test enable on scan_en
+fae_sync              many        synchronizer wrapper
+fae_reset_sync        2           reset synchronizer with test bypass
+===================== =========== ====================================================
+
+6 Memories
+==========
+
+The 20 macros are the kit's fakeram views. Their Liberty is typical only, so
+every SRAM timing and power figure is an estimate. The Liberty gives 218 ps
+clock to output and 50 ps setup and hold on every input. The kit's Verilog
+model ORs each write into the old word, so the project keeps its own
+behavioural model of each macro, which the testbench can also load with
+stuck-at, stuck-open and bridging faults. The macros power up with unknown
+contents and are cleared after every core reset.
+
+============================ ============== ======== ===== ========== ===========
+Macro                        Size (um)      Per lane Total Area (um2) IR power
+============================ ============== ======== ===== ========== ===========
+fakeram7_2048x39             20.33 x 166.60 1        4     13,548     3.5 mW each
+fakeram_256x64               16.72 x 42.00  3        12    8,427      1.8 mW each
+fakeram7_256x32              8.36 x 42.00   1        4     1,404      1.2 mW each
+============================ ============== ======== ===== ========== ===========
+
+7 Floorplan
+===========
+
+7.1 Size
+--------
+
+The planned size is about 78,000 cells. ``LANES`` is set from the first
+synthesis to come nearest to it without passing what sign-off can take in one
+level (about 110,000 cells). The outline is derived from the cell area
+measured at that synthesis, plus 15% for the clock tree, repair and hold
+buffers, at 62% utilization with the 23,379 um2 of macros. The plan's
+estimate of 10,800 um2 of cells gives a core of about 55,100 um2, which is
+340 x 162 um (2.1:1). The outline is fixed at RTL freeze.
+
+7.2 Rows
+--------
+
+Each lane's five macros stand in one row, turned so that their 167 um and
+42 um sides run west to east and their pins face the lane's logic. Lanes 0
+and 1 have the 2048x39 in the west half, then the two retry banks, the error
+histogram and, at the east end, the fail log. Lanes 2 and 3 are mirrored, so
+that the histogram macros of lanes 1 and 2 do not stack into one hot spot. A
+row is 334.6 um of macros, which sets the core width at 340 um or more.
+
+========================= =========================================================
+y (um, approx.)           Row
+========================= =========================================================
+141.7 to 162              lane 0 macros, pins facing south (north edge)
+101.3 to 141.7            logic of lanes 0 and 1; TAP, APB bridge, registers and
+                          MBIST at the north centre; randomizer at the west
+81 to 101.3               lane 1 macros, pins facing north
+60.7 to 81                lane 2 macros, pins facing south
+20.3 to 60.7              logic of lanes 2 and 3; record arbiter at the east
+0 to 20.3                 lane 3 macros, pins facing north (south edge)
+========================= =========================================================
+
+West and east pins lie along the two logic rows only. North pins cross the
+lane 0 macro row on M5 to M7. Macros carry a routing halo on their pin side
+and sit flush with the core edge, so that no row is shorter than the tap rule
+allows. The pockets behind the shorter macros open only away from the logic
+and get placement blockages.
+
+8 Power and Routing
+===================
+
+Signals use M1 to M7, and M8 and M9 are chip power. The grid has M1 and M2
+rails, M5 and M6 straps, and M7, M8 and M9 straps up to the bumps, which sit
+at a 50 um pitch for each rail, with at least one bump of each rail over each
+logic row and over the middle macro rows. The sign-off source points are
+several points on the straps under each bump pad. The turned macros have
+their M4 supply stripes running north to south, parallel to M5, so they join
+the grid through stacked vias to M6 straps laid across them at a pitch under
+4 um.
+
+The heaviest load is all lanes at full rate with half the bits failing,
+unless parallel MBIST draws more; both are measured. The limit of 3% static
+drop per rail at 1.25 times that load is 2.4% at the load itself, because
+static drop is linear in current. Macros and logic together come to roughly
+2 W/mm2, so the grid above M6 is sized for the drop.
+
+9 Test
+======
+
+Full scan uses the ASAP7 scan flop in 32 chains, balanced within one flop and
+stitched in placement order after global placement. The TAP's asynchronously
+reset flops are the only registers left out, because their reset must act
+without a clock and the TAP is tested by its own instruction patterns. A
+lockup latch is placed wherever a chain changes clock or edge. Clock gates
+are ICG cells with their test enable on ``scan_en``. Scan shift runs at
+100 MHz.
+
+MBIST runs March C- on all 20 macros in parallel, at core speed. The
+background alternates between neighbouring bits and with address bit 0, so
+that every read follows a read of the opposite value. This catches stuck-open
+cells and bridges between neighbouring bits and words, as well as stuck-at
+faults, the fault classes of "Built-In Self-Test and Recovery Procedures for
+Molecular Electronics-Based Nanofabrics", Section I.B. The per-macro result
+(pass or fail, first failing address and bit) follows the defect map of its
+Section V. The march takes 20,480 cycles on the 2048-word macros and the
+closing clear 2,048 more, about 22,600 in all (limit 30,000). Results are read
+from the TAP (MBIST_STATUS) and from APB.
+
+10 Timing Budget
+================
+
+The core_clk period is 666 ps. The budget of one register-to-register cycle
+at the slow corner is derived below.
+
+============================================ =========
+Item                                         ps
+============================================ =========
+period                                       666
+setup uncertainty                            -20
+5% late derate on a full path (approx.)      -33
+available for clock to output, logic, setup  613
+macro read (218 ps with 10% derate)          240
+============================================ =========
+
+A macro read leaves too little for logic, so every macro output is registered
+before any logic. Input ports drive a register directly (the 240 ps input
+budget leaves about 370 ps for the port buffer and wire), and every east
+output leaves a register placed at the edge (330 ps). The SEC-DED decode has a
+stage of its own ahead of the saturating add. The macros' clock pins hang on
+the register tree rather than on a separate macro tree, because their 50 ps
+input hold would otherwise call for thousands of hold buffers.
