@@ -176,9 +176,12 @@ stored in bit 32 + *k*, and bit 38 holds the parity of all 38 bits. Zero is a
 valid word. An update that reads a word with one flipped bit corrects it,
 adds, and writes back a clean word; CORR_COUNT counts it. An update that reads
 an uncorrectable word leaves it unwritten, so that it stays detectable;
-UNCORR_COUNT counts it and UNCORR_ADDR keeps the first such group.
+UNCORR_COUNT counts it and UNCORR_ADDR keeps the first such group. Every
+group end is an update, also one with no fails, so a corrected word is
+written back at the first group end that reaches it.
 
-A lane's fail log holds 256 records. A failing codeword that finds the log
+A lane's fail log holds 256 records, and up to two more can wait in the
+record stream's output stage; LOG_COUNT does not count those two. A failing codeword that finds the log
 full is dropped, LOG_DROP counts it and its overflow bit is set.
 
 3.6 Record stream
@@ -217,9 +220,13 @@ Registers are reached over APB (APB4 with byte strobes). A transfer ends with
 clock and back. ``apb_prdata`` is valid in the cycle with ``apb_pready`` set
 and is 0 otherwise. A transfer ends with ``apb_pslverr`` and no effect when it
 addresses no register, writes a read-only register, or is refused as stated
-below. A read of an unmapped address returns 0. Writes honour ``apb_pstrb``
-for read-write registers, and command registers act only when ``apb_pstrb[0]``
-is set. Reads of write-only registers return 0.
+below. An address whose two low bits are not 0 addresses no register. A read
+of an unmapped address returns 0, and ``apb_prdata`` is 0 for every write.
+Writes honour ``apb_pstrb`` for read-write registers, so a write with no
+strobe set has no effect, and command registers act only when
+``apb_pstrb[0]`` is set. Reserved bits read 0 and ignore writes. Reads of
+write-only registers return 0. A transfer refused because the core is in
+reset ends with at most two wait states.
 
 4.2 Map
 -------
@@ -281,7 +288,8 @@ Offset    Name           Fields
 
 A write of SRAM_CMD starts one access to the entry that SRAM_ADDR names, and
 its APB transfer ends when the access has completed. Exactly one of the two
-command bits must be set. The transfer ends with an error and no effect when
+command bits must be set, or the transfer ends with an error and no effect.
+It also ends so when
 the lane, kind or entry does not exist, when it writes the fail log, or while
 the lanes are held by the clear after a reset or by MBIST (Section 6).
 
@@ -298,6 +306,10 @@ retry bank        LO = rise, HI = fall                      ``{HI, LO}``
 error histogram   LO = count, HI = 0                        LO
 fail log          ``{HI, LO}`` = stored record              refused
 ================= ========================================= ===============================
+
+Entry *i* of a fail log is the record written *i*-th (modulo 256) since the
+last core reset or MBIST. A register read neither corrects nor counts a
+column-tally word.
 
 Register accesses to a macro take the lane's update pipeline, so each is
 ordered with the updates of the same entry: an update that enters after a
@@ -375,7 +387,9 @@ lanes' update pipelines, while the stream goes on. Each entry ends with the
 updates that entered the pipeline after its own clear write. Group 4 empties
 every fail log at once: records that have reached the record stream's output
 stage (the record on ``rec_data`` and one behind it) still leave, and the rest
-are discarded. Group 5 zeroes the flip tallies and the lane counters at once.
+are discarded. Group 5 zeroes the flip tallies and every lane counter
+(CW_COUNT, FAIL_COUNT, CORR_COUNT, UNCORR_COUNT, UNCORR_ADDR and LOG_DROP) at
+once.
 A request for a group that is already being cleared is ignored. Writes of
 CLEAR while MBIST is busy end with an error and no effect.
 
@@ -407,7 +421,9 @@ memory clear follows, and MBIST is done after about 22,600 cycles in all
 (limit 30,000). STATUS and the TAP then show done, the fail flags and, for
 each failing macro, the address and lowest failing bit of its first failing
 read. The results hold until the next start or a core reset. The lanes arm at
-the next page start after MBIST is done.
+the next page start after MBIST is done. STATUS.done is 0 while MBIST is busy,
+and the result fields of a passing macro are 0. The TAP's start takes effect
+at its Update-DR state, and a TAP start during a core reset may be lost.
 
 6.4 Order of requests on one resource
 -------------------------------------

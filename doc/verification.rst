@@ -1,0 +1,354 @@
+.. ============================================================================
+.. verification.rst: FAE testbench, reference model and runs
+.. ============================================================================
+
+=====================================
+FAE Verification Plan
+=====================================
+
+1 Testbench
+===========
+
+The testbench ``fae_tb`` drives the top module ``fae`` at its ports only and
+checks every output against a reference model written from the document "FAE
+Interface Specification". The design stands once, as instance ``dut``, with
+its parameters untouched. The one way the bench acts inside the design is the
+fault table of the SRAM models (``fae_sram_fault_pkg``), which loads
+stuck-at, stuck-open and bridging faults and one-time bit flips into chosen
+macros by instance-name part, such as ``g_lane[1].u_lane.u_column_tally.``.
+
+The bench files are listed in compile order in ``tb/files.f``, starting with
+the fault package ``model/sram/fae_sram_fault_pkg.sv``, which must also be
+compiled ahead of the macro models that import it. The bench uses a 1 ns time unit with 1 ps
+precision. It builds in Verilator (``--binary --timing``) and runs in the
+simulator, both from the repository root. Each run is selected by its
+plusargs, and ``+period_ns=N`` is appended to every run.
+
+The clocks are listed in the table below. They start at unrelated phases, so
+that no two of them keep a fixed relation.
+
+========= ======================= =====================================================
+Clock     Period                  Source
+========= ======================= =====================================================
+core_clk  ``+period_ns`` (0.666)  free-running from 0.117 ns
+apb_clk   5.0 ns                  free-running from 1.371 ns
+tck       20.0 ns                 driven only during a TAP access, low otherwise
+========= ======================= =====================================================
+
+Every run starts with the three resets falling 1 ns after time 0, so that
+asynchronous resets see an edge in a two-state simulation as well. Port checks
+start 50 ns later, after every reset has acted. ``test_mode`` and ``scan_en``
+stay 0 and ``scan_in`` stays 0. The last line of a run is ``BENCH PASS``, or
+``BENCH FAIL`` after a ``$error``. Each mismatch is printed on a line that
+starts with ``MISMATCH``, and a run stops after 40 of them. A watchdog of
+60 µs to 250 µs, set for each run, ends a run that hangs with a failure. The bench writes no files and uses no DPI.
+
+All procedures of the bench are methods of one class, ``fae_bench``, declared
+inside the bench module. Verilator copies a module task into each of its call
+sites but keeps class methods whole, and the copies made a C++ file of 17 MB
+that took more than 30 minutes to compile. Verilator 5.046 also loses the
+local variables of a task when ``break`` or ``continue`` leaves a loop that
+waits, so the bench ends such loops through their condition.
+
+2 Reference Model
+=================
+
+The package ``fae_model_pkg`` (file ``model/fae_model_pkg.sv``) holds the
+model. Its classes are listed in the table below.
+
+================== ===========================================================================
+Class              Content
+================== ===========================================================================
+fae_randomizer     the 32-bit Fibonacci LFSR, loaded from the seed (1 for a zero seed),
+                   16 steps a beat, word = ``s[31:16]``
+fae_secded         the extended Hamming code of the column tally: encode, and decode with
+                   the corrected and uncorrectable flags
+fae_march_model    March C- over one macro with its loaded faults, using the fault rules of
+                   the macro model, giving the first failing read's address and lowest bit
+fae_lane_model     one lane: flip tallies, codeword counters, SEC-DED counters, images of
+                   the five macros, fail-log occupancy and the windows described below
+fae_model          registers, arming, page shadows, beats, codeword and group ends, the
+                   expected fail masks, verdicts and records, clears, holds and MBIST results
+================== ===========================================================================
+
+A beat is given to the model when the bench drives it. The model returns the
+expected word, so that the bench can choose the site data for a wanted fail
+rate, and queues the expected fail masks, verdicts and records with the cycle
+of their beat. Memory entries and lane flops are updated at once, in beat
+order.
+
+Some requests land at a point of the stream that the ports do not show: a
+commanded clear, a register write to an entry, an MBIST start, a core reset
+and the group 5 clear of the flops. For these the model opens a window from
+40 cycles before the request until 40 cycles after it is known to have
+acted. Every update inside the window is kept, and a read-back passes when the
+value equals the model less any leading run of those updates (a clear or a
+register write) or any trailing run (a hold). Items that may be dropped by a
+hold are marked optional: the port checks take them if they come, in order,
+and do not miss them if they never come.
+
+3 Checks in Every Run
+=====================
+
+The checks below run in every cycle of every run.
+
+==================== ==========================================================================
+Port                 Check
+==================== ==========================================================================
+fail masks           each armed beat's masks leave exactly 4 cycles after its beat (figure:
+                     worst latency), masks are 0 while ``fail_valid`` is 0
+verdicts             each codeword end gives one verdict 6 cycles after its last beat, or after
+                     the page start that ends it, with every lane's flag and error count,
+                     outputs are 0 while ``verdict_valid`` is 0
+records              each record is taken once, in codeword order within its lane, with the
+                     expected fields; ``rec_data`` holds while not taken and is 0 while
+                     ``rec_valid`` is 0
+valids in reset      ``fail_valid``, ``verdict_valid`` and ``rec_valid`` are 0 from the fifth
+                     core cycle of a core reset
+APB                  ``apb_prdata`` is 0 without ``apb_pready``, every transfer ends within
+                     400 cycles, outputs are 0 from the fourth cycle of the bridge reset
+TAP                  ``tap_tdo`` is 0 outside Shift-IR and Shift-DR, holds across the rising
+                     edge of ``tck``, and is never unknown
+unknowns             no valid output, ``apb_pready`` or ``apb_pslverr`` is unknown (four-state
+                     simulation)
+==================== ==========================================================================
+
+At the end of a run every expected fail mask and verdict must have been seen,
+and every record must have left once ``rec_ready`` is held high.
+
+4 Runs
+======
+
+The runs are summarized in the table below. Cycles are core cycles of one run,
+and times are those of the Verilator build on the RTL.
+
+============================ ========= ======= ========================= =========================
+Run                          Cycles    Time    Figures                   Covers
+============================ ========= ======= ========================= =========================
+``+test=workload``           25,631    0.5 s   codeword_cycles,          throughput, latencies,
+                                               fail_latency_cycles,      power activity
+                                               verdict_latency_cycles
+``+test=mbist``              146,930   2.0 s   mbist_cycles              R7, R3, R4
+``+test=resets``             76,104    1.1 s                             R1
+``+test=tap_resets``         80,841    0.7 s                             R1, R2
+``+test=memory_clear``       56,442    0.8 s                             R3
+``+test=mbist_fence``        58,206    1.0 s                             R4
+``+test=secded``             35,203    0.3 s                             R5, saturation
+``+test=records +seed=7``    24,745    0.4 s                             R6, log drain
+``+test=pages``              50,143    0.5 s                             page shadows, bank swap,
+                                                                         entry writes
+``+test=limits``             52,808    0.7 s                             8 and 4,095 beats,
+                                                                         overflow, saturation
+``+test=clear``              70,856    0.8 s                             clear in flight, MBIST
+                                                                         race
+``+test=registers``          30,248    0.3 s                             map, strobes, errors
+============================ ========= ======= ========================= =========================
+
+All twelve runs take about 11 s together in Verilator.
+
+4.1 workload
+------------
+
+Two pages run back to back at full rate on all four lanes, three codewords of
+2,304 beats and then two, with about half the bits failing. The ECC limit is
+raised to 18,432 during the first page, so that about half of the second
+page's codewords pass while every codeword of the first fails. ``rec_ready``
+is high in 80% of the cycles. Every mask, verdict and record is checked, and
+then the flip tallies, the codeword counters, the log count and a sample of
+retry, error-histogram, column-tally and fail-log entries of every lane are
+read back over APB. The run measures the cycles between verdicts at full rate
+and the worst port-to-port latencies, and is the activity for power.
+
+4.2 mbist
+---------
+
+A clean MBIST is started from APB and timed from the start of the transfer
+to the first STATUS read that shows done, which gives ``mbist_cycles``. While
+it runs, STATUS and the TAP show busy and MBIST_STATUS captures zero results.
+A page then checks that the tallies start from zero. Next, sixteen macros
+each get one fault (stuck-at 0 and 1, stuck-open, AND and OR bridges between
+bits and between words) and MBIST is started from the TAP. A second start from
+APB and one from the TAP, 14,000 cycles in, must be ignored; a restart would
+end past 30,000 cycles. Then six faults in five macros, two of them in one
+macro where the later address fails first in march order, run with an APB and
+a TAP start close together, and only one run may follow. After each run the
+macro, address and bit of every failing macro are compared with the March
+model over APB (MBIST_FAIL, MBIST_RESULT) and over the TAP (MBIST_STATUS).
+A core reset at the end must clear the results.
+
+4.3 resets
+----------
+
+Each reset is applied alone for the minimum 40 ns in mid-traffic, then all
+three together. A core reset must drop the valids, refuse an APB transfer
+that starts during it within two wait states, and refuse SRAM accesses while
+the memory clear runs. A write in the first APB cycle after the release either
+lands or ends with an error, and the register must show which. A page start
+in the first core cycle after the release must be ignored. The APB reset
+abandons a transfer, and the first transfer after it must complete. The TAP
+reset comes in the middle of a scan, with ``tck`` stopped, while the lanes
+are checked without any window. Then a core reset is asserted in each of 12 APB cycles
+of an MBIST_CTRL write, and an APB reset in each of 10 cycles of an ECC_LIMIT
+write. MBIST must never run after the release, the written register holds
+its old or new value, and no other register changes.
+
+4.4 tap_resets
+--------------
+
+TRST is held from power-up through the core reset with ``tck`` stopped, and
+MBIST must not start. The first ``tck`` edge after the release must already
+count: IDCODE is read right away. BYPASS, the capture of the instruction
+register and every unlisted code are checked. TRST is then asserted before
+each of the 16 ``tck`` periods of an MBIST start (instruction and data scan),
+with ``tck`` stopped during and after it; MBIST must not start when TRST comes
+before Update-DR and must start when it comes a full period later. Last, a
+core reset is asserted in each ``tck`` period of the data scan. A start well
+after the release must run, and a start that came before the reset must not
+run again after it.
+
+4.5 memory_clear
+----------------
+
+Entries of every kind are written with all-ones values over APB and bits of the
+fail logs are flipped through the fault table. After a core reset every one of
+them reads zero, and a page over the same entries counts from zero. The run
+then writes the entries again and clears every group at once with CLEAR.
+
+4.6 mbist_fence
+---------------
+
+Records are queued with ``rec_ready`` low while traffic runs, and MBIST is
+started from APB with traffic still running and ``rec_ready`` still low. No
+old record, mask or verdict may leave after the start. During MBIST, SRAM
+accesses and CLEAR end with an error, other registers stay accessible, and a
+second start is ignored. Traffic keeps running through MBIST and the pages
+after it must count from page 0 and from zeroed memories.
+
+4.7 secded
+----------
+
+Single flips in data, check and parity bits and double flips are loaded into
+the column tallies of three lanes, and one lane stays clean. A register read
+before any update reports each flip. Updates must correct the single flips,
+count them in CORR_COUNT and write clean words, and must leave double flips
+unwritten, counted in UNCORR_COUNT, with the first group in UNCORR_ADDR. A
+second pass counts the double flips again and keeps the first address. The
+run ends with the 16-bit counts saturating.
+
+4.8 records
+-----------
+
+Codewords of 8 beats fail about half of the time on all lanes, in pages of
+random length with gaps, while ``rec_ready`` mixes single-cycle pulses, long
+stalls of up to 700 cycles, bursts, alternating and random cycles. A page in
+which one lane alone fails is drained while its codewords fail. About 3,000
+records must each arrive once and in order.
+
+4.9 pages
+---------
+
+Pages run back to back with different lengths, ECC limits, steps and banks.
+The settings of the next page are written during a page, and the page's last
+partial codeword, ended by the next page start, must still use its own page's
+limit, step and bank. CW_LEN below 8 is stored as 8, a zero seed loads 1,
+page starts without ``exp_valid`` are ignored and codewords past the fourth
+skip the retry histogram. Retry bank 1 is cleared while bank 0 is in use and
+then taken back into use from zero. Last, register writes go to an error-bin
+entry and a retry entry while updates hit them.
+
+4.10 limits
+-----------
+
+A page of four codewords of 4,095 beats and a partial fifth codeword runs
+past the column tally's 16,384 beats. Its first codeword fails on every bit,
+giving an error count of 65,520. Memory counts are written close to their
+largest values and must saturate. Then 300 failing codewords in one lane meet
+``rec_ready`` held low: the log holds 256 records, LOG_DROP counts the rest
+with its overflow bit, the codeword index in the records saturates at 255,
+and every record kept leaves once ``rec_ready`` rises.
+
+4.11 clear
+----------
+
+Each of the groups 0 to 3 and then group 5 is cleared under full-rate traffic.
+Every read-back entry must hold exactly the updates that entered after its
+own clear write, so that an update in flight cannot undo the clear. A second
+clear request while one runs must be ignored. The fail logs are cleared with
+records waiting, and at most the two records of the output stage may still
+leave. Last, an SRAM write is started in eight timings around an MBIST start
+from the TAP: each transfer must end, with or without an error, and never
+hang. CLEAR and SRAM reads during MBIST must end with an error.
+
+4.12 registers
+--------------
+
+Every register is read at its reset value. Read-write fields are written
+with each byte strobe. Unmapped addresses, writes of read-only registers,
+reads of write-only registers and commands without ``apb_pstrb[0]`` are
+checked. Memory accesses are checked for every kind, along with the refused
+ones: a missing kind or entry, a write of the fail log, and a command with
+both bits or none.
+
+5 Figures
+=========
+
+The workload and the MBIST run print the figures below on lines that start
+with ``FIGURE``.
+
+======================== ============================================ ======== ========
+Figure                   Definition                                   RTL      Limit
+======================== ============================================ ======== ========
+codeword_cycles          most cycles between two verdicts at full     2,304    2,304
+                         rate
+fail_latency_cycles      worst cycles from a beat to its masks        4        5
+verdict_latency_cycles   worst cycles from a codeword's last beat to  6        7
+                         its verdict
+mbist_cycles             cycles from the start of the MBIST_CTRL      22,621   29,999
+                         write to the STATUS read that shows done
+======================== ============================================ ======== ========
+
+Latency is counted from the edge that captures the beat to the edge at which
+an outside register captures the result, as the specification defines it.
+``mbist_cycles`` includes the APB transfer and the polling interval.
+
+6 Readings of the Specification
+===============================
+
+Where the specification leaves a point open, the bench takes the reading
+below, which a user of the block would expect.
+
+- Latencies must equal the specified 4 and 6 cycles, not merely stay within
+  the limits of 5 and 7.
+- Reserved bits of every register read 0. A write to a read-write register
+  with no byte strobe set has no effect and no error.
+- ``apb_prdata`` is checked to be 0 for reads that end with an error. For
+  writes its value is not checked.
+- SRAM_CMD with both command bits or neither set ends with an error.
+- A transfer that starts during a core reset ends within two wait states.
+- The fail-log write pointer starts at entry 0 after a core reset and after
+  MBIST, so that entry *i* holds the *i*-th record since then.
+- LOG_COUNT counts records not yet in the output stage, so with ``rec_ready``
+  low it may be up to two below the records waiting, and a full log holds 256
+  plus up to two in the output stage.
+- STATUS.ready is set again when MBIST is done, and STATUS.done is 0 while
+  MBIST is busy.
+- A passing macro reports address 0 and bit 0.
+- The MBIST_CTRL start takes effect at Update-DR (the falling edge of ``tck``
+  in 1149.1). The bench accepts either outcome when TRST comes in the period
+  right after Update-DR.
+- A TAP start that arrives during a core reset, or within four ``tck``
+  periods after it, may or may not run.
+- The group 5 clear zeroes CW_COUNT and FAIL_COUNT. Whether it also zeroes
+  CORR_COUNT, UNCORR_COUNT, UNCORR_ADDR, LOG_COUNT and LOG_DROP is left
+  unchecked, as is whether group 4 clears LOG_DROP.
+- A register read of a column-tally word neither corrects it nor counts it.
+
+7 Limits of the Testbench
+=========================
+
+The 32-bit flip tallies and lane counters are not driven to saturation, which
+would take 2\ :sup:`32` beats. Misaligned APB addresses are not used.
+``test_mode`` and scan are left to the scan shift simulation, and random and
+all-ones start states to the sign-off gate-level runs. Records that a hold
+may drop are taken if they come and are not missed if they do not, so a
+design that drops them too early is not caught in those few cycles.
