@@ -50,6 +50,74 @@ name = "mbist"
 sdc  = ["constraints/fae_mbist.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets beyond the locked ones (the specification's own values)
+# -----------------------------------------------------------------------------
+# rec_ready drives the record output register's load enable through one gate
+[[timing.port]]
+name     = ["rec_ready"]
+input_ns = [0.0, 0.300]
+
+# Scan ports are timed like the west and east data in the functional modes
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func", "capture", "mbist"]
+input_ns  = [0.0, 0.240]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.330]
+
+# Scan shift at 100 MHz: scan, test and reset pins from the tester
+[[timing.port]]
+name      = ["scan_in", "scan_en", "test_mode", "core_rst_n", "apb_rst_n", "tap_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
+# Functional ports keep their budgets in shift, against the 10 ns clock
+[[timing.port]]
+name      = ["site_*", "exp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.240]
+
+[[timing.port]]
+name      = ["fail_*", "verdict_*", "rec_valid", "rec_data"]
+modes     = ["shift"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["apb_p*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# TDO launches on the falling edge, 5 ns before the next rising edge at 10 ns
+[[timing.port]]
+name      = ["tap_tms", "tap_tdi"]
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["tap_tdo"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads: a neighbouring block's buffer and input with a short wire
+[[timing.port]]
+name   = ["core_clk", "apb_clk", "tck"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# -----------------------------------------------------------------------------
 # Scan added by the layout flow
 # -----------------------------------------------------------------------------
 [[inserted]]
@@ -57,3 +125,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the bridge starts a transfer at its setup phase on apb_psel, so a transfer whose setup fell in the bridge reset still completes, and the access strobe adds nothing"
