@@ -96,7 +96,11 @@ ignored. On the page-start beat the engine copies ``exp_seed``,
 ``exp_retry_step`` and the registers CW_LEN, ECC_LIMIT and RETRY_BANK into
 shadow registers, which hold for the whole page. Beats are numbered *n* = 0, 1,
 2, ... from the page start. Gaps (cycles without ``exp_valid``) may occur
-anywhere.
+anywhere. A page holds at least 8 beats, the shortest codeword. Each unit's
+macro serves one update every two cycles behind a queue of four, and a page
+of 8 beats or more sends it at most two updates in any 8 beats. The masks and
+verdicts of shorter pages are still correct, but their tally and histogram
+updates can be lost.
 
 The lanes are armed by the first page start after the memory clear has ended
 (Section 6). Until then every beat is ignored, and ``fail_valid``,
@@ -422,7 +426,9 @@ memory clear follows, and MBIST is done after about 22,600 cycles in all
 each failing macro, the address and lowest failing bit of its first failing
 read. The results hold until the next start or a core reset. The lanes arm at
 the next page start after MBIST is done. STATUS.done is 0 while MBIST is busy,
-and the result fields of a passing macro are 0. The TAP's start takes effect
+and the result fields of a passing macro are 0. An MBIST start during the
+memory clear after a reset ends that clear, and MBIST's own zero pass stands
+in for it. The TAP's start takes effect
 at its Update-DR state, and a TAP start during a core reset may be lost.
 
 6.4 Order of requests on one resource

@@ -211,7 +211,7 @@ module fae_column_tally
     end else if (issue_access) begin
       issue_kind = access_write_q ? OP_WRITE : OP_READ;
       issue_addr = access_addr_q;
-      issue_data = access_wdata_q;
+      issue_data = access_write_q ? access_wdata_q : '0;
     end
   end
 
@@ -287,7 +287,6 @@ module fae_column_tally
   logic                           a_select_p1_q;
   logic                           a_select_p2_q;
   logic                           a_select_read_q;
-  logic                           a_select_data_q;
   logic                           a_forwarded_q;
   logic                           a_writes;
 
@@ -309,7 +308,7 @@ module fae_column_tally
 
   // The operand select is one-hot and taken one stage early, from the
   // operations that will then sit in the write stage and the two registers
-  // behind it, newest first. A clear selects nothing and so adds to zero.
+  // behind it, newest first.
   assign forward_w  = d_reads && a_valid_q && a_writes && (a_addr_q == d_addr_q);
   assign forward_p1 = d_reads && write_due && (w_addr_q == d_addr_q);
   assign forward_p2 = d_reads && p1_valid_q && (p1_addr_q == d_addr_q);
@@ -335,27 +334,23 @@ module fae_column_tally
     a_select_p1_q     <= forward_p1 && !forward_w;
     a_select_p2_q     <= forward_p2 && !forward_w && !forward_p1;
     a_select_read_q   <= d_reads && !forward_w && !forward_p1 && !forward_p2;
-    a_select_data_q   <= (d_kind_q == OP_WRITE);
     a_forwarded_q     <= forward_w || forward_p1 || forward_p2;
   end
 
-  // Every operation takes the saturating add: the increments are zero for
-  // all but an update.
+  // Every operation takes the saturating add. A write or a clear selects no
+  // operand and adds its own data (zero for a clear), and a read adds zero.
   logic [TALLY_WORD_BITS-1:0]     a_base;
-  logic [GROUP_FAIL_BITS-1:0]     a_rise_increment;
-  logic [GROUP_FAIL_BITS-1:0]     a_fall_increment;
   logic [TALLY_WORD_BITS-1:0]     a_result;
 
   assign a_base = ({TALLY_WORD_BITS{a_select_w_q}} & w_data_q)
                 | ({TALLY_WORD_BITS{a_select_p1_q}} & p1_data_q)
                 | ({TALLY_WORD_BITS{a_select_p2_q}} & p2_data_q)
-                | ({TALLY_WORD_BITS{a_select_read_q}} & a_read_q)
-                | ({TALLY_WORD_BITS{a_select_data_q}} & a_data_q);
+                | ({TALLY_WORD_BITS{a_select_read_q}} & a_read_q);
 
-  assign a_rise_increment = {GROUP_FAIL_BITS{a_update_q}} & a_data_q[GROUP_FAIL_BITS-1:0];
-  assign a_fall_increment = {GROUP_FAIL_BITS{a_update_q}} & a_data_q[TALLY_BITS+GROUP_FAIL_BITS-1:TALLY_BITS];
-  assign a_result = {add_saturate16(a_base[TALLY_WORD_BITS-1:TALLY_BITS], a_fall_increment),
-                     add_saturate16(a_base[TALLY_BITS-1:0], a_rise_increment)};
+  assign a_result = {add_saturate16(a_base[TALLY_WORD_BITS-1:TALLY_BITS],
+                                    a_data_q[TALLY_WORD_BITS-1:TALLY_BITS]),
+                     add_saturate16(a_base[TALLY_BITS-1:0],
+                                    a_data_q[TALLY_BITS-1:0])};
 
   // ==========================================================================
   // Write stage
@@ -450,6 +445,7 @@ module fae_column_tally
     end
   end
 
-  assign uncorrectable_group = {uncorrectable_seen_q, {(COUNTER_BITS-1-DEEP_ADDR_BITS){1'b0}}, uncorrectable_addr_q};
+  assign uncorrectable_group = {uncorrectable_seen_q, {(COUNTER_BITS-1-DEEP_ADDR_BITS){1'b0}},
+                                uncorrectable_addr_q};
 
 endmodule

@@ -68,9 +68,11 @@ module fae_compare
   logic [BEAT_COUNT_BITS-1:0]     beat_error_count;
   logic [STEP_BITS-1:0]           beat_step_q;
 
+  // The masks and counts are gated by the accept at their registers, so the
+  // popcounts do not wait for it.
   assign accept = beat_valid && lane_ready && (armed_q || beat_page_start);
-  assign rise   = {BEAT_BITS{accept}} & ~beat_expected & site_q;
-  assign fall   = {BEAT_BITS{accept}} & beat_expected & ~site_q;
+  assign rise   = ~beat_expected & site_q;
+  assign fall   = beat_expected & ~site_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n || hold) begin
@@ -92,11 +94,11 @@ module fae_compare
     end else begin
       beat_accepted    <= accept;
       beat_page_first  <= accept && beat_page_start;
-      beat_rise        <= rise;
-      beat_fall        <= fall;
-      beat_rise_count  <= popcount16(rise);
-      beat_fall_count  <= popcount16(fall);
-      beat_error_count <= popcount16(rise | fall);
+      beat_rise        <= {BEAT_BITS{accept}} & rise;
+      beat_fall        <= {BEAT_BITS{accept}} & fall;
+      beat_rise_count  <= {BEAT_COUNT_BITS{accept}} & popcount16(rise);
+      beat_fall_count  <= {BEAT_COUNT_BITS{accept}} & popcount16(fall);
+      beat_error_count <= {BEAT_COUNT_BITS{accept}} & popcount16(rise | fall);
     end
   end
 

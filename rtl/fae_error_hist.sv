@@ -129,14 +129,15 @@ module fae_error_hist
   always_comb begin
     issue_kind = OP_UPDATE;
     issue_addr = queue_q[queue_head_q];
-    issue_data = '0;
+    issue_data = HIST_BITS'(1);
     if (issue_clear) begin
       issue_kind = OP_CLEAR;
       issue_addr = clear_addr;
+      issue_data = '0;
     end else if (issue_access) begin
       issue_kind = access_write_q ? OP_WRITE : OP_READ;
       issue_addr = access_addr_q;
-      issue_data = access_wdata_q;
+      issue_data = access_write_q ? access_wdata_q : '0;
     end
   end
 
@@ -190,8 +191,6 @@ module fae_error_hist
   logic [HIST_ADDR_BITS-1:0]      a_addr_q;
   logic [HIST_BITS-1:0]           a_data_q;
   logic                           a_writes;
-  logic                           a_update_q;
-  logic                           a_select_data_q;
   logic                           a_select_w_q;
   logic                           a_select_p_q;
   logic                           a_select_read_q;
@@ -218,21 +217,19 @@ module fae_error_hist
     a_select_w_q    <= forward_w;
     a_select_p_q    <= forward_p && !forward_w;
     a_select_read_q <= m_reads && !forward_w && !forward_p;
-    a_select_data_q <= (m_kind_q == OP_WRITE);
-    a_update_q      <= (m_kind_q == OP_UPDATE);
   end
 
-  // Every operation takes the saturating add of its update bit, and a clear
-  // selects nothing.
+  // Every operation takes the saturating add: an update adds one, a write or
+  // a clear selects no operand and adds its own data (zero for a clear), and
+  // a read adds zero.
   logic [HIST_BITS-1:0]           a_base;
   logic [HIST_BITS-1:0]           a_result;
 
   assign a_base = ({HIST_BITS{a_select_w_q}} & w_data_q)
                 | ({HIST_BITS{a_select_p_q}} & p_data_q)
-                | ({HIST_BITS{a_select_read_q}} & macro_rdata)
-                | ({HIST_BITS{a_select_data_q}} & a_data_q);
+                | ({HIST_BITS{a_select_read_q}} & macro_rdata);
 
-  assign a_result = add_saturate32(a_base, HIST_BITS'(a_update_q));
+  assign a_result = add_saturate32(a_base, a_data_q);
 
   // ==========================================================================
   // Write stage and forwarding register

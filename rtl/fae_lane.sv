@@ -122,7 +122,14 @@ module fae_lane
   // ==========================================================================
   // Flip tallies
   // ==========================================================================
+  // The register read index is registered here first, because the flip
+  // tally mux of every lane hangs on it.
+  logic [LANE_REG_BITS-1:0]       read_index_q;
   logic [COUNTER_BITS-1:0]        flip_read;
+
+  always_ff @(posedge clk) begin
+    read_index_q <= read_index;
+  end
 
   fae_flip_tally u_flip_tally (
     .clk           (clk),
@@ -349,14 +356,7 @@ module fae_lane
   // ==========================================================================
   // Register read
   // ==========================================================================
-  // The index is registered here first, because the flip tally mux of every
-  // lane hangs on it.
-  logic [LANE_REG_BITS-1:0]       read_index_q;
   logic [31:0]                    counter_read;
-
-  always_ff @(posedge clk) begin
-    read_index_q <= read_index;
-  end
 
   always_comb begin
     case (read_index_q[2:0])

@@ -108,9 +108,9 @@ package fae_pkg;
   endfunction
 
   function automatic logic [TALLY_BITS-1:0] add_saturate16(logic [TALLY_BITS-1:0] base,
-                                                           logic [GROUP_FAIL_BITS-1:0] increment);
+                                                           logic [TALLY_BITS-1:0] increment);
     logic [TALLY_BITS:0] sum;
-    sum = {1'b0, base} + {{(TALLY_BITS-GROUP_FAIL_BITS+1){1'b0}}, increment};
+    sum = {1'b0, base} + {1'b0, increment};
     return sum[TALLY_BITS] ? '1 : sum[TALLY_BITS-1:0];
   endfunction
 

@@ -149,7 +149,7 @@ module fae_retry_hist
     end else if (issue_access) begin
       issue_kind = access_write_q ? OP_WRITE : OP_READ;
       issue_addr = access_addr_q;
-      issue_data = access_wdata_q;
+      issue_data = access_write_q ? access_wdata_q : '0;
     end
   end
 
@@ -217,15 +217,13 @@ module fae_retry_hist
   // Accumulate stage
   // ==========================================================================
   // The operand select is one-hot and taken one stage early: the newest
-  // value in flight (write stage, then the register behind it), the bank
-  // that was read or the register write data.
+  // value in flight (write stage, then the register behind it) or the bank
+  // that was read.
   logic                           a_valid_q;
   op_kind_t                       a_kind_q;
   logic [ADDR_BITS-1:0]           a_addr_q;
   logic [WORD_BITS-1:0]           a_data_q;
   logic                           a_writes;
-  logic                           a_update_q;
-  logic                           a_select_data_q;
   logic                           a_select_w_q;
   logic                           a_select_p_q;
   logic                           a_select_bank0_q;
@@ -254,25 +252,20 @@ module fae_retry_hist
     a_select_p_q     <= forward_p && !forward_w;
     a_select_bank0_q <= m_reads && !forward_w && !forward_p && !m_addr_q[ADDR_BITS-1];
     a_select_bank1_q <= m_reads && !forward_w && !forward_p && m_addr_q[ADDR_BITS-1];
-    a_select_data_q  <= (m_kind_q == OP_WRITE);
-    a_update_q       <= (m_kind_q == OP_UPDATE);
   end
 
-  // Every operation takes the saturating add: the increments are zero for
-  // all but an update, and a clear selects nothing.
+  // Every operation takes the saturating add. A write or a clear selects no
+  // operand and adds its own data (zero for a clear), and a read adds zero.
   logic [WORD_BITS-1:0]           a_base;
-  logic [WORD_BITS-1:0]           a_increment;
   logic [WORD_BITS-1:0]           a_result;
 
   assign a_base = ({WORD_BITS{a_select_w_q}} & w_data_q)
                 | ({WORD_BITS{a_select_p_q}} & p_data_q)
                 | ({WORD_BITS{a_select_bank0_q}} & bank0_rdata)
-                | ({WORD_BITS{a_select_bank1_q}} & bank1_rdata)
-                | ({WORD_BITS{a_select_data_q}} & a_data_q);
+                | ({WORD_BITS{a_select_bank1_q}} & bank1_rdata);
 
-  assign a_increment = {WORD_BITS{a_update_q}} & a_data_q;
-  assign a_result    = {add_saturate32(a_base[WORD_BITS-1:HIST_BITS], a_increment[WORD_BITS-1:HIST_BITS]),
-                        add_saturate32(a_base[HIST_BITS-1:0], a_increment[HIST_BITS-1:0])};
+  assign a_result = {add_saturate32(a_base[WORD_BITS-1:HIST_BITS], a_data_q[WORD_BITS-1:HIST_BITS]),
+                     add_saturate32(a_base[HIST_BITS-1:0], a_data_q[HIST_BITS-1:0])};
 
   // ==========================================================================
   // Write stage and forwarding register

@@ -115,6 +115,7 @@ module fae_tap #(
   logic                   busy_sync;
   logic                   done_sync;
   logic                   results_valid;
+  logic [STATUS_BITS-1:2] results;
   logic [STATUS_BITS-1:0] status_capture;
   logic [STATUS_BITS-1:0] data_capture;
   logic [STATUS_BITS-1:0] data_shifted;
@@ -142,7 +143,8 @@ module fae_tap #(
   // Results are taken from core_clk only while the synchronized status says
   // that they hold still
   assign results_valid  = done_sync && !busy_sync;
-  assign status_capture = {results_valid ? mbist_status[STATUS_BITS-1:2] : '0, done_sync, busy_sync};
+  assign results        = results_valid ? mbist_status[STATUS_BITS-1:2] : '0;
+  assign status_capture = {results, done_sync, busy_sync};
 
   assign one_bit_register = instruction_q != IDCODE && instruction_q != MBIST_STATUS;
 
