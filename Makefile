@@ -1,0 +1,177 @@
+# =============================================================================
+# Makefile: fae build, from RTL to layout
+# =============================================================================
+BUILD   ?= build/fae
+THREADS ?= 8
+DESIGN  ?= design.json
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+design_key = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN)")); v=d.get("$(1)") or []; print(" ".join(v) if isinstance(v,list) else v)')
+
+TOP      := $(call design_key,top)
+RTL      := $(call design_key,files)
+INCLUDES := $(call design_key,inc)
+
+MODES    := func shift capture mbist
+SDC      := constraints/fae.sdc $(MODES:%=constraints/fae_%.sdc)
+FLOW_SDC := constraints/fae_func.sdc
+
+# -----------------------------------------------------------------------------
+# Libraries: ASAP7 in three threshold flavours, SRAM macros typical only
+# -----------------------------------------------------------------------------
+VT_FLAVOURS := R L SL
+MACROS      := fakeram7_2048x39 fakeram_256x64 fakeram7_256x32
+
+vt_name     = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+corner_libs = $(foreach vt,$(VT_FLAVOURS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz)
+
+LIBS_SS    := $(call corner_libs,SS)
+LIBS_FF    := $(call corner_libs,FF)
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(VT_FLAVOURS:%=$(LEF_DIR)/asap7sc7p5t_28_%_1x_220121a.lef)
+MACRO_LEFS := $(MACROS:%=$(LEF_DIR)/%.lef)
+CELL_GDS   := $(VT_FLAVOURS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+
+# Synthesis keeps to flops that have a scan twin, and leaves out the smallest
+# drive strengths, which crowd the pins
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*
+
+# Layout keeps the smallest drive strengths out too, and the plain flops
+# that have no scan twin
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+export PLATFORM_DIR THREADS TOP
+export FAE_BUILD      = $(BUILD)
+export FAE_TECH_LEF   = $(TECH_LEF)
+export FAE_CELL_LEFS  = $(CELL_LEFS)
+export FAE_MACRO_LEFS = $(MACRO_LEFS)
+export FAE_LIBS_SS    = $(LIBS_SS)
+export FAE_LIBS_FF    = $(LIBS_FF)
+export FAE_MACRO_LIBS = $(MACRO_LIBS)
+export FAE_SDC        = $(FLOW_SDC)
+export FAE_DONT_USE   = $(FLOW_DONT_USE)
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage reruns only when the content of its inputs changes: its stamp holds
+# their checksums and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+FLOW_LIB    := flow/lib.tcl flow/settings.tcl $(TOOL_HOOKS)
+SCAN_SWAP   := $(wildcard flow/scan_swap.tcl)
+SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
+
+STAGES := floorplan pdn place cts route final
+
+.PHONY: all synth $(STAGES) gds picture early check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: gds
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+# Each stage leaves $(BUILD)/STAGE/$(TOP).odb for the next one and a DEF for
+# open tools, which can't read the layout tool's database.
+synth: $(BUILD)/synth/$(TOP).v
+$(STAGES): %: $(BUILD)/%/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(DESIGN) $(RTL) $(SDC) $(SYNTH_SCRIPT),$(TOP) $(DONT_USE) $(LIBS_SS) $(MACRO_LIBS))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/synth $(BUILD)/reports $(BUILD)/logs
+	@$(RUN_SYNTH) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/logs/synth.log || true
+
+# Inputs of each layout stage beside the one before it
+floorplan_inputs := $(BUILD)/synth/$(TOP).v $(SDC) flow/floorplan.tcl $(SCAN_SWAP)
+pdn_inputs       := $(BUILD)/floorplan/$(TOP).def flow/pdn.tcl
+place_inputs     := $(BUILD)/pdn/$(TOP).def $(SDC) flow/place.tcl $(SCAN_STITCH)
+cts_inputs       := $(BUILD)/place/$(TOP).def $(SDC) flow/cts.tcl
+route_inputs     := $(BUILD)/cts/$(TOP).def $(SDC) flow/route.tcl
+final_inputs     := $(BUILD)/route/$(TOP).def $(SDC) flow/final.tcl
+
+previous_floorplan := $(BUILD)/synth/$(TOP).v
+previous_pdn       := $(BUILD)/floorplan/$(TOP).odb
+previous_place     := $(BUILD)/pdn/$(TOP).odb
+previous_cts       := $(BUILD)/place/$(TOP).odb
+previous_route     := $(BUILD)/cts/$(TOP).odb
+previous_final     := $(BUILD)/route/$(TOP).odb
+
+.SECONDEXPANSION:
+$(STAGES:%=$(BUILD)/stamps/%): $(BUILD)/stamps/%: $$(previous_%) FORCE
+	$(call stamp,$($*_inputs) $(FLOW_LIB),$(TOP) $(LIBS_SS) $(LIBS_FF) $(FLOW_DONT_USE))
+
+$(STAGES:%=$(BUILD)/%/$(TOP).odb): $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%
+	$(call run_pnr,$*)
+
+$(STAGES:%=$(BUILD)/%/$(TOP).def): $(BUILD)/%/$(TOP).def: $(BUILD)/%/$(TOP).odb
+	@test -f $@
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
+	$(call merge_gds,$(BUILD)/final/$(TOP).def,$@)
+
+# -----------------------------------------------------------------------------
+# GDS merge
+# -----------------------------------------------------------------------------
+# KLayout streams the final DEF with the cells' GDS. The SRAM views are
+# abstracts without layout, so their cells stay empty by intent.
+KLAYOUT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+define merge_gds
+	@echo "gds: KLayout merge of $(1)"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_LYT) \
+	    --output $(dir $(2))klayout.lyt --reference-dir $(dir $(1)) \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(1) \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(2) \
+	    -rd tech_file=$(dir $(2))klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Views and checks
+# -----------------------------------------------------------------------------
+PICTURE_DEF ?= $(BUILD)/place/$(TOP).def
+PICTURE     ?= runs/fae_placed.png
+
+picture: $(PICTURE_DEF)
+	@mkdir -p $(dir $(PICTURE))
+	FAE_DEF=$(PICTURE_DEF) FAE_PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+EARLY_DEF ?= $(BUILD)/place/$(TOP).def
+EARLY_OUT ?= $(BUILD)/early
+
+early: $(EARLY_DEF)
+	signoff run signoff/fae.toml -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
+
+CHECK_DEF ?= $(BUILD)/place/$(TOP).def
+
+check-floorplan: $(CHECK_DEF)
+	FAE_DEF=$(CHECK_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,138 @@
+# =============================================================================
+# cts.tcl: fae clock tree and hold repair
+# =============================================================================
+source [file join [file dirname [info script]] lib.tcl]
+
+fae_open place
+
+set_routing_layers -signal $fae(signal_layers) -clock $fae(clock_layers)
+set_wire_rc -clock -layer $fae(clock_wire_layer)
+set_dont_use $::env(FAE_DONT_USE)
+
+# Hold repair may use the delay cells, which the general rule bars
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers, and their 50 ps input hold would then take
+# thousands of hold buffers. Their clock pins are taken off before the tree
+# and hung on the nearest leaf of the register tree after it.
+set macro_clocks {}
+foreach inst [fae_macros] {
+    set iterm [$inst findITerm clk]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lappend macro_clocks [list $inst [$net getName]]
+    $iterm disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# core_clk enters at the north centre, so the root buffer sits there and the
+# tree fans out over both logic rows
+clock_tree_synthesis -root_buf $fae(clock_root_buffer) -buf_list $fae(clock_buffer) \
+    {*}[fae_options clock_tree_synthesis]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# -----------------------------------------------------------------------------
+# Leaf nets below a root net: nets of the tree that reach register clock pins
+# (clock gates aside), through buffers and pairs of inverters only
+proc clock_leaves {root} {
+    set leaves {}
+    set queue [list [list $root 0]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            set name   [$master getName]
+            if {[regexp {^(BUF|CKINV|INV)} $name]} {
+                set flip [expr {[string match *INV* $name] ? !$inverted : $inverted}]
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [list [$out getNet] $flip]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $name]} {
+                incr registers
+            }
+        }
+        if {$registers && !$inverted} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc leaf_driver_xy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return {}
+}
+
+foreach entry $macro_clocks {
+    lassign $entry inst root_name
+    set root [[fae_block] findNet $root_name]
+    set clock_pin [$inst findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf [clock_leaves $root] {
+        set xy [leaf_driver_xy $leaf]
+        if {$xy eq ""} {
+            continue
+        }
+        set distance [expr {abs([lindex $xy 0] - $pin_x) + abs([lindex $xy 1] - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "fae: no register leaf below $root_name, [$inst getName] stays on it"
+        set best $root
+    }
+    $clock_pin connect $best
+    puts [format "fae: %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] [fae_microns $best_distance]]
+}
+
+# -----------------------------------------------------------------------------
+# Constraints after the tree
+# -----------------------------------------------------------------------------
+# Port budgets now count from the mean arrival of the tree
+set ::clock_tree_built 1
+read_sdc $::env(FAE_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup > $fae_build/reports/cts.skew.rpt
+
+# -----------------------------------------------------------------------------
+# Timing repair at the slow and fast corners
+# -----------------------------------------------------------------------------
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+fae_report_timing
+fae_save
