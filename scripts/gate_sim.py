@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gate_sim.py: reset and MBIST simulations of the fae netlist
+# =============================================================================
+import argparse
+import os
+import re
+import signal
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift_sim import write_cell_models  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Wall-clock limit of each run in seconds
+TIMEOUTS = {"reset": 300, "mbist": 900}
+
+
+def fail(message):
+    print(f"gate_sim: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the reset or MBIST test on the final netlist.")
+    parser.add_argument("test", choices=sorted(TIMEOUTS))
+    parser.add_argument("--build", default="build/fae", help="build folder of the layout flow")
+    parser.add_argument("--netlist", help="netlist (default BUILD/final/fae.v)")
+    parser.add_argument("--out", help="work folder (default BUILD/gate_sim/TEST)")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/gate_sim.sh"),
+                        help="command that takes a file list, a top, a seed and plusargs")
+    args = parser.parse_args()
+
+    netlist = args.netlist or os.path.join(args.build, "final/fae.v")
+    out = args.out or os.path.join(args.build, "gate_sim", args.test)
+    for path in (netlist, args.simulator):
+        if not os.path.isfile(path):
+            fail(f"{path} not found")
+    os.makedirs(out, exist_ok=True)
+
+    # -------------------------------------------------------------------------
+    # File list
+    # -------------------------------------------------------------------------
+    cells = write_cell_models(netlist, os.path.join(out, "cells.v"))
+    memories = [os.path.join(ROOT, "model/sram", name) for name in (
+        "fae_sram_fault_pkg.sv", "fae_sram_model.sv",
+        "fakeram7_2048x39.sv", "fakeram_256x64.sv", "fakeram7_256x32.sv")]
+    files = [os.path.join(out, "cells.v")] + memories + [
+        os.path.abspath(netlist), os.path.join(ROOT, "tests/gate/fae_gate_tb.sv")]
+    file_list = os.path.join(out, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write("\n".join(os.path.abspath(path) for path in files) + "\n")
+
+    # -------------------------------------------------------------------------
+    # Run
+    # -------------------------------------------------------------------------
+    print(f"gate_sim: {args.test} on {netlist}, {cells} cell types")
+    start = time.time()
+    log_path = os.path.join(out, "sim.log")
+    command = [args.simulator, file_list, "fae_gate_tb", str(args.seed), f"+test={args.test}"]
+    with open(log_path, "w") as log:
+        run = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            returncode = run.wait(timeout=TIMEOUTS[args.test])
+        except subprocess.TimeoutExpired:
+            os.killpg(run.pid, signal.SIGKILL)
+            run.wait()
+            fail(f"no result after {TIMEOUTS[args.test]} s, log in {log_path}")
+
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+    for line in lines:
+        if line.startswith(("ok ", "FAIL ", "MBIST_STATUS ", "APB start", "TAP start", "gate_sim")) or ": wrong in" in line:
+            print(line)
+
+    summary = [line for line in lines if re.fullmatch(r"gate_sim: \d+ passed, \d+ failed", line.strip())]
+    print(f"gate_sim: {args.test} took {time.time() - start:.0f} s, log in {log_path}")
+    if returncode != 0 or not summary or not summary[-1].strip().endswith(" 0 failed"):
+        fail(f"{args.test} failed (exit {returncode})")
+
+
+if __name__ == "__main__":
+    main()
