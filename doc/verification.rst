@@ -48,7 +48,9 @@ inside the bench module. Verilator copies a module task into each of its call
 sites but keeps class methods whole, and the copies made a C++ file of 17 MB
 that took more than 30 minutes to compile. Verilator 5.046 also loses the
 local variables of a task when ``break`` or ``continue`` leaves a loop that
-waits, so the bench ends such loops through their condition.
+waits, so the bench ends such loops through their condition. It also reads a
+function's local variable as 0 after the loop that last set it, so the March
+model keeps its last read in a class member at every read.
 
 2 Reference Model
 =================
@@ -64,7 +66,8 @@ fae_randomizer     the 32-bit Fibonacci LFSR, loaded from the seed (1 for a zero
 fae_secded         the extended Hamming code of the column tally: encode, and decode with
                    the corrected and uncorrectable flags
 fae_march_model    March C- over one macro with its loaded faults, using the fault rules of
-                   the macro model, giving the first failing read's address and lowest bit
+                   the macro model, giving the first failing read's address and lowest bit,
+                   and the march's last read, which open cells return at the next read
 fae_lane_model     one lane: flip tallies, codeword counters, SEC-DED counters, images of
                    the five macros, fail-log occupancy and the windows described below
 fae_model          registers, arming, page shadows, beats, codeword and group ends, the
@@ -125,22 +128,26 @@ and times are those of the Verilator build on the RTL.
 ============================ ========= ======= ========================= =========================
 Run                          Cycles    Time    Figures                   Covers
 ============================ ========= ======= ========================= =========================
-``+test=workload``           25,631    0.5 s   codeword_cycles,          throughput, latencies,
+``+test=workload``           25,631    0.4 s   codeword_cycles,          throughput, latencies,
                                                fail_latency_cycles,      power activity
                                                verdict_latency_cycles
-``+test=mbist``              146,930   2.0 s   mbist_cycles              R7, R3, R4
-``+test=resets``             76,104    1.1 s                             R1
-``+test=tap_resets``         80,841    0.7 s                             R1, R2
-``+test=memory_clear``       56,442    0.8 s                             R3
-``+test=mbist_fence``        58,206    1.0 s                             R4
-``+test=secded``             35,203    0.3 s                             R5, saturation
+``+test=mbist``              156,893   2.2 s   mbist_cycles              R7, R3, R4, open cells,
+                                                                         cut-short run
+``+test=resets``             76,104    0.9 s                             R1
+``+test=tap_resets``         96,802    1.6 s                             R1, R2, Pause-DR,
+                                                                         TRST after a start
+``+test=memory_clear``       68,679    0.7 s                             R3, full fail logs
+``+test=mbist_fence``        58,206    0.9 s                             R4
+``+test=secded``             35,203    0.7 s                             R5, saturation
 ``+test=records +seed=7``    24,745    0.4 s                             R6, log drain
-``+test=pages``              50,143    0.5 s                             page shadows, bank swap,
-                                                                         entry writes
-``+test=limits``             52,808    0.7 s                             8 and 4,095 beats,
+``+test=pages``              50,300    0.7 s                             page shadows, bank swap,
+                                                                         entry writes, one-beat
+                                                                         pages
+``+test=limits``             52,808    0.8 s                             8 and 4,095 beats,
                                                                          overflow, saturation
-``+test=clear``              70,856    0.8 s                             clear in flight, MBIST
-                                                                         race
+``+test=clear``              97,718    1.4 s                             clear in flight, dense
+                                                                         clear, repeated request,
+                                                                         MBIST race
 ``+test=registers``          30,248    0.3 s                             map, strobes, errors
 ============================ ========= ======= ========================= =========================
 
@@ -169,12 +176,21 @@ A page then checks that the tallies start from zero. Next, sixteen macros
 each get one fault (stuck-at 0 and 1, stuck-open, AND and OR bridges between
 bits and between words) and MBIST is started from the TAP. A second start from
 APB and one from the TAP, 14,000 cycles in, must be ignored; a restart would
-end past 30,000 cycles. Then six faults in five macros, two of them in one
-macro where the later address fails first in march order, run with an APB and
-a TAP start close together, and only one run may follow. After each run the
-macro, address and bit of every failing macro are compared with the March
-model over APB (MBIST_FAIL, MBIST_RESULT) and over the TAP (MBIST_STATUS).
-A core reset at the end must clear the results.
+end past 30,000 cycles. An APB start is then cut short by a core reset 7,000
+cycles in, which leaves the sequencers in mid-march. Next, faults in eight
+macros run with an APB and a TAP start close together, and only one run may
+follow. Two of the faults sit in one macro where the later address fails first
+in march order, and each column tally has two open cells in one word, on an
+even and an odd bit. After each run the macro, address and bit of every
+failing macro are compared with the March model over APB (MBIST_FAIL,
+MBIST_RESULT) and over the TAP (MBIST_STATUS).
+
+After the last run, the first register read of each column tally's faulty
+word must return, in its open cells, the bits of the march's last read. That
+read is of the last word when the final element runs up and of word 0 when it
+runs down, and the two give opposite bits on the even and the odd cell, so
+either passes while a further read of the cleared macro after the march would
+not. A core reset at the end must clear the results.
 
 4.3 resets
 ----------
@@ -201,17 +217,24 @@ count: IDCODE is read right away. BYPASS, the capture of the instruction
 register and every unlisted code are checked. TRST is then asserted before
 each of the 16 ``tck`` periods of an MBIST start (instruction and data scan),
 with ``tck`` stopped during and after it; MBIST must not start when TRST comes
-before Update-DR and must start when it comes a full period later. Last, a
+before Update-DR and must start when it comes a full period later. Next, a
 core reset is asserted in each ``tck`` period of the data scan. A start well
 after the release must run, and a start that came before the reset must not
 run again after it.
 
+Scans that wait in Pause-IR and Pause-DR then read IDCODE and BYPASS, and an
+MBIST start reaches Update-DR from Exit2-DR. This start leaves the start
+toggle set, which TRST clears. TRST is then asserted alone with traffic
+running: MBIST must not start, and the lanes are checked without any window.
+
 4.5 memory_clear
 ----------------
 
-Entries of every kind are written with all-ones values over APB and bits of the
-fail logs are flipped through the fault table. After a core reset every one of
-them reads zero, and a page over the same entries counts from zero. The run
+A page of 256 failing codewords of 8 beats first fills every fail-log entry
+with a record. Entries of every kind are then written with all-ones values
+over APB and bits of the fail logs are flipped through the fault table. After
+a core reset every one of them reads zero, fail-log entries 0, 1, 3 and 255
+included, and a page over the same entries counts from zero. The run
 then writes the entries again and clears every group at once with CLEAR.
 
 4.6 mbist_fence
@@ -253,8 +276,13 @@ partial codeword, ended by the next page start, must still use its own page's
 limit, step and bank. CW_LEN below 8 is stored as 8, a zero seed loads 1,
 page starts without ``exp_valid`` are ignored and codewords past the fourth
 skip the retry histogram. Retry bank 1 is cleared while bank 0 is in use and
-then taken back into use from zero. Last, register writes go to an error-bin
+then taken back into use from zero. Register writes then go to an error-bin
 entry and a retry entry while updates hit them.
+
+Last, 30 one-beat pages back to back end a codeword in every cycle, and
+their masks and verdicts must be exact. Pages this short may lose tally and
+histogram updates, so the run ends after them without reading the lane
+state back.
 
 4.10 limits
 -----------
@@ -272,8 +300,16 @@ and every record kept leaves once ``rec_ready`` rises.
 
 Each of the groups 0 to 3 and then group 5 is cleared under full-rate traffic.
 Every read-back entry must hold exactly the updates that entered after its
-own clear write, so that an update in flight cannot undo the clear. A second
-clear request while one runs must be ignored. The fail logs are cleared with
+own clear write, so that an update in flight cannot undo the clear.
+
+Retry bank 0 is then filled in every entry by pages of four codewords of 8
+beats over all 64 steps, and cleared under pages of 20 to 32 beats, whose
+retry updates take the macro port from the clear about once in eight cycles.
+Sixteen consecutive entries of each lane must hold exactly the updates that
+followed their own clear write. For each of the groups 0 to 3, a clear with
+the lanes idle is timed, and then one that is requested again a third of that
+time in. The second must end within 80 cycles of the first, because the
+repeated request is ignored. The fail logs are cleared with
 records waiting, and at most the two records of the output stage may still
 leave. Last, an SRAM write is started in eight timings around an MBIST start
 from the TAP: each transfer must end, with or without an error, and never
@@ -342,9 +378,18 @@ below, which a user of the block would expect.
   CORR_COUNT, UNCORR_COUNT, UNCORR_ADDR, LOG_COUNT and LOG_DROP is left
   unchecked, as is whether group 4 clears LOG_DROP.
 - A register read of a column-tally word neither corrects it nor counts it.
+- A clear that is requested again while it runs ends when a single one would.
+  The bench allows 80 cycles for the polling of STATUS.
+- An open cell returns the bit of its macro's previous read, as the macro
+  model makes it. MBIST reads nothing after the march's last read, so the
+  first register read after MBIST returns that read's bits in open cells.
 
 7 Limits of the Testbench
 =========================
+
+Pages shorter than 8 beats appear only at the end of the pages run, where
+their masks and verdicts are checked and their tally, histogram and counter
+updates are not.
 
 The 32-bit flip tallies and lane counters are not driven to saturation, which
 would take 2\ :sup:`32` beats. Misaligned APB addresses are not used.
@@ -352,3 +397,33 @@ would take 2\ :sup:`32` beats. Misaligned APB addresses are not used.
 all-ones start states to the sign-off gate-level runs. Records that a hold
 may drop are taken if they come and are not missed if they do not, so a
 design that drops them too early is not caught in those few cycles.
+
+8 Mutants
+=========
+
+The sign-off mutant check catches 28 of the 30 mutants drawn over all
+modules and 16 of the 20 drawn in control logic. The survivors are listed
+below, with the reason why no run can show them at the ports.
+
+=========================== ================================== ==============================================
+Place                       Change                             Reason
+=========================== ================================== ==============================================
+``fae_pkg``, saturating     CORR_COUNT wraps instead of        takes 2\ :sup:`32` corrected words, far more
+increment                   saturating                         than a run can make
+``fae_column_tally``,       column-tally update queue drops    the queue never fills with pages of 8 beats or
+queue push                  an update when full, even while    more, and shorter pages may lose updates
+                            one issues
+``fae_column_tally``,       the group's fall sum goes on       no group is open past 16,384 beats, so the
+group_fall_q                counting past 16,384 beats         next page start issues no update and reloads
+                                                               the sum
+``fae_mbist``, deep         the address keeps its value        every start loads address 0, and the address
+sequencer address           through a core reset               is used only while an element runs
+``fae_compare``,            beat_accepted ignores the core     its one user, the lane's column tally, is in
+beat_accepted               reset                              reset too, and the lane stops accepting beats
+                                                               from the second cycle of a reset
+``fae_retry_hist``,         the write data register loads      the write data cannot change while an access
+access_wdata_q              in every cycle without a request   waits, because the bridge takes no transfer
+                                                               until the access ends, and a core reset or
+                                                               MBIST cancels the access
+=========================== ================================== ==============================================
+

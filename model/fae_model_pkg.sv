@@ -234,6 +234,7 @@ package fae_model_pkg;
     int          loaded_addr [$];
     int          loaded_bit  [$];
     bit [63:0]   memory     [];
+    bit [63:0]   last_read;
 
     function new(int width_bits, int depth_words);
       width = width_bits;
@@ -338,6 +339,9 @@ package fae_model_pkg;
           if (element_read[element]) begin
             value = sensed(addr, previous);
             previous = value;
+            // Kept at every read, because Verilator 5.046 reads previous as
+            // 0 once the loops have ended
+            last_read = value & mask;
             difference = (value ^ background(addr, read_one[element])) & mask;
             if (difference != 0 && !failed) begin
               failed = 1'b1;
@@ -352,6 +356,15 @@ package fae_model_pkg;
           end
         end
       end
+    endfunction
+
+    // The zero pass that ends MBIST only writes, so the first functional
+    // read after it senses open cells as the last read of the march.
+    function bit [63:0] read_after_clear(int addr, bit [63:0] previous);
+      bit [63:0] mask;
+      mask = (width == 64) ? '1 : ((64'd1 << width) - 1);
+      foreach (memory[index]) memory[index] = '0;
+      return sensed(addr, previous) & mask;
     endfunction
   endclass
 
@@ -863,6 +876,8 @@ package fae_model_pkg;
     bit              mbist_either [MACROS];
     int              mbist_other_addr [MACROS];
     int              mbist_other_bit  [MACROS];
+    bit [63:0]       mbist_last_up   [MACROS];
+    bit [63:0]       mbist_last_down [MACROS];
 
     function new();
       randomizer = new();
@@ -1205,9 +1220,13 @@ package fae_model_pkg;
         mbist_either[macro] = 1'b0;
         mbist_addr[macro] = 0;
         mbist_bit[macro] = 0;
+        mbist_last_up[macro] = '0;
+        mbist_last_down[macro] = '0;
         if (!march[macro].has_faults()) continue;
         march[macro].run(1'b1, failed_up, addr_up, bit_up);
+        mbist_last_up[macro] = march[macro].last_read;
         march[macro].run(1'b0, failed_down, addr_down, bit_down);
+        mbist_last_down[macro] = march[macro].last_read;
         mbist_failed_macro[macro] = failed_up;
         mbist_addr[macro] = addr_up;
         mbist_bit[macro] = bit_up;
@@ -1218,6 +1237,12 @@ package fae_model_pkg;
         end
       end
       mbist_ran = 1'b1;
+    endfunction
+
+    // First read of an entry after MBIST, for a march whose last element
+    // ran up or down
+    function bit [63:0] read_after_mbist(int macro, int addr, bit last_up);
+      return march[macro].read_after_clear(addr, last_up ? mbist_last_up[macro] : mbist_last_down[macro]);
     endfunction
 
     function bit mbist_any_fail();
