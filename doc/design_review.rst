@@ -28,11 +28,11 @@ R1   ``core_rst_n`` alone after an odd number of  Serious  each end takes the ot
      waiting access is falsely ended, and                  during reset, PSLVERR while the core is in   TAP MBIST start, access in the first
      ``apb_rst_n`` alone creates a phantom access          reset, no PREADY in the bridge's reset,      cycle after release
                                                            40 ns minimum reset
-R2   TAP with a synchronous reset keeps a start   Serious  TAP state, instruction and update registers  bench ``+test=resets`` (TRST with tck
+R2   TAP with a synchronous reset keeps a start   Serious  TAP state, instruction and update registers  bench ``+test=tap_resets`` (TRST with tck
      bit that powers up set while tck is parked;           reset asynchronously by ``tap_rst_n``, out   stopped), four-state simulation of the
      a TRST synchronizer lags a host that drives           of the chains, held in ``test_mode``         final netlist
      TMS at once
-R3   nothing cleared the tally macros, which      Serious  ``fae_mem_clear`` zeroes every macro after   bench ``+test=clear``; gate-level runs
+R3   nothing cleared the tally macros, which      Serious  ``fae_mem_clear`` zeroes every macro after   bench ``+test=memory_clear``; gate-level runs
      power up unknown or all ones                          reset, MBIST ends with a zero pass, clear     from random and all-ones starts
                                                            on command
 R4   MBIST rewrote the fail log while its         Serious  an MBIST start holds the lanes, empties the   bench ``+test=mbist_fence``
@@ -40,7 +40,7 @@ R4   MBIST rewrote the fail log while its         Serious  an MBIST start holds 
      during MBIST forwarded March data                     record stream; lanes rearm at a page start
 R5   a SEC-DED double error was re-encoded with   Serious  an uncorrectable word is left unwritten,     bench ``+test=secded``
      fresh check bits and vanished                         counted, and its first address kept
-R6   ``rec_ready`` registered at the port         Serious  ``rec_ready`` drives the output register's   bench ``+test=record_ready``
+R6   ``rec_ready`` registered at the port         Serious  ``rec_ready`` drives the output register's   bench ``+test=records +seed=7``
      repeated or dropped records                           load enable, with one prefetched record
 R7   March C- with a constant background missed   Serious  background alternates with neighbouring      bench ``+test=mbist`` with stuck-at,
      stuck-open cells and bridges                          bits and with address bit 0                  stuck-open and bridging faults
@@ -64,8 +64,8 @@ step, index and bank must travel with the    Minor    shadowed at page start, ca
 codeword-end event                                    event; swap only at a page start
 register write overwritten by an update in   Minor    register writes go through the update        bench ``+test=pages``
 flight                                                pipeline
-16-bit error count wraps past 4,095 beats    Minor    codeword length 8 to 4,095, counts saturate  bench ``+test=pages``
-log write and drain meet on one port         Minor    write, then drain, then register access      bench ``+test=record_ready``
+16-bit error count wraps past 4,095 beats    Minor    codeword length 8 to 4,095, counts saturate  bench ``+test=limits``
+log write and drain meet on one port         Minor    write, then drain, then register access      bench ``+test=records +seed=7``
 latency counted port to port                 Minor    4 cycles for masks, 6 for verdicts           bench figures ``fail_latency_cycles`` and
                                                                                                    ``verdict_latency_cycles``
 SEC-DED decode and add in one RVT cycle      Minor    decode has a stage of its own                placed timing
@@ -90,12 +90,30 @@ S1   back-to-back pages with limits 100 then 40:  Serious  the ECC limit travels
 S2   a commanded clear of entry 100 during an     Serious  clear writes are operations of the update    bench ``+test=clear``
      update in flight left the old count plus              pipeline, ordered with updates
      the update
-S3   a TAP MBIST start discarded a pending APB    Serious  an SRAM access pending at an MBIST start or  bench ``+test=mbist_fence``
+S3   a TAP MBIST start discarded a pending APB    Serious  an SRAM access pending at an MBIST start or  bench ``+test=clear``
      SRAM write, so PREADY never came                      arriving during MBIST ends with PSLVERR
 S4   a 15 ns core reset ended as the bridge       Serious  minimum reset 40 ns, covering both           bench ``+test=resets``
      toggle cleared, so a phantom access ran;              synchronizers; the TAP keeps no
      the TAP could wait forever for an ack                 acknowledge state
-S5   ``tap_rst_n`` clears the start toggle, and   Serious  start toggle delayed two core flops more     bench ``+test=resets``
+S5   ``tap_rst_n`` clears the start toggle, and   Serious  start toggle delayed two core flops more     bench ``+test=tap_resets``, formal proof
      the core could see the edge before the                than the synchronized TAP reset, edge
      reset, starting MBIST                                 detector held during it
+==== ============================================ ======== ============================================ =========================================
+
+1.3 Found during design
+-----------------------
+
+The cases below were found while the units were written and tested, and are
+listed with the same columns.
+
+==== ============================================ ======== ============================================ =========================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ =========================================
+D1   nine one-beat pages back to back overflow    Minor    the specification requires pages of 8 beats  bench ``+test=pages`` (30 one-beat pages,
+     the four-entry update queues and lose                 or more, which send at most two updates in   masks and verdicts checked)
+     tally and histogram updates                           8 beats; shorter pages keep masks and
+                                                           verdicts
+D2   an APB transfer whose setup phase falls in   Minor    the bridge starts a transfer on            bench ``+test=resets``
+     the bridge's reset would never complete               ``apb_psel``, so ``apb_penable`` is unread
+                                                           and listed as such for sign-off
 ==== ============================================ ======== ============================================ =========================================
