@@ -161,17 +161,19 @@ if {$fae_mode eq "shift"} {
     set_input_delay {*}$core_at -max $scan_in_budget [get_ports $resets]
     set_input_delay {*}$core_at -min 0               [get_ports $resets]
 
-    set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
-        -filter "lib_pin_name == D"]
+    foreach to $clock_ports {
+        set data_pins($to) [get_pins -of_objects [all_registers -clock $to -edge_triggered] \
+            -filter "lib_pin_name == D"]
+    }
     foreach from $clock_ports {
         foreach to $clock_ports {
             if {$from eq $to} {
                 continue
             }
-            # Shift: scan_en selects SI, so no scan flop captures its D pin and
-            # a hold check on D from another clock's tree is false. Chain hops
+            # Shift: scan_en selects SI, so no flop captures its D pin and a
+            # hold check on D from another clock's tree is false. Chain hops
             # between clocks (SI pins and lockup latches) stay timed.
-            set_false_path -hold -from [get_clocks $from] -through $scan_data_pins -to [get_clocks $to]
+            set_false_path -hold -from [get_clocks $from] -to $data_pins($to)
         }
     }
 } else {
