@@ -20,85 +20,169 @@ named by their plusargs and described in the FAE Verification Plan.
 
 The findings of the first review are listed below.
 
-==== ============================================ ======== ============================================ =========================================
-No.  Failing case                                 Severity Fix                                          Covered by
-==== ============================================ ======== ============================================ =========================================
-R1   ``core_rst_n`` alone after an odd number of  Serious  each end takes the other reset through its   bench ``+test=resets``: each reset in
-     APB accesses reruns the last access; a               own synchronizer, edge detectors load        each cycle of an APB transfer and of a
-     waiting access is falsely ended, and                  during reset, PSLVERR while the core is in   TAP MBIST start, access in the first
-     ``apb_rst_n`` alone creates a phantom access          reset, no PREADY in the bridge's reset,      cycle after release
-                                                           40 ns minimum reset
-R2   TAP with a synchronous reset keeps a start   Serious  TAP state, instruction and update registers  bench ``+test=tap_resets`` (TRST with tck
-     bit that powers up set while tck is parked;           reset asynchronously by ``tap_rst_n``, out   stopped), four-state simulation of the
-     a TRST synchronizer lags a host that drives           of the chains, held in ``test_mode``         final netlist
-     TMS at once
-R3   nothing cleared the tally macros, which      Serious  ``fae_mem_clear`` zeroes every macro after   bench ``+test=memory_clear``; gate-level runs
-     power up unknown or all ones                          reset, MBIST ends with a zero pass, clear     from random and all-ones starts
-                                                           on command
-R4   MBIST rewrote the fail log while its         Serious  an MBIST start holds the lanes, empties the   bench ``+test=mbist_fence``
-     pointers still counted records, and traffic           logs, drops updates in flight and the
-     during MBIST forwarded March data                     record stream; lanes rearm at a page start
-R5   a SEC-DED double error was re-encoded with   Serious  an uncorrectable word is left unwritten,     bench ``+test=secded``
-     fresh check bits and vanished                         counted, and its first address kept
-R6   ``rec_ready`` registered at the port         Serious  ``rec_ready`` drives the output register's   bench ``+test=records +seed=7``
-     repeated or dropped records                           load enable, with one prefetched record
-R7   March C- with a constant background missed   Serious  background alternates with neighbouring      bench ``+test=mbist`` with stuck-at,
-     stuck-open cells and bridges                          bits and with address bit 0                  stuck-open and bridging faults
-R8   the lane rule and floorplan worked only at   Serious  LANES nearest 78,000 cells within sign-off's  first synthesis count in the run record,
-     4 lanes                                               capacity; fold the rows at 3 or 2 lanes      outline check at RTL freeze
-R9   TDO could not meet 8 ns in scan shift        Serious  TAP budgets bind in func, capture and mbist  sign-off timing in every mode
-                                                           only; the shift SDC excepts ``tap_tdo``
-R10  the histogram macros of lanes 1 and 2        Serious  lanes 2 and 3 mirrored, several source       sign-off IR check with the bump map
-     stacked into an IR hot spot (3.2% drop)               points under each bump pad, bumps over the
-                                                           middle macro rows
-==== ============================================ ======== ============================================ =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``core_rst_n`` alone after an odd number of APB accesses reruns the last access; a waiting access is falsely ended, and ``apb_rst_n`` alone creates a phantom access
+     - Serious
+     - each end takes the other reset through its own synchronizer, edge detectors load during reset, PSLVERR while the core is in reset, no PREADY in the bridge's reset, 40 ns minimum reset
+     - bench ``+test=resets``: each reset in each cycle of an APB transfer and of a TAP MBIST start, access in the first cycle after release; formal proof of the APB request crossing
+   * - R2
+     - TAP with a synchronous reset keeps a start bit that powers up set while tck is parked; a TRST synchronizer lags a host that drives TMS at once
+     - Serious
+     - TAP state, instruction and update registers reset asynchronously by ``tap_rst_n``, out of the chains, held in ``test_mode``
+     - bench ``+test=tap_resets`` (TRST with tck stopped), four-state simulation of the final netlist
+   * - R3
+     - nothing cleared the tally macros, which power up unknown or all ones
+     - Serious
+     - ``fae_mem_clear`` zeroes every macro after reset, MBIST ends with a zero pass, clear on command
+     - bench ``+test=memory_clear``; gate-level runs from random and all-ones starts
+   * - R4
+     - MBIST rewrote the fail log while its pointers still counted records, and traffic during MBIST forwarded March data
+     - Serious
+     - an MBIST start holds the lanes, empties the logs, drops updates in flight and the record stream; lanes rearm at a page start
+     - bench ``+test=mbist_fence``
+   * - R5
+     - a SEC-DED double error was re-encoded with fresh check bits and vanished
+     - Serious
+     - an uncorrectable word is left unwritten, counted, and its first address kept
+     - bench ``+test=secded``
+   * - R6
+     - ``rec_ready`` registered at the port repeated or dropped records
+     - Serious
+     - ``rec_ready`` drives the output register's load enable, with one prefetched record
+     - bench ``+test=records +seed=7``
+   * - R7
+     - March C- with a constant background missed stuck-open cells and bridges
+     - Serious
+     - background alternates with neighbouring bits and with address bit 0
+     - bench ``+test=mbist`` with stuck-at, stuck-open and bridging faults
+   * - R8
+     - the lane rule and floorplan worked only at 4 lanes
+     - Serious
+     - LANES nearest 78,000 cells within sign-off's capacity; fold the rows at 3 or 2 lanes
+     - first synthesis count in the run record, outline check at RTL freeze
+   * - R9
+     - TDO could not meet 8 ns in scan shift
+     - Serious
+     - TAP budgets bind in func, capture and mbist only; the shift SDC excepts ``tap_tdo``
+     - sign-off timing in every mode
+   * - R10
+     - the histogram macros of lanes 1 and 2 stacked into an IR hot spot (3.2% drop)
+     - Serious
+     - lanes 2 and 3 mirrored, several source points under each bump pad, bumps over the middle macro rows
+     - sign-off IR check with the bump map
 
 The minor findings are listed below.
 
-============================================ ======== ============================================ =========================================
-Failing case                                 Severity Fix                                          Covered by
-============================================ ======== ============================================ =========================================
-per-lane copies of equal registers merged    Minor    registers kept apart per lane                placed timing of the mask path to lanes 2
-by flat synthesis                                                                                  and 3
-step, index and bank must travel with the    Minor    shadowed at page start, carried with the     bench ``+test=pages``
-codeword-end event                                    event; swap only at a page start
-register write overwritten by an update in   Minor    register writes go through the update        bench ``+test=pages``
-flight                                                pipeline
-16-bit error count wraps past 4,095 beats    Minor    codeword length 8 to 4,095, counts saturate  bench ``+test=limits``
-log write and drain meet on one port         Minor    write, then drain, then register access      bench ``+test=records +seed=7``
-latency counted port to port                 Minor    4 cycles for masks, 6 for verdicts           bench figures ``fail_latency_cycles`` and
-                                                                                                   ``verdict_latency_cycles``
-SEC-DED decode and add in one RVT cycle      Minor    decode has a stage of its own                placed timing
-turned macros' M4 stripes parallel to M5     Minor    M6 straps across them under 4 um pitch       sign-off grid and macros checks
-macro input hold needs buffers               Minor    macro clock pins on the register tree        hold-buffer area measure (under 7%)
-pockets behind the short macros              Minor    placement blockages                          floorplan check in CI
-asynchronous reset assertion untimed         Minor    core and APB resets assert and release       sign-off crossings check
-                                                      through their synchronizers
-============================================ ======== ============================================ =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - per-lane copies of equal registers merged
+     - Minor
+     - registers kept apart per lane
+     - placed timing of the mask path to lanes 2
+   * - by flat synthesis
+     - 
+     - 
+     - and 3
+   * - step, index and bank must travel with the
+     - Minor
+     - shadowed at page start, carried with the
+     - bench ``+test=pages``
+   * - codeword-end event
+     - 
+     - event; swap only at a page start
+     - 
+   * - register write overwritten by an update in
+     - Minor
+     - register writes go through the update
+     - bench ``+test=pages``
+   * - flight
+     - 
+     - pipeline
+     - 
+   * - 16-bit error count wraps past 4,095 beats
+     - Minor
+     - codeword length 8 to 4,095, counts saturate
+     - bench ``+test=limits``
+   * - log write and drain meet on one port
+     - Minor
+     - write, then drain, then register access
+     - bench ``+test=records +seed=7``
+   * - latency counted port to port
+     - Minor
+     - 4 cycles for masks, 6 for verdicts
+     - bench figures ``fail_latency_cycles`` and ``verdict_latency_cycles``
+   * - SEC-DED decode and add in one RVT cycle
+     - Minor
+     - decode has a stage of its own
+     - placed timing
+   * - turned macros' M4 stripes parallel to M5
+     - Minor
+     - M6 straps across them under 4 um pitch
+     - sign-off grid and macros checks
+   * - macro input hold needs buffers
+     - Minor
+     - macro clock pins on the register tree
+     - hold-buffer area measure (under 7%)
+   * - pockets behind the short macros
+     - Minor
+     - placement blockages
+     - floorplan check in CI
+   * - asynchronous reset assertion untimed
+     - Minor
+     - core and APB resets assert and release through their synchronizers
+     - sign-off crossings check
 
 1.2 Second review
 -----------------
 
 The cases of the second review are listed below.
 
-==== ============================================ ======== ============================================ =========================================
-No.  Failing case                                 Severity Fix                                          Covered by
-==== ============================================ ======== ============================================ =========================================
-S1   back-to-back pages with limits 100 then 40:  Serious  the ECC limit travels with the codeword-end  bench ``+test=pages``
-     the last codeword of the first page (60               event, like step, index and bank
-     errors) was judged against 40
-S2   a commanded clear of entry 100 during an     Serious  clear writes are operations of the update    bench ``+test=clear``
-     update in flight left the old count plus              pipeline, ordered with updates
-     the update
-S3   a TAP MBIST start discarded a pending APB    Serious  an SRAM access pending at an MBIST start or  bench ``+test=clear``
-     SRAM write, so PREADY never came                      arriving during MBIST ends with PSLVERR
-S4   a 15 ns core reset ended as the bridge       Serious  minimum reset 40 ns, covering both           bench ``+test=resets``
-     toggle cleared, so a phantom access ran;              synchronizers; the TAP keeps no
-     the TAP could wait forever for an ack                 acknowledge state
-S5   ``tap_rst_n`` clears the start toggle, and   Serious  start toggle delayed two core flops more     bench ``+test=tap_resets``, formal proof
-     the core could see the edge before the                than the synchronized TAP reset, edge
-     reset, starting MBIST                                 detector held during it
-==== ============================================ ======== ============================================ =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - back-to-back pages with limits 100 then 40: the last codeword of the first page (60 errors) was judged against 40
+     - Serious
+     - the ECC limit travels with the codeword-end event, like step, index and bank
+     - bench ``+test=pages``
+   * - S2
+     - a commanded clear of entry 100 during an update in flight left the old count plus the update
+     - Serious
+     - clear writes are operations of the update pipeline, ordered with updates
+     - bench ``+test=clear``
+   * - S3
+     - a TAP MBIST start discarded a pending APB SRAM write, so PREADY never came
+     - Serious
+     - an SRAM access pending at an MBIST start or arriving during MBIST ends with PSLVERR
+     - bench ``+test=clear``
+   * - S4
+     - a 15 ns core reset ended as the bridge toggle cleared, so a phantom access ran; the TAP could wait forever for an ack
+     - Serious
+     - minimum reset 40 ns, covering both synchronizers; the TAP keeps no acknowledge state
+     - bench ``+test=resets``
+   * - S5
+     - ``tap_rst_n`` clears the start toggle, and the core could see the edge before the reset, starting MBIST
+     - Serious
+     - start toggle delayed two core flops more than the synchronized TAP reset, edge detector held during it
+     - bench ``+test=tap_resets``, formal proof
 
 1.3 Found during design
 -----------------------
@@ -106,14 +190,26 @@ S5   ``tap_rst_n`` clears the start toggle, and   Serious  start toggle delayed 
 The cases below were found while the units were written and tested, and are
 listed with the same columns.
 
-==== ============================================ ======== ============================================ =========================================
-No.  Failing case                                 Severity Fix                                          Covered by
-==== ============================================ ======== ============================================ =========================================
-D1   nine one-beat pages back to back overflow    Minor    the specification requires pages of 8 beats  bench ``+test=pages`` (30 one-beat pages,
-     the four-entry update queues and lose                 or more, which send at most two updates in   masks and verdicts checked)
-     tally and histogram updates                           8 beats; shorter pages keep masks and
-                                                           verdicts
-D2   an APB transfer whose setup phase falls in   Minor    the bridge starts a transfer on            bench ``+test=resets``
-     the bridge's reset would never complete               ``apb_psel``, so ``apb_penable`` is unread
-                                                           and listed as such for sign-off
-==== ============================================ ======== ============================================ =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - nine one-beat pages back to back overflow the four-entry update queues and lose tally and histogram updates
+     - Minor
+     - the specification requires pages of 8 beats or more, which send at most two updates in 8 beats; shorter pages keep masks and verdicts
+     - bench ``+test=pages`` (30 one-beat pages, masks and verdicts checked)
+   * - D2
+     - an APB transfer whose setup phase falls in the bridge's reset would never complete
+     - Minor
+     - the bridge starts a transfer on            be ``apb_psel``, so ``apb_penable`` is unread and listed as such for sign-off
+     - nch ``+test=resets``
+   * - D3
+     - the turned macros' M4 pins cannot be reached: a 24 nm pin on the north or south edge with an M1 to M4 obstruction behind it gave 2,336 shorts, one per macro signal pin
+     - Serious
+     - every macro keeps its own orientation (R0 or MY) and stands north to south in the macro columns of the specification, Section 7.2, reviewed again
+     - run 02 (5,160 router violations), the router violation count of every later run

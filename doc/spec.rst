@@ -95,14 +95,14 @@ more flops than the synchronized TAP reset, so that a toggle cleared by
 The minimum length of every reset is 40 ns. It is derived from the slowest
 chain that a reset must clear, the APB bridge's view of a core reset:
 
-============================================================ ==========
-Step                                                          Time
-============================================================ ==========
-core reset seen by the bridge (two apb_clk stages plus phase) 15 ns
-bridge request toggle cleared and resynchronized to core_clk  5 ns
-margin for the release through both synchronizers             20 ns
-minimum core_rst_n                                            40 ns
-============================================================ ==========
+============================================================== ==========
+Step                                                           Time
+============================================================== ==========
+core reset seen by the bridge (two apb_clk stages plus phase)  15 ns
+bridge request toggle cleared and resynchronized to core_clk   5 ns
+margin for the release through both synchronizers              20 ns
+minimum core_rst_n                                             40 ns
+============================================================== ==========
 
 The same 40 ns (eight apb_clk cycles, 60 core_clk cycles) covers
 ``apb_rst_n`` and the core's view of ``tap_rst_n``. A reset of one domain
@@ -198,37 +198,56 @@ The planned size is about 78,000 cells. ``LANES`` is set from the first
 synthesis to come nearest to it without passing what sign-off can take in one
 level (about 110,000 cells). The outline is derived from the cell area
 measured at that synthesis, plus 15% for the clock tree, repair and hold
-buffers, at 62% utilization with the 23,379 um2 of macros. The plan's
-estimate of 10,800 um2 of cells gives a core of about 55,100 um2, which is
-340 x 162 um (2.1:1). The outline is fixed at RTL freeze.
+buffers, at 62% utilization with the 23,379 um2 of macros. The first
+synthesis gave 10,282 um2 of cells (run 01), so the core is about
+(23,379 + 1.15 x 10,282) / 0.62 = 56,780 um2, which is 322 x 176 um (1.8:1)
+with the macro columns of Section 7.2. The outline is fixed at RTL freeze.
 
-7.2 Rows
---------
+7.2 Macro columns
+-----------------
 
-Each lane's five macros stand in one row, turned so that their 167 um and
-42 um sides run west to east and their pins face the lane's logic. Lanes 0
-and 1 have the 2048x39 in the west half, then the two retry banks, the error
-histogram and, at the east end, the fail log. Lanes 2 and 3 are mirrored, so
-that the histogram macros of lanes 1 and 2 do not stack into one hot spot. A
-row is 334.6 um of macros, which sets the core width at 340 um or more.
+The kit's macros have their pins on the west edge of their own outline, on
+M4, each a 24 nm square, and an obstruction on M1 to M4 over the whole
+outline. A pin can therefore be reached only along its M4 track from the side
+it faces. Turned by 90 degrees, the pin edge would face north or south, where
+the M4 track runs along the edge and a via from M5 lands on the obstruction
+(one short at each of the 2,336 macro signal pins, seen in layout). Every
+macro therefore keeps its own orientation, R0 with the pins facing west or
+MY with the pins facing east, and stands north to south.
 
-========================= =========================================================
-y (um, approx.)           Row
-========================= =========================================================
-141.7 to 162              lane 0 macros, pins facing south (north edge)
-101.3 to 141.7            logic of lanes 0 and 1; TAP, APB bridge, registers and
-                          MBIST at the north centre; randomizer at the west
-81 to 101.3               lane 1 macros, pins facing north
-60.7 to 81                lane 2 macros, pins facing south
-20.3 to 60.7              logic of lanes 2 and 3; record arbiter at the east
-0 to 20.3                 lane 3 macros, pins facing north (south edge)
-========================= =========================================================
+The lanes lie in four bands of 44 um from north (lane 0) to south (lane 3).
+The 42 um macros of the four lanes stack in four columns, one macro of each
+lane in its own band, so that a lane's logic meets its own retry banks, error
+histogram and fail log at its own height. The 2048x39 macros (166.6 um) span
+all four bands, two at the west and two at the east. Columns stand in pairs
+back to back, so that each pair shows its pins on both outer sides and every
+pin faces a logic channel. The columns from west to east are listed below.
 
-West and east pins lie along the two logic rows only. North pins cross the
-lane 0 macro row on M5 to M7. Macros carry a routing halo on their pin side
-and sit flush with the core edge, so that no row is shorter than the tap rule
-allows. The pockets behind the shorter macros open only away from the logic
-and get placement blockages.
+======= ======================== ======== ============== =========================
+Channel Column                   Width    Orientation    Pins face
+======= ======================== ======== ============== =========================
+west    lane 0 2048x39           20.33    R0             west channel
+        lane 1 2048x39           20.33    MY             channel 1
+1       retry bank 0 (4 lanes)   16.72    R0             channel 1
+        retry bank 1 (4 lanes)   16.72    MY             channel 2
+2       error histogram          8.36     R0             channel 2
+        fail log (4 lanes)       16.72    MY             channel 3
+3       lane 2 2048x39           20.33    R0             channel 3
+        lane 3 2048x39           20.33    MY             east channel
+east
+======= ======================== ======== ============== =========================
+
+The macros take 139.8 um of the width. The core is 176 um high (four bands
+of 44 um, which hold a 42 um macro each with its halo) and its width follows
+from the cell area at 62% utilization (Section 7.1), which gives about
+322 um (1.8:1). The five logic channels share the rest of the width.
+
+West pins (site data and the expected stream) and east pins (fail masks,
+verdicts and records) lie along the whole edge, each lane's bits at its own
+band. North pins (APB, TAP, clocks, resets and test) lie over the channels
+and cross the macro tops on M5 to M7. Macros carry a routing halo on their
+pin side. The strip left above each 2048x39 and between stacked macros gets a
+placement blockage.
 
 8 Power and Routing
 ===================
@@ -236,11 +255,10 @@ and get placement blockages.
 Signals use M1 to M7, and M8 and M9 are chip power. The grid has M1 and M2
 rails, M5 and M6 straps, and M7, M8 and M9 straps up to the bumps, which sit
 at a 50 um pitch for each rail, with at least one bump of each rail over each
-logic row and over the middle macro rows. The sign-off source points are
-several points on the straps under each bump pad. The turned macros have
-their M4 supply stripes running north to south, parallel to M5, so they join
-the grid through stacked vias to M6 straps laid across them at a pitch under
-4 um.
+logic channel and over each pair of macro columns. The sign-off source points are
+several points on the straps under each bump pad. The macros' M4 supply
+stripes run west to east and join the grid through M5 straps laid across
+every column at a pitch under 4 um.
 
 The heaviest load is all lanes at full rate with half the bits failing,
 unless parallel MBIST draws more; both are measured. The limit of 3% static

@@ -5,13 +5,19 @@
 include = "signoff/fae.limits.toml"
 design  = "design.json"
 
+# Build folder and the layout stage whose DEF is judged; CI checks the
+# routed one
+[vars]
+build = "build/fae"
+stage = "final"
+
 # -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
 [files]
-synth = "build/fae/synth/fae.v"
-def   = "build/fae/final/fae.def"
-gds   = "build/fae/final/fae.gds"
+synth = "$build/synth/fae.v"
+def   = "$build/$stage/fae.def"
+gds   = "$build/final/fae.gds"
 
 # -----------------------------------------------------------------------------
 # Macros and their own models
