@@ -213,3 +213,34 @@ listed with the same columns.
      - Serious
      - every macro keeps its own orientation (R0 or MY) and stands north to south in the macro columns of the specification, Section 7.2, reviewed again
      - run 02 (5,160 router violations), the router violation count of every later run
+
+1.4 Review of the macro columns
+-------------------------------
+
+The macro columns of the specification, Section 7.2, were reviewed by a
+reviewer who had only the requirements and the plan. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 322 x 176 um gives 65.4%, not 62%: the scan flops add 1,376 um2 (18,876 x 0.073 um2) beyond the 15% allowance, the row grid snaps the core to 56,589 um2, and sign-off counts 236 um2 of taps
+     - Serious
+     - outline derived from the scan netlist with taps: 340 x 176 um
+     - utilization check of the final layout (own script and sign-off's figure)
+   * - C2
+     - the two retry banks faced opposite channels, so the bank select and the 64-bit data of the one-cycle accumulate loop crossed a 33 um column pair on M6 (10 to 20 ps on a path with 2 ps to spare)
+     - Minor
+     - error histogram and retry bank 0 form one pair, retry bank 1 and the fail log the next, so both banks face channel 2
+     - placed timing of the retry histogram
+   * - C3
+     - a bump of each rail over every column pair cannot be had at a 50 um pitch across nine stripes, and the chip sets the grid's offset
+     - Minor
+     - rule dropped; the drop is judged with the bump map at its worst offset
+     - sign-off IR check with the bump sources

@@ -196,12 +196,26 @@ fakeram7_256x32              8.36 x 42.00   1        4     1,404      1.2 mW eac
 
 The planned size is about 78,000 cells. ``LANES`` is set from the first
 synthesis to come nearest to it without passing what sign-off can take in one
-level (about 110,000 cells). The outline is derived from the cell area
-measured at that synthesis, plus 15% for the clock tree, repair and hold
-buffers, at 62% utilization with the 23,379 um2 of macros. The first
-synthesis gave 10,282 um2 of cells (run 01), so the core is about
-(23,379 + 1.15 x 10,282) / 0.62 = 56,780 um2, which is 322 x 176 um (1.8:1)
-with the macro columns of Section 7.2. The outline is fixed at RTL freeze.
+level (about 110,000 cells). The first synthesis gave 72,724 cells with
+``LANES`` = 4 (run 01).
+
+The outline is derived from the cell area of the scan netlist at 62%
+utilization, counting the macros and the tap cells as sign-off does:
+
+================================================== ===========
+Item                                               um2
+================================================== ===========
+cells after synthesis (run 01)                     10,282
+scan flops in place of plain ones (18,876 x 0.073) 1,376
+clock tree, repair and hold buffers (15%)          1,749
+tap and end cells                                  236
+SRAM macros                                        23,379
+total placed area                                  37,022
+core at 62%                                        59,713
+================================================== ===========
+
+The core is 340 x 176 um (1.93:1), 176 um high for the four lane bands of
+Section 7.2. The outline is fixed at RTL freeze.
 
 7.2 Macro columns
 -----------------
@@ -228,24 +242,28 @@ Channel Column                   Width    Orientation    Pins face
 ======= ======================== ======== ============== =========================
 west    lane 0 2048x39           20.33    R0             west channel
         lane 1 2048x39           20.33    MY             channel 1
-1       retry bank 0 (4 lanes)   16.72    R0             channel 1
-        retry bank 1 (4 lanes)   16.72    MY             channel 2
-2       error histogram          8.36     R0             channel 2
-        fail log (4 lanes)       16.72    MY             channel 3
+1       error histogram          8.36     R0             channel 1
+        retry bank 0             16.72    MY             channel 2
+2       retry bank 1             16.72    R0             channel 2
+        fail log                 16.72    MY             channel 3
 3       lane 2 2048x39           20.33    R0             channel 3
         lane 3 2048x39           20.33    MY             east channel
 east
 ======= ======================== ======== ============== =========================
 
+Both retry banks face channel 2, so that the bank select and the accumulate
+register of the retry histogram's one-cycle loop reach either bank without
+crossing a column.
+
 The macros take 139.8 um of the width. The core is 176 um high (four bands
-of 44 um, which hold a 42 um macro each with its halo) and its width follows
-from the cell area at 62% utilization (Section 7.1), which gives about
-322 um (1.8:1). The five logic channels share the rest of the width.
+of 44 um, which hold a 42 um macro each with its halo) and 340 um wide
+(Section 7.1), and the five logic channels share the other 200 um. Wires
+cross the columns west to east on M6 and north to south on M5 and M7, since
+the macros block M1 to M4.
 
 West pins (site data and the expected stream) and east pins (fail masks,
 verdicts and records) lie along the whole edge, each lane's bits at its own
-band. North pins (APB, TAP, clocks, resets and test) lie over the channels
-and cross the macro tops on M5 to M7. Macros carry a routing halo on their
+band. North pins (APB, TAP, clocks, resets and test) lie over the channels. Macros carry a routing halo on their
 pin side. The strip left above each 2048x39 and between stacked macros gets a
 placement blockage.
 
@@ -254,9 +272,10 @@ placement blockage.
 
 Signals use M1 to M7, and M8 and M9 are chip power. The grid has M1 and M2
 rails, M5 and M6 straps, and M7, M8 and M9 straps up to the bumps, which sit
-at a 50 um pitch for each rail, with at least one bump of each rail over each
-logic channel and over each pair of macro columns. The sign-off source points are
-several points on the straps under each bump pad. The macros' M4 supply
+at a 50 um pitch for each rail. The chip sets the offset of the bump grid, so
+the drop is judged with the bump map placed at its worst offset over the
+densest macro columns. The sign-off source points are several points on the
+straps under each bump pad. The macros' M4 supply
 stripes run west to east and join the grid through M5 straps laid across
 every column at a pitch under 4 um.
 
