@@ -22,7 +22,23 @@ module fae_reset_sync (
     .q   (synced_n)
   );
 
-  // Scan controls the reset from the port
-  assign rst_out_n = test_mode ? rst_in_n : synced_n;
+  // Scan bypass
+  // The bypass is built from kit cells, because synthesis merged a plain
+  // mux into the reset logic of every flop with a redundant term that kept
+  // the port reaching them with test_mode held at 0.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (synced_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

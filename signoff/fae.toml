@@ -144,3 +144,66 @@ reason = "lockup latches where a scan chain changes clock"
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the bridge starts a transfer at its setup phase on apb_psel, so a transfer whose setup fell in the bridge reset still completes, and the access strobe adds nothing"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.stage_q", "u_apb_bridge.u_core_reset_sync.u_sync.stage_q"]
+modes  = ["func", "mbist"]
+reason = "asynchronous reset port, asserted and released through a two-stage synchronizer in each domain it reaches"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset.u_sync.stage_q", "u_apb_bridge.u_apb_reset_sync.u_sync.stage_q"]
+modes  = ["func", "mbist"]
+reason = "asynchronous reset port, asserted and released through a two-stage synchronizer in each domain it reaches"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tap_rst_n"]
+to     = ["u_tap.u_tap_reset_sync.u_sync.stage_q"]
+modes  = ["func", "mbist"]
+reason = "the core's view of TRST goes through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["tap_rst_n"]
+to     = ["u_tap.instruction_q", "u_tap.start_toggle_q", "u_tap.state_q", "u_tap.tdo_q"]
+reason = "TRST clears the TAP asynchronously without tck; at its release the TAP rests in Test-Logic-Reset, where no register but the state changes and any next state is a legal 1149.1 one"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["capture"]
+reason = "in test mode the tester drives the resets through the bypass as static inputs of the capture cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q", "u_mbist.busy_q", "u_mbist.done_q", "u_tap.start_toggle_q"]
+reason = "request and acknowledge levels, MBIST status and the TAP start toggle cross through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_write_q", "u_apb_bridge.held_addr_q", "u_apb_bridge.held_wdata_q", "u_apb_bridge.held_strb_q"]
+reason = "the request fields hold from the request until its acknowledge and are taken in core_clk once the synchronized request shows"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_rdata_q", "u_apb_bridge.response_error_q"]
+reason = "the response holds from the acknowledge until the request falls and is taken in apb_clk once the synchronized acknowledge shows"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.failed_q", "u_mbist.g_macro[*].result_fail_q", "u_mbist.g_macro[*].result_address_q", "u_mbist.g_macro[*].result_bit_q"]
+to     = ["u_tap.data_shift_q"]
+reason = "the results hold while MBIST is done and not busy, and Capture-DR takes them only when the synchronized done is 1 and busy 0"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_tap.*"]
+to     = ["scan_out"]
+reason = "a scan output carries its chain only in shift, where every clock port takes the one tester clock"
