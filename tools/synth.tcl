@@ -45,6 +45,14 @@ if {[llength $clock_gates]} {
 }
 puts "synth: [llength $clock_gates] clock gates kept as instantiated"
 
+# The reset bypass of each reset synchronizer stays as two cells, so that
+# case analysis on test_mode cuts the port from the registers.
+set bypass_cells [get_cells -hierarchical -filter "full_name =~ *u_bypass*"]
+if {[llength $bypass_cells]} {
+    set_dont_touch $bypass_cells
+}
+puts "synth: [llength $bypass_cells] reset bypass cells kept as instantiated"
+
 # -----------------------------------------------------------------------------
 # Constraints and build
 # -----------------------------------------------------------------------------
