@@ -37,6 +37,7 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS),\
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz)
 
 LIBS_SS    := $(call corner_libs,SS)
+LIBS_TT    := $(call corner_libs,TT)
 LIBS_FF    := $(call corner_libs,FF)
 MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 
@@ -65,6 +66,7 @@ export FAE_SDC        = $(FLOW_SDC)
 export FAE_DONT_USE   = $(FLOW_DONT_USE)
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -83,7 +85,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route final
 
-.PHONY: all synth $(STAGES) gds picture early check-floorplan clean FORCE
+.PHONY: all synth $(STAGES) gds timing handoff picture early check-floorplan bump-sources clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -152,6 +154,54 @@ define merge_gds
 endef
 
 # -----------------------------------------------------------------------------
+# Final timing by mode
+# -----------------------------------------------------------------------------
+# One session a mode on the extracted layout, at the slow and fast corners
+timing: $(MODES:%=$(BUILD)/reports/timing.%.wns.rpt)
+
+$(MODES:%=$(BUILD)/reports/timing.%.wns.rpt): $(BUILD)/reports/timing.%.wns.rpt: \
+    $(BUILD)/final/$(TOP).odb $(SDC) flow/timing.tcl
+	$(call run_timing,$*)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Timing views and parasitics come one corner a session, from the functional
+# SDC without its port drivers. The abstract comes with the SS session.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+VIEW_SDC        := $(HANDOFF)/view_sdc/fae.sdc $(HANDOFF)/view_sdc/$(notdir $(FLOW_SDC))
+
+handoff: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib) $(HANDOFF)/$(TOP).lef \
+    $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(SDC:constraints/%=$(HANDOFF)/sdc/%)
+	@ls -l $(HANDOFF) $(HANDOFF)/sdc
+
+$(HANDOFF)/view_sdc/fae.sdc: constraints/fae.sdc
+	@mkdir -p $(dir $@)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+$(HANDOFF)/view_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib): $(HANDOFF)/$(TOP).%.lib: \
+    $(BUILD)/final/$(TOP).odb $(VIEW_SDC) flow/handoff.tcl
+	$(call run_handoff,$*)
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP).SS.lib
+	@test -f $@
+
+$(HANDOFF)/$(TOP).v: $(BUILD)/final/$(TOP).odb
+	cp $(BUILD)/final/$(TOP).v $@
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	cp $< $@
+
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# -----------------------------------------------------------------------------
 # Views and checks
 # -----------------------------------------------------------------------------
 PICTURE_DEF ?= $(BUILD)/place/$(TOP).def
@@ -161,12 +211,20 @@ picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	FAE_DEF=$(PICTURE_DEF) FAE_PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(PICTURE) -colors 64 $(PICTURE)
+	@ls -l $(PICTURE)
 
 EARLY_DEF ?= $(BUILD)/place/$(TOP).def
 EARLY_OUT ?= $(BUILD)/early
 
 early: $(EARLY_DEF)
 	signoff run signoff/fae.toml -j $(THREADS) --early $(EARLY_DEF) --out $(EARLY_OUT)
+
+BUMP_DEF     ?= $(BUILD)/pdn/$(TOP).def
+BUMP_SOURCES ?= signoff/fae_bumps.toml
+
+bump-sources: $(BUMP_DEF)
+	FAE_DEF=$(BUMP_DEF) FAE_SOURCES=$(BUMP_SOURCES) openroad -exit -no_splash scripts/bump_sources.tcl
 
 CHECK_DEF ?= $(BUILD)/place/$(TOP).def
 
@@ -175,3 +233,5 @@ check-floorplan: $(CHECK_DEF)
 
 clean:
 	rm -rf $(BUILD)
+
+include checks.mk

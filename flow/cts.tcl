@@ -120,16 +120,16 @@ foreach entry $macro_clocks {
 # -----------------------------------------------------------------------------
 # Port budgets now count from the mean arrival of the tree
 set ::clock_tree_built 1
-read_sdc $::env(FAE_SDC)
+fae_read_modes
 estimate_parasitics -placement
 report_clock_skew -setup > $fae_build/reports/cts.skew.rpt
 
 # -----------------------------------------------------------------------------
-# Timing repair at the slow and fast corners
+# Timing repair at the slow and fast corners, functional and shift
 # -----------------------------------------------------------------------------
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $fae(setup_margin)
+repair_timing -hold -hold_margin $fae(hold_margin)
 detailed_placement
 check_placement -verbose
 

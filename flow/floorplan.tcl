@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl: fae outline, macro rows, blockages and pins
+# floorplan.tcl: fae outline, macro columns, blockages and pins
 # =============================================================================
 source [file join [file dirname [info script]] lib.tcl]
 
@@ -19,12 +19,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width  [fae_microns [$site getWidth]]
 set row_height  [fae_microns [$site getHeight]]
-set core_width  [expr {$fae(core_sites) * $site_width}]
+set core_height [expr {$fae(lanes) * $fae(band_rows) * $row_height}]
 
-# Height from the synthesized cell area, grown for the clock tree, repair and
+# Width from the synthesized cell area, grown for the clock tree, repair and
 # hold buffers, at the target utilization with the macros. Flops count at the
-# size of their scan twins, which replace them before placement. A fixed row
-# count in the settings (from RTL freeze on) wins over it.
+# size of their scan twins, which replace them before placement.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[fae_block] getInsts] {
@@ -35,22 +34,22 @@ foreach inst [[fae_block] getInsts] {
             set master $twin
         }
     }
-    set area   [expr {[fae_microns [$master getWidth]] * [fae_microns [$master getHeight]]}]
+    set area [expr {[fae_microns [$master getWidth]] * [fae_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area * (1 + $fae(area_growth)) + $macro_area) / $fae(utilization)}]
-set rows      [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
-puts [format "fae: cells %.0f um2, macros %.0f um2, derived core %.1f x %.2f um (%d rows)" \
-    $cell_area $macro_area $core_width [expr {$rows * $row_height}] $rows]
-if {$fae(core_rows) ne ""} {
-    set rows $fae(core_rows)
+set core_area  [expr {($cell_area * (1 + $fae(area_growth)) + $macro_area) / $fae(utilization)}]
+set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+puts [format "fae: cells %.0f um2, macros %.0f um2, derived core %.2f x %.2f um" \
+    $cell_area $macro_area [expr {$core_sites * $site_width}] $core_height]
+if {$fae(core_sites) ne ""} {
+    set core_sites $fae(core_sites)
 }
-set core_height [expr {$rows * $row_height}]
-set margin      $fae(core_margin)
+set core_width [expr {$core_sites * $site_width}]
+set margin     $fae(core_margin)
 
 initialize_floorplan -site $fae(site) \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -61,15 +60,11 @@ set core_left   $margin
 set core_right  [expr {$margin + $core_width}]
 set core_bottom $margin
 set core_top    [expr {$margin + $core_height}]
+set band_height [expr {$fae(band_rows) * $row_height}]
 
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
-# Each lane's five macros form one row, turned so that their long sides run
-# west to east. A macro's pins lie on its west edge, so R90 turns them to face
-# south and R270 to face north. The tallest macro (2048x39) sits flush with
-# the core edge or the middle line, and the shorter ones line up with its pin
-# edge, which leaves a pocket behind each of them.
 set roles {}
 foreach inst [fae_macros] {
     set role [fae_macro_role $inst]
@@ -82,19 +77,31 @@ foreach inst [fae_macros] {
     dict set roles $role $inst
 }
 
-set lanes [llength $fae(macro_rows)]
-if {[dict size $roles] != 5 * $lanes} {
-    error "fae: found [dict size $roles] lane macros, the floorplan holds [expr {5 * $lanes}]"
+set planned 0
+foreach column $fae(macro_columns) {
+    incr planned [llength [lindex $column 1]]
+}
+if {[dict size $roles] != $planned} {
+    error "fae: found [dict size $roles] lane macros, the floorplan holds $planned"
 }
 
-# Turned sizes
-proc turned_size {inst} {
-    set master [$inst getMaster]
-    return [list [fae_microns [$master getHeight]] [fae_microns [$master getWidth]]]
+# Column widths, and the free width that the channels share
+set column_widths {}
+set macro_width 0.0
+foreach column $fae(macro_columns) {
+    lassign $column kind lanes
+    set master [[dict get $roles [list [lindex $lanes 0] $kind]] getMaster]
+    lappend column_widths [fae_microns [$master getWidth]]
+    set macro_width [expr {$macro_width + [lindex $column_widths end]}]
+}
+set free_width  [expr {$core_width - $macro_width - [llength $fae(macro_columns)] / 2 * $fae(pair_gap)}]
+set share_total [tcl::mathop::+ {*}$fae(channel_shares)]
+if {[llength $fae(channel_shares)] != [llength $fae(macro_columns)] / 2 + 1} {
+    error "fae: [llength $fae(channel_shares)] channel shares for [llength $fae(macro_columns)] columns in pairs"
 }
 
-# A macro is shifted by less than a track pitch so that its M4 pins lie on
-# M4 tracks and under M5 tracks, which the router needs to reach them
+# Pin tracks: a macro is shifted by less than a pitch so that its M4 pins lie
+# on M4 tracks and under M5 tracks, without which the router finds no access
 proc track_grid {layer axis} {
     set grid [[fae_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
     if {$axis eq "x"} {
@@ -105,13 +112,17 @@ proc track_grid {layer axis} {
     return [list $origin $step]
 }
 
-proc snap_shift {position grid} {
+# Shift onto the grid, to the nearest track or forward only (east or north)
+proc snap_shift {position grid forward} {
     lassign $grid origin step
     set offset [expr {($position - $origin) % $step}]
+    if {$forward} {
+        return [expr {$offset ? $step - $offset : 0}]
+    }
     return [expr {$offset > $step / 2 ? $step - $offset : -$offset}]
 }
 
-proc place_turned {inst x y orient} {
+proc place_on_tracks {inst x y orient forward} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
@@ -119,92 +130,75 @@ proc place_turned {inst x y orient} {
         }
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set dx [snap_shift $pin_x [track_grid M5 x]]
-    set dy [snap_shift $pin_y [track_grid M4 y]]
+    set dx [snap_shift $pin_x [track_grid M5 x] $forward]
+    set dy [snap_shift $pin_y [track_grid M4 y] 1]
     lassign [$inst getLocation] origin_x origin_y
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$origin_x + $dx}] [expr {$origin_y + $dy}]
     $inst setPlacementStatus FIRM
 }
 
-set tall [lindex [turned_size [dict get $roles [list 0 column_tally]]] 1]
-set middle [expr {($core_bottom + $core_top) / 2}]
-
-# Rows from north to south
-set pockets {}
-set halos {}
-set ends {}
-foreach row $fae(macro_rows) {
-    lassign $row lane side reversed
-    switch $lane {
-        0 { set back $core_top }
-        1 { set back $middle }
-        2 { set back $middle }
-        3 { set back $core_bottom }
-    }
-    if {$side eq "south"} {
-        set pin_edge [expr {$back - $tall}]
-        set orient R90
+# Columns from west to east. Each pair stands back to back after its
+# channel, and a macro of a short column is centred in its lane's band. The
+# 2048x39 spans all bands from the south edge of the core. A macro moves only
+# north onto its tracks, and the second of a pair only east, so that none
+# leaves the core or overlaps its partner.
+set x          $core_left
+set pair_boxes {}
+set column     0
+foreach entry $fae(macro_columns) {
+    lassign $entry kind lanes orient
+    set second [expr {$column % 2}]
+    if {$second} {
+        set x [expr {$x + $fae(pair_gap)}]
     } else {
-        set pin_edge [expr {$back + $tall}]
-        set orient R270
+        set channel [expr {$free_width * [lindex $fae(channel_shares) [expr {$column / 2}]] / $share_total}]
+        set x [expr {$x + $channel}]
+        set pair_left Inf
     }
 
-    set x [expr {$reversed ? $core_right : $core_left}]
-    foreach kind $fae(macro_order) {
-        set inst [dict get $roles [list $lane $kind]]
-        lassign [turned_size $inst] width height
-        set left [expr {$reversed ? $x - $width : $x}]
-        set x    [expr {$reversed ? $x - $width - $fae(macro_gap) : $x + $width + $fae(macro_gap)}]
-        set y    [expr {$side eq "south" ? $pin_edge : $pin_edge - $height}]
-        place_turned $inst $left $y $orient
-        set box  [$inst getBBox]
-        set left [fae_microns [$box xMin]]
-        set y    [fae_microns [$box yMin]]
-        puts [format "fae: lane %d %-13s %-16s at (%7.3f, %7.3f) %s" \
-            $lane $kind [[$inst getMaster] getName] $left $y $orient]
-
-        # Keep-out in front of the pins
-        if {$side eq "south"} {
-            lappend halos [list $left [expr {$y - $fae(pin_halo)}] [expr {$left + $width}] $y]
+    set right $x
+    foreach lane $lanes {
+        set inst   [dict get $roles [list $lane $kind]]
+        set height [fae_microns [[$inst getMaster] getHeight]]
+        if {$height > $band_height} {
+            set y $core_bottom
         } else {
-            set top [expr {$y + $height}]
-            lappend halos [list $left $top [expr {$left + $width}] [expr {$top + $fae(pin_halo)}]]
+            set band_top [expr {$core_top - $lane * $band_height}]
+            set y [expr {$band_top - ($band_height + $height) / 2}]
         }
-
-        # Pocket behind a macro shorter than the row
-        if {$height < $tall} {
-            if {$side eq "south"} {
-                lappend pockets [list $left [expr {$y + $height}] [expr {$left + $width}] $back]
-            } else {
-                lappend pockets [list $left $back [expr {$left + $width}] $y]
-            }
-        }
+        place_on_tracks $inst $x $y $orient $second
+        set box [$inst getBBox]
+        set right [expr {max($right, [fae_microns [$box xMax]])}]
+        set pair_left [expr {min($pair_left, [fae_microns [$box xMin]])}]
+        puts [format "fae: lane %d %-13s %-16s at (%7.3f, %7.3f) %s" $lane $kind \
+            [[$inst getMaster] getName] [fae_microns [$box xMin]] [fae_microns [$box yMin]] $orient]
     }
+    set x $right
 
-    # The space left at the row's far end is too short for a tap
-    set y_low  [expr {min($back, $pin_edge)}]
-    set y_high [expr {max($back, $pin_edge)}]
-    if {$reversed} {
-        lappend ends [list $core_left $y_low $x $y_high]
-    } else {
-        lappend ends [list $x $y_low $core_right $y_high]
+    if {$second} {
+        lappend pair_boxes [list [expr {$pair_left - $fae(pin_halo)}] $core_bottom \
+            [expr {$x + $fae(pin_halo)}] $core_top]
     }
+    incr column
 }
 
 # -----------------------------------------------------------------------------
-# Placement blockages
+# Placement blockages and rows
 # -----------------------------------------------------------------------------
-foreach box [concat $halos $pockets $ends] {
+# Each pair of columns is blocked over the whole core height with the pin
+# keep-outs on both sides. That also covers the gaps between stacked macros
+# and the strip above the 2048x39, which are too narrow for logic that
+# reaches the channels.
+foreach box $pair_boxes {
     lassign $box x1 y1 x2 y2
-    if {$x2 - $x1 > 0.001 && $y2 - $y1 > 0.001} {
-        odb::dbBlockage_create [fae_block] [fae_um $x1] [fae_um $y1] [fae_um $x2] [fae_um $y2]
-    }
+    odb::dbBlockage_create [fae_block] [fae_um $x1] [fae_um $y1] [fae_um $x2] [fae_um $y2]
 }
-puts "fae: [llength $halos] pin keep-outs, [llength $pockets] pockets, [llength $ends] row ends blocked"
+puts "fae: [llength $pair_boxes] macro pairs blocked with their pin keep-outs"
 
-# Rows under macros, keep-outs, pockets and row ends are cut before the taps
-# go in, so that no tap or end cap lands in a blocked area
+# Rows under the blocked pairs are cut before the taps go in, so that no tap
+# lands there. The channels keep their rows from edge to edge, so the rows
+# still span the whole core, which is how a DEF gives the core outline.
 proc cut_rows_under {boxes min_sites} {
     set block [fae_block]
     foreach row [$block getRows] {
@@ -252,13 +246,14 @@ proc cut_rows_under {boxes min_sites} {
     }
 }
 
-set macro_boxes {}
-foreach inst [fae_macros] {
-    set box [$inst getBBox]
-    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {fae_microns $value}]
-}
-cut_rows_under [concat $macro_boxes $halos $pockets $ends] 20
+cut_rows_under $pair_boxes 20
 tapcell -distance $fae(tap_distance) -tapcell_master $fae(tap_cell) -endcap_master $fae(tap_cell)
+
+set core [fae_core]
+if {abs([lindex $core 0] - $core_left) > 0.06 || abs([lindex $core 2] - $core_right) > 0.06 ||
+    abs([lindex $core 1] - $core_bottom) > 0.01 || abs([lindex $core 3] - $core_top) > 0.01} {
+    error "fae: rows span [join $core { }], the core is $core_left $core_bottom $core_right $core_top"
+}
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -32,6 +32,22 @@ proc fae_read_constraints {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Scan shift as a second mode, timed in scenes of its own at both corners.
+# The flow's functional constraints leave the test controls free, which
+# covers capture and MBIST too, but only shift times the resets as tester
+# data, with a hold check against the late clock of their synchronizers.
+# The first mode named replaces the default one and drops its constraints,
+# so the functional constraints are read again under their own name.
+proc fae_read_modes {} {
+    read_sdc -mode func $::env(FAE_SDC)
+    set ::fae_flow 0
+    read_sdc -mode shift [file join [file dirname $::env(FAE_SDC)] fae_shift.sdc]
+    set ::fae_flow 1
+    define_scene shift_slow -mode shift -liberty [concat $::env(FAE_LIBS_SS) $::env(FAE_MACRO_LIBS)]
+    define_scene shift_fast -mode shift -liberty [concat $::env(FAE_LIBS_FF) $::env(FAE_MACRO_LIBS)]
+    set_mode func
+}
+
 proc fae_open {stage} {
     fae_read_libraries
     read_db $::fae_build/$stage/$::env(TOP).odb
@@ -88,25 +104,16 @@ proc fae_microns {value} {
     return [expr {double($value) / [[fae_block] getDbUnitsPerMicron]}]
 }
 
-# The role of an SRAM macro from its master and instance name, or "" for a
-# macro that is none of the lane memories
+# Lane and kind of a lane macro from its master and instance name, or ""
+# for a macro that is none of the lane memories
 proc fae_macro_role {inst} {
-    set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.(\w+)\.(\w+)\.u_macro$} [$inst getName] -> lane unit memory]} {
         return ""
     }
-    switch -glob -- $master {
-        fakeram7_2048x39 {
-            if {[string match *u_column_tally* $name]} { return [list $lane column_tally] }
-        }
-        fakeram_256x64 {
-            if {[string match *u_retry_hist*bank0* $name]} { return [list $lane retry_bank0] }
-            if {[string match *u_retry_hist*bank1* $name]} { return [list $lane retry_bank1] }
-            if {[string match *u_fail_log* $name]}         { return [list $lane fail_log] }
-        }
-        fakeram7_256x32 {
-            if {[string match *u_error_hist* $name]} { return [list $lane error_hist] }
+    dict for {kind entry} $::fae(macro_kinds) {
+        if {[lrange $entry 0 end] eq [list $unit $memory $master]} {
+            return [list $lane $kind]
         }
     }
     return ""
@@ -120,6 +127,61 @@ proc fae_macros {} {
         }
     }
     return $found
+}
+
+# -----------------------------------------------------------------------------
+# Bands and channels
+# -----------------------------------------------------------------------------
+# Core in microns, as the bounding box of the rows
+proc fae_core {} {
+    set box [[fae_block] getCoreArea]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {fae_microns $value}]
+}
+
+# Lane bands from lane 0 (north) to the south, each as {bottom top}
+proc fae_bands {} {
+    lassign [fae_core] left bottom right top
+    set height [expr {($top - $bottom) / $::fae(lanes)}]
+    set bands {}
+    for {set lane 0} {$lane < $::fae(lanes)} {incr lane} {
+        lappend bands [list [expr {$top - ($lane + 1) * $height}] [expr {$top - $lane * $height}]]
+    }
+    return $bands
+}
+
+# Macro pairs from west to east, each as {left right}. Macros closer than
+# two keep-outs leave no channel between them and join one pair.
+proc fae_macro_pairs {} {
+    set spans {}
+    foreach inst [fae_macros] {
+        set box [$inst getBBox]
+        lappend spans [list [fae_microns [$box xMin]] [fae_microns [$box xMax]]]
+    }
+    set pairs {}
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span low high
+        if {[llength $pairs] && $low < [lindex $pairs end 1] + 2 * $::fae(pin_halo)} {
+            lset pairs end 1 [expr {max([lindex $pairs end 1], $high)}]
+        } else {
+            lappend pairs $span
+        }
+    }
+    return $pairs
+}
+
+# Logic channels from west to east, each as {left right}, without the pin
+# keep-outs of the macros beside them
+proc fae_channels {} {
+    lassign [fae_core] left bottom right top
+    set channels {}
+    set edge $left
+    foreach pair [fae_macro_pairs] {
+        lassign $pair low high
+        lappend channels [list $edge [expr {$low - $::fae(pin_halo)}]]
+        set edge [expr {$high + $::fae(pin_halo)}]
+    }
+    lappend channels [list $edge $right]
+    return $channels
 }
 
 # -----------------------------------------------------------------------------
@@ -154,66 +216,100 @@ proc fae_pin_region {side low high names} {
     }
 }
 
-# West and east pins stand only beside the two logic rows, which lie between
-# the pin edges of the macro rows. Each lane's pins face its own half of a
-# logic row, and the expected stream enters at the middle of the die, next to
-# the randomizer. The constraints hold for one session only, so each stage
-# that places pins sets them again.
-proc fae_place_pins {} {
-    global fae
-    foreach row $fae(macro_rows) {
-        lassign $row lane side
-        set edge($lane) [expr {$side eq "south" ? 1e9 : -1e9}]
+# Channel nearest to the placed cells on a port's net, or -1 before they
+# are placed
+proc fae_port_channel {name channels} {
+    set net [[[fae_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+        return -1
     }
-    foreach inst [fae_macros] {
-        set role [fae_macro_role $inst]
-        if {$role eq ""} {
+    set xs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
             continue
         }
-        set lane [lindex $role 0]
-        set box  [$inst getBBox]
-        if {$edge($lane) > 0} {
-            set edge($lane) [expr {min($edge($lane), [fae_microns [$box yMin]])}]
-        } else {
-            set edge($lane) [expr {max($edge($lane), [fae_microns [$box yMax]])}]
+        set box [$inst getBBox]
+        lappend xs [fae_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    if {![llength $xs]} {
+        return -1
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set best -1
+    set best_distance Inf
+    foreach index [lsort -integer [dict keys $channels]] {
+        lassign [dict get $channels $index] low high
+        set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
         }
     }
+    return $best
+}
 
-    set upper_low  [expr {$edge(1) + $fae(pin_halo)}]
-    set upper_high [expr {$edge(0) - $fae(pin_halo)}]
-    set lower_low  [expr {$edge(3) + $fae(pin_halo)}]
-    set lower_high [expr {$edge(2) - $fae(pin_halo)}]
-    set upper_step [expr {($upper_high - $upper_low) / 3}]
-    set lower_step [expr {($lower_high - $lower_low) / 3}]
-    set upper_mid  [expr {($upper_low + $upper_high) / 2}]
-    set lower_mid  [expr {($lower_low + $lower_high) / 2}]
+# West and east pins of each lane stand in its own band. The expected
+# stream, which all lanes share, enters at the middle of the west edge, and
+# the valid flags and the record stream leave at the middle of the east
+# edge. North pins stand over the channels: clocks, resets, test controls,
+# APB and TAP over the centre one, each scan port over the channel nearest
+# its chain. The constraints hold for one session only, so each stage that
+# places pins sets them again, and a second call in one session replaces them.
+proc fae_place_pins {} {
+    global fae
+    clear_io_pin_constraints
+    lassign [fae_core] core_left core_bottom core_right core_top
+    set middle [expr {($core_bottom + $core_top) / 2}]
+    set shared 10.0
+    set inset  1.0
 
-    # West: site data by lane, expected stream at the middle
-    fae_pin_region left [expr {$upper_high - $upper_step}] $upper_high [fae_lane_bits site_data 16 0]
-    fae_pin_region left [expr {$upper_low + $upper_step}] [expr {$upper_high - $upper_step}] \
-        [fae_lane_bits site_data 16 1]
-    fae_pin_region left $upper_low [expr {$upper_low + $upper_step}] [fae_port_names {^exp_}]
-    fae_pin_region left $lower_mid $lower_high [fae_lane_bits site_data 16 2]
-    fae_pin_region left $lower_low $lower_mid  [fae_lane_bits site_data 16 3]
+    set lane 0
+    foreach band [fae_bands] {
+        lassign $band low high
+        if {abs($low - $middle) < 0.01} {
+            set low [expr {$middle + $shared}]
+        }
+        if {abs($high - $middle) < 0.01} {
+            set high [expr {$middle - $shared}]
+        }
+        set low  [expr {$low + $inset}]
+        set high [expr {$high - $inset}]
+        fae_pin_region left  $low $high [fae_lane_bits site_data 16 $lane]
+        fae_pin_region right $low $high [fae_lane_results $lane]
+        incr lane
+    }
+    fae_pin_region left  [expr {$middle - $shared}] [expr {$middle + $shared}] [fae_port_names {^exp_}]
+    fae_pin_region right [expr {$middle - $shared}] [expr {$middle + $shared}] \
+        [fae_port_names {^((fail|verdict)_valid|rec_.*)$}]
 
-    # East: fail masks and verdicts by lane, record stream at the bottom
-    fae_pin_region right $upper_mid $upper_high [fae_lane_results 0]
-    fae_pin_region right $upper_low $upper_mid \
-        [concat [fae_lane_results 1] [fae_port_names {^(fail|verdict)_valid$}]]
-    fae_pin_region right [expr {$lower_high - $lower_step}] $lower_high [fae_lane_results 2]
-    fae_pin_region right [expr {$lower_low + $lower_step}] [expr {$lower_high - $lower_step}] \
-        [fae_lane_results 3]
-    fae_pin_region right $lower_low [expr {$lower_low + $lower_step}] [fae_port_names {^rec_}]
-
-    # North: clocks, resets, test controls, APB and TAP at the centre, scan
-    # chains to either side
-    set die    [[fae_block] getDieArea]
-    set width  [fae_microns [$die xMax]]
-    set centre [expr {$width / 2}]
-    fae_pin_region top [expr {$centre - 60}] [expr {$centre + 60}] \
+    set channels {}
+    set index 0
+    foreach channel [fae_channels] {
+        dict set channels $index $channel
+        incr index
+    }
+    set centre [expr {[dict size $channels] / 2}]
+    lassign [dict get $channels $centre] low high
+    fae_pin_region top [expr {$low + $inset}] [expr {$high - $inset}] \
         [fae_port_names {^(core_clk|apb_clk|tck|core_rst_n|apb_rst_n|tap_rst_n|test_mode|scan_en|apb_.*|tap_.*)$}]
-    fae_pin_region top 10 [expr {$centre - 60}] [fae_port_names {^scan_in}]
-    fae_pin_region top [expr {$centre + 60}] [expr {$width - 10}] [fae_port_names {^scan_out}]
+
+    set scan_channels [dict remove $channels $centre]
+    set outer [lsort -integer [dict keys $scan_channels]]
+    set groups {}
+    set chains [llength [fae_port_names {^scan_in\[}]]
+    foreach name [fae_port_names {^scan_(in|out)\[}] {
+        set index [fae_port_channel $name $scan_channels]
+        if {$index < 0} {
+            regexp {\[(\d+)\]} $name -> chain
+            set index [lindex $outer [expr {$chain * [llength $outer] / $chains}]]
+        }
+        dict lappend groups $index $name
+    }
+    dict for {index names} $groups {
+        lassign [dict get $channels $index] low high
+        fae_pin_region top [expr {$low + $inset}] [expr {$high - $inset}] $names
+    }
 
     place_pins -hor_layers $fae(pin_layer_horizontal) -ver_layers $fae(pin_layer_vertical) \
         -min_distance 0.144

@@ -41,20 +41,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # -----------------------------------------------------------------------------
 # Macro grid
 # -----------------------------------------------------------------------------
-# Turned macros have their M4 supply stripes running north to south, parallel
-# to M5, so M6 straps cross them at 3.84 um and join them by stacked vias.
-# The halo spans the gaps between macros in a row, where slivers of the core
-# grid would put M6-M7 via arrays too close together.
+# The macros keep their own orientation, so their M4 supply stripes run west
+# to east. M5 straps cross every column at 1.92 um, one pair of VDD and VSS
+# in each 3.84 um, and join the core grid's M6, which runs over the macros.
+# The macro grid has no M6 of its own: where its M6-M7 vias met the core
+# grid's at a macro edge, the router found V6 cut spacing broken 468 times.
 set sram_masters {}
 foreach inst [fae_macros] {
     lappend sram_masters [[$inst getMaster] getName]
 }
 define_pdn_grid -macro -name sram -voltage_domains CORE -cells [lsort -unique $sram_masters] \
-    -orient {R90 R270} -halo {1.0 0 1.0 0} -grid_over_boundary
+    -orient {R0 MY} -halo {0 0 0 0}
 
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 3.840 -offset 0.700
-add_pdn_connect -grid sram -layers {M4 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 1.800 -pitch 3.840 -offset 0.900
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

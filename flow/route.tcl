@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] lib.tcl]
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 fae_open cts
+fae_read_modes
 
 set_routing_layers -signal $fae(signal_layers) -clock $fae(clock_layers)
 set_wire_rc -clock -layer $fae(clock_wire_layer)
@@ -22,8 +23,8 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $fae(setup_margin)
+repair_timing -hold -hold_margin $fae(hold_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $fae_build/reports/route.congestion_repair.rpt
 

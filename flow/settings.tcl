@@ -5,34 +5,54 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Core of 6,297 sites (340.038 um), which holds a row of five turned macros.
-# The row count follows from the synthesized cell area until RTL freeze,
-# when it is fixed here. The die adds a 1.08 um margin for the pins.
-set fae(site)         asap7sc7p5t
-set fae(core_sites)   6297
-set fae(core_rows)    {}
-set fae(utilization)  0.62
-set fae(area_growth)  0.15
-set fae(core_margin)  1.08
+# Four lane bands of 163 rows (44.01 um), lane 0 at the north, each holding
+# one 42 um macro of every short column. The core width follows from the
+# synthesized cell area at the target utilization, until RTL freeze fixes it
+# here in sites. The die adds a 1.08 um margin for the pins.
+set fae(site)          asap7sc7p5t
+set fae(lanes)         4
+set fae(band_rows)     163
+set fae(core_sites)    {}
+set fae(utilization)   0.62
+set fae(area_growth)   0.15
+set fae(core_margin)   1.08
 
-# Placement keep-out in front of the macro pins, the space between macros in
-# a row (room for snapping them to the tracks), and the tap cell rule
-set fae(pin_halo)     2.16
-set fae(macro_gap)    0.5
-set fae(tap_cell)     TAPCELL_ASAP7_75t_R
-set fae(tap_distance) 25
-
-# Macro rows from north to south: lane, pin side, and whether the row runs
-# east to west (2048x39 in the east half)
-set fae(macro_rows) {
-    {0 south 0}
-    {1 north 0}
-    {2 south 1}
-    {3 north 1}
+# Lane macros: unit, memory wrapper and master of each kind
+set fae(macro_kinds) {
+    column_tally {u_column_tally u_sram       fakeram7_2048x39}
+    retry_bank0  {u_retry_hist   u_sram_bank0 fakeram_256x64}
+    retry_bank1  {u_retry_hist   u_sram_bank1 fakeram_256x64}
+    error_hist   {u_error_hist   u_sram       fakeram7_256x32}
+    fail_log     {u_fail_log     u_sram       fakeram_256x64}
 }
 
-# Order of each lane's macros from the 2048x39 outwards
-set fae(macro_order) {column_tally retry_bank0 retry_bank1 error_hist fail_log}
+# Macro columns from west to east in back-to-back pairs: kind, lanes and
+# orientation. The kit's macros have their pins on the west edge, so R0
+# faces them west and MY east. Turned macros have no legal pin access. Both
+# retry banks face the centre channel, where the histogram's one-cycle
+# accumulate loop reaches either bank without crossing a column.
+set fae(macro_columns) {
+    {column_tally 0         R0}
+    {column_tally 1         MY}
+    {error_hist   {0 1 2 3} R0}
+    {retry_bank0  {0 1 2 3} MY}
+    {retry_bank1  {0 1 2 3} R0}
+    {fail_log     {0 1 2 3} MY}
+    {column_tally 2         R0}
+    {column_tally 3         MY}
+}
+
+# Shares of the free width taken by the five logic channels, west to east
+set fae(channel_shares) {1.0 1.0 1.0 1.0 1.0}
+
+# Gap between the backs of a pair. Each macro's M4 obstruction covers its
+# whole outline and counts as wide metal, which needs 72 nm to other metal.
+set fae(pair_gap)       0.072
+
+# Placement keep-out in front of the macro pins, and the tap cell rule
+set fae(pin_halo)      2.16
+set fae(tap_cell)      TAPCELL_ASAP7_75t_R
+set fae(tap_distance)  25
 
 # Pin layers
 set fae(pin_layer_horizontal) M4
@@ -49,6 +69,15 @@ set fae(route_adjustment) 0.25
 # Placement
 # -----------------------------------------------------------------------------
 set fae(place_density) 0.55
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+# Setup and hold slack that repair aims for after the tree and at global
+# route, in ps. Without a setup margin the worst slack moved by tens of ps
+# between the global-route estimate and the extracted layout.
+set fae(setup_margin) 15
+set fae(hold_margin)  5
 
 # -----------------------------------------------------------------------------
 # Clock tree

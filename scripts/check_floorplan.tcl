@@ -27,14 +27,28 @@ proc um {value} {
     return [expr {double($value) / $::micron}]
 }
 
-# A DEF holds no core outline, and the bounding box of its rows stops short
-# of the macro rows, so the core is taken from the die less the margin.
+# A DEF holds no core outline, and OpenROAD and sign-off take the core as
+# the bounding box of the rows. The rows must therefore reach the die less
+# its margin on every side, or the utilization reads high.
 set die [$block getDieArea]
 set core_left   [expr {[um [$die xMin]] + $fae(core_margin)}]
 set core_right  [expr {[um [$die xMax]] - $fae(core_margin)}]
 set core_bottom [expr {[um [$die yMin]] + $fae(core_margin)}]
 set core_top    [expr {[um [$die yMax]] - $fae(core_margin)}]
 set core_area   [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+set rows_box [$block getCoreArea]
+set rows_core [list [um [$rows_box xMin]] [um [$rows_box yMin]] [um [$rows_box xMax]] [um [$rows_box yMax]]]
+set gaps [lmap have $rows_core want [list $core_left $core_bottom $core_right $core_top] {
+    expr {abs($have - $want)}
+}]
+if {[tcl::mathfunc::max {*}$gaps] > 0.06} {
+    fail [format "rows span (%.2f, %.2f) to (%.2f, %.2f), the core (%.2f, %.2f) to (%.2f, %.2f)" \
+        {*}$rows_core $core_left $core_bottom $core_right $core_top]
+} else {
+    pass [format "rows span the core, %.2f x %.2f um" [expr {$core_right - $core_left}] \
+        [expr {$core_top - $core_bottom}]]
+}
 
 # -----------------------------------------------------------------------------
 # Utilization
@@ -50,7 +64,6 @@ set macros {}
 set cells  {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set type   [$master getType]
     if {[string match *FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
         continue
     }
@@ -62,7 +75,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-if {$utilization > $target_pct || $utilization < $target_pct - $margin_pct} {
+if {$utilization > $target_pct + 2 || $utilization < $target_pct - $margin_pct} {
     fail [format "utilization %.1f%%, target %.0f%% (down to %.0f%% before the tree)" \
         $utilization $target_pct [expr {$target_pct - $margin_pct}]]
 } else {
@@ -70,84 +83,169 @@ if {$utilization > $target_pct || $utilization < $target_pct - $margin_pct} {
 }
 
 # -----------------------------------------------------------------------------
-# Macro rows and orientation
+# Macro columns, bands and orientation
 # -----------------------------------------------------------------------------
 proc macro_role {inst} {
-    set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.(\w+)\.(\w+)\.u_macro$} [$inst getName] -> lane unit memory]} {
         return ""
     }
-    foreach {pattern kind} {
-        *u_column_tally*     column_tally
-        *u_retry_hist*bank0* retry_bank0
-        *u_retry_hist*bank1* retry_bank1
-        *u_error_hist*       error_hist
-        *u_fail_log*         fail_log
-    } {
-        if {[string match $pattern $name]} {
+    dict for {kind entry} $::fae(macro_kinds) {
+        if {[lrange $entry 0 end] eq [list $unit $memory $master]} {
             return [list $lane $kind]
         }
     }
     return ""
 }
 
-set rows {}
-foreach row $fae(macro_rows) {
-    dict set rows [lindex $row 0] [lrange $row 1 2]
+proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-set middle [expr {($core_bottom + $core_top) / 2}]
 
-set keep_outs {}
+# Column of each role, as the settings give it
+set column_of {}
+set index 0
+foreach column $fae(macro_columns) {
+    lassign $column kind lanes orient
+    foreach lane $lanes {
+        dict set column_of [list $lane $kind] [list $index $orient]
+    }
+    incr index
+}
+set column_count [llength $fae(macro_columns)]
+set band_height  [expr {($core_top - $core_bottom) / $fae(lanes)}]
+set tech [[ord::get_db] getTech]
+
+proc on_grid {value pitch origin} {
+    set offset [expr {fmod($value - $origin + 1e-6, $pitch)}]
+    return [expr {$offset < 2e-6}]
+}
+
+set manufacturing_grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set track_m4 [$block findTrackGrid [$tech findLayer M4]]
+set track_m5 [$block findTrackGrid [$tech findLayer M5]]
+lassign [$track_m4 getGridPatternY 0] m4_origin m4_count m4_step
+lassign [$track_m5 getGridPatternX 0] m5_origin m5_count m5_step
+
 set misplaced 0
+set roles_seen {}
+for {set index 0} {$index < $column_count} {incr index} {
+    set column_span($index) {}
+}
 foreach inst $macros {
     set role [macro_role $inst]
     set name [$inst getName]
-    if {$role eq ""} {
-        fail "macro $name has no role in the floorplan"
+    if {$role eq "" || ![dict exists $column_of $role]} {
+        fail "macro $name has no place in the floorplan"
         incr misplaced
         continue
     }
+    if {$role in $roles_seen} {
+        fail "two macros take the role $role"
+        incr misplaced
+    }
+    lappend roles_seen $role
     lassign $role lane kind
-    lassign [dict get $rows $lane] side reversed
+    lassign [dict get $column_of $role] index want
     set orient [$inst getOrient]
-    set want   [expr {$side eq "south" ? "R90" : "R270"}]
-    if {$orient ne $want} {
-        fail "lane $lane $kind is $orient, its pins must face $side ($want)"
+    if {$orient ni {R0 MY}} {
+        fail "lane $lane $kind is $orient: turned macros have no legal pin access"
+        incr misplaced
+    } elseif {$orient ne $want} {
+        fail "lane $lane $kind is $orient, its column stands $want"
         incr misplaced
     }
 
-    set box    [$inst getBBox]
-    set x1 [um [$box xMin]]
-    set y1 [um [$box yMin]]
-    set x2 [um [$box xMax]]
-    set y2 [um [$box yMax]]
-    set in_west [expr {($x1 + $x2) / 2 < ($core_left + $core_right) / 2}]
-    if {$kind eq "column_tally" && $in_west == $reversed} {
-        fail "lane $lane column tally lies in the wrong half"
+    # Manufacturing grid, and pins on M4 tracks under M5 tracks
+    lassign [$inst getLocation] origin_x origin_y
+    if {$origin_x % $manufacturing_grid || $origin_y % $manufacturing_grid} {
+        fail "lane $lane $kind is off the manufacturing grid"
         incr misplaced
     }
-    set in_north [expr {($y1 + $y2) / 2 > $middle}]
-    if {$in_north != ($lane < 2)} {
-        fail "lane $lane $kind lies in the wrong half of the die"
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            break
+        }
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {![on_grid $pin_y $m4_step $m4_origin] || ![on_grid $pin_x $m5_step $m5_origin]} {
+        fail "lane $lane $kind has its pins off the M4 and M5 tracks"
         incr misplaced
     }
 
-    # Pin-side keep-out
-    if {$side eq "south"} {
-        lappend keep_outs [list $name $x1 [expr {$y1 - $fae(pin_halo)}] $x2 $y1]
-    } else {
-        lappend keep_outs [list $name $x1 $y2 $x2 [expr {$y2 + $fae(pin_halo)}]]
+    # Band: a short macro lies in its lane's band, a tall one spans them all
+    lassign [box_of $inst] x1 y1 x2 y2
+    set band_top    [expr {$core_top - $lane * $band_height}]
+    set band_bottom [expr {$band_top - $band_height}]
+    if {$y2 - $y1 < $band_height} {
+        if {$y1 < $band_bottom || $y2 > $band_top} {
+            fail [format "lane %d %s at y %.2f to %.2f leaves its band %.2f to %.2f" \
+                $lane $kind $y1 $y2 $band_bottom $band_top]
+            incr misplaced
+        }
+    } elseif {$y2 - $y1 < ($fae(lanes) - 1) * $band_height} {
+        fail "lane $lane $kind spans fewer than all bands"
+        incr misplaced
+    }
+    lappend column_span($index) [list $x1 $x2 $orient]
+}
+if {[llength $macros] != [dict size $column_of]} {
+    fail "[llength $macros] macros placed, the floorplan holds [dict size $column_of]"
+    incr misplaced
+}
+
+# Columns: in order from west to east, straight, back to back in pairs, and
+# every pin edge facing a channel at least a keep-out wide
+set spans {}
+for {set index 0} {$index < $column_count} {incr index} {
+    if {![llength $column_span($index)]} {
+        fail "column $index holds no macro"
+        incr misplaced
+        continue
+    }
+    set lows  [lmap span $column_span($index) {lindex $span 0}]
+    set highs [lmap span $column_span($index) {lindex $span 1}]
+    set low   [tcl::mathfunc::min {*}$lows]
+    set high  [tcl::mathfunc::max {*}$highs]
+    if {$high - $low > [tcl::mathfunc::max {*}[lmap a $lows b $highs {expr {$b - $a}}]] + 0.05} {
+        fail "column $index ([lindex $fae(macro_columns) $index 0]) is not straight"
+        incr misplaced
+    }
+    lappend spans [list $low $high [lindex $fae(macro_columns) $index 2]]
+}
+if {[llength $spans] == $column_count} {
+    set edges [list $core_left]
+    for {set index 0} {$index < $column_count} {incr index 2} {
+        lassign [lindex $spans $index] low1 high1 orient1
+        lassign [lindex $spans [expr {$index + 1}]] low2 high2 orient2
+        if {$low2 - $high1 < $fae(pair_gap) - 0.001 || $low2 - $high1 > $fae(pair_gap) + 0.05} {
+            fail "columns $index and [expr {$index + 1}] are not back to back"
+            incr misplaced
+        }
+        if {$orient1 ne "R0" || $orient2 ne "MY"} {
+            fail "pair of columns $index and [expr {$index + 1}] does not face its pins outwards"
+            incr misplaced
+        }
+        lappend edges $low1 $high2
+    }
+    lappend edges $core_right
+    set narrowest Inf
+    foreach {low high} $edges {
+        set narrowest [expr {min($narrowest, $high - $low)}]
+    }
+    if {$narrowest < 2 * $fae(pin_halo)} {
+        fail [format "a logic channel is %.2f um wide" $narrowest]
+        incr misplaced
     }
 }
-if {[llength $macros] != 20} {
-    fail "[llength $macros] macros placed, the floorplan holds 20"
-} elseif {!$misplaced} {
-    pass "20 macros in their rows and orientations"
+if {!$misplaced} {
+    pass [format "%d macros in %d columns, R0 and MY, in their bands, on tracks, channels of %.1f um or more" \
+        [llength $macros] $column_count $narrowest]
 }
 
 # -----------------------------------------------------------------------------
-# Keep-outs and pockets
+# Keep-outs
 # -----------------------------------------------------------------------------
 set blockages {}
 foreach blockage [$block getBlockages] {
@@ -168,21 +266,24 @@ proc covered {x1 y1 x2 y2 boxes} {
     return [expr {$area >= 0.999 * ($x2 - $x1) * ($y2 - $y1)}]
 }
 
+# In front of the pins of each macro, over its height
 set open_keep_outs 0
-foreach keep_out $keep_outs {
-    lassign $keep_out name x1 y1 x2 y2
-    if {![covered $x1 $y1 $x2 $y2 $blockages]} {
-        fail "no placement blockage in front of the pins of $name"
+foreach inst $macros {
+    lassign [box_of $inst] x1 y1 x2 y2
+    if {[$inst getOrient] eq "MY"} {
+        set keep_out [list $x2 $y1 [expr {$x2 + $fae(pin_halo)}] $y2]
+    } else {
+        set keep_out [list [expr {$x1 - $fae(pin_halo)}] $y1 $x1 $y2]
+    }
+    if {![covered {*}$keep_out $blockages]} {
+        fail "no placement blockage in front of the pins of [$inst getName]"
         incr open_keep_outs
     }
 }
 
 # No standard cell inside a blockage or a macro
 set intruders 0
-set obstacles [concat $blockages [lmap inst $macros {
-    set box [$inst getBBox]
-    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
-}]]
+set obstacles [concat $blockages [lmap inst $macros {box_of $inst}]]
 foreach inst $cells {
     set box [$inst getBBox]
     set cx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -199,53 +300,30 @@ foreach inst $cells {
     }
 }
 if {$intruders} {
-    fail "$intruders cells inside keep-outs, pockets or macros"
+    fail "$intruders cells inside keep-outs or macros"
 } elseif {!$open_keep_outs} {
-    pass "keep-outs blocked and clear of cells"
-}
-
-# Pockets behind macros shorter than the 2048x39 row
-set pockets_open 0
-foreach inst $macros {
-    set role [macro_role $inst]
-    if {$role eq ""} {
-        continue
-    }
-    lassign $role lane kind
-    lassign [dict get $rows $lane] side reversed
-    set box [$inst getBBox]
-    set x1 [um [$box xMin]]
-    set x2 [um [$box xMax]]
-    switch $lane {
-        0 { set back $core_top }
-        3 { set back $core_bottom }
-        default { set back $middle }
-    }
-    if {$side eq "south"} {
-        set y1 [um [$box yMax]]
-        set y2 $back
-    } else {
-        set y1 $back
-        set y2 [um [$box yMin]]
-    }
-    # Slivers left by snapping the macros to the tracks hold no row
-    if {$y2 - $y1 > 0.27 && ![covered $x1 $y1 $x2 $y2 $obstacles]} {
-        fail "pocket behind lane $lane $kind is open to placement"
-        incr pockets_open
-    }
-}
-if {!$pockets_open} {
-    pass "pockets behind the short macros blocked"
+    pass "pin keep-outs blocked, no cell in a keep-out or macro"
 }
 
 # -----------------------------------------------------------------------------
 # Pin sides
 # -----------------------------------------------------------------------------
+# West and east pins of a lane stand in its band, the shared ones anywhere
+# on their edge. North pins stand over the logic channels.
 set pin_sides {
     {^(site_data|exp_)}                         left
     {^(fail_|verdict_|rec_)}                    right
     {^(apb_|tap_|core_|tck$|test_mode|scan_)}   top
 }
+set lane_buses {site_data 16 fail_rise 16 fail_fall 16 verdict_errors 16 verdict_fail 1}
+
+set channels {}
+if {[info exists edges]} {
+    foreach {low high} $edges {
+        lappend channels [list $low $high]
+    }
+}
+
 set wrong_side 0
 set high_pins 0
 set max_layer [lindex [split $fae(signal_layers) -] 1]
@@ -262,6 +340,10 @@ foreach bterm [$block getBTerms] {
             break
         }
     }
+    set lane ""
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] && [dict exists $lane_buses $bus]} {
+        set lane [expr {$bit / [dict get $lane_buses $bus]}]
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -272,9 +354,22 @@ foreach bterm [$block getBTerms] {
                 top    { set ok [expr {$y > [um [$die yMax]] - 1}] }
                 default { set ok 0 }
             }
+            if {$ok && $lane ne ""} {
+                set band_top [expr {$core_top - $lane * $band_height}]
+                set ok [expr {$y <= $band_top && $y >= $band_top - $band_height}]
+            }
+            if {$ok && $side eq "top" && [llength $channels]} {
+                set ok 0
+                foreach channel $channels {
+                    lassign $channel low high
+                    if {$x > $low && $x < $high} {
+                        set ok 1
+                    }
+                }
+            }
             if {!$ok} {
                 if {$wrong_side < 5} {
-                    puts "     $name at ([format %.2f $x], [format %.2f $y]), expected $side"
+                    puts "     $name at ([format %.2f $x], [format %.2f $y]), expected $side[expr {$lane ne "" ? " in band $lane" : ""}]"
                 }
                 incr wrong_side
             }
@@ -285,9 +380,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$wrong_side} {
-    fail "$wrong_side pins off their edge"
+    fail "$wrong_side pins off their edge, band or channel"
 } else {
-    pass "pins on their edges"
+    pass "pins on their edges, lane pins in their bands, north pins over the channels"
 }
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,65 @@
+# =============================================================================
+# checks.mk: sign-off, CI and the project's own checks
+# =============================================================================
+SIGNOFF_CONFIG := signoff/fae.toml
+SIGNOFF_OUT    ?= $(BUILD)/signoff
+CI_OUT         ?= $(BUILD)/ci
+
+.PHONY: function ci-function ci-early ci-layout ci signoff own-checks formal \
+        check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim
+
+# -----------------------------------------------------------------------------
+# Function: bench, coverage and mutants on the RTL
+# -----------------------------------------------------------------------------
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+# -----------------------------------------------------------------------------
+# Layout checks of the project's own
+# -----------------------------------------------------------------------------
+check-flow: $(BUILD)/route/$(TOP).odb
+	python3 scripts/check_flow.py --build $(BUILD) --stage route
+
+check-scan: $(BUILD)/route/$(TOP).def
+	FAE_DEF=$(BUILD)/route/$(TOP).def FAE_CHAINS=$(BUILD)/place/$(TOP).chains \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/check_scan.tcl
+
+check-targets: $(BUILD)/final/$(TOP).def
+	FAE_DEF=$(BUILD)/final/$(TOP).def FAE_CHAINS=$(BUILD)/place/$(TOP).chains \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/check_targets.tcl
+
+scan-sim: $(BUILD)/final/$(TOP).odb
+	python3 scripts/scan_shift_sim.py --build $(BUILD)
+
+check-reset-sim: $(BUILD)/final/$(TOP).odb
+	python3 scripts/gate_sim.py reset --build $(BUILD)
+
+check-mbist-sim: $(BUILD)/final/$(TOP).odb
+	python3 scripts/gate_sim.py mbist --build $(BUILD)
+
+formal:
+	cd tests/formal && for proof in fae_tap_start fae_apb_request; do \
+	    sby -f --prefix $(abspath $(BUILD))/formal/$$proof $$proof.sby || exit 1; done
+
+own-checks: check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim formal
+
+# -----------------------------------------------------------------------------
+# CI: function, the flow through routing, equivalence and the early sign-off
+# -----------------------------------------------------------------------------
+ci-early: $(BUILD)/place/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(CI_OUT)/early
+
+ci-layout: $(BUILD)/route/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid,routing --out $(CI_OUT)/layout \
+	    -D stage=route
+
+ci: function route
+	$(MAKE) --no-print-directory check-flow check-floorplan CHECK_DEF=$(BUILD)/route/$(TOP).def
+	$(MAKE) --no-print-directory check-scan equiv ci-early
+
+# -----------------------------------------------------------------------------
+# Sign-off: every level from a clean checkout to GDS, then the own checks
+# -----------------------------------------------------------------------------
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory own-checks

@@ -1,0 +1,48 @@
+# =============================================================================
+# handoff.tcl: abstract, timing view and parasitics of one corner
+# =============================================================================
+set build   $::env(FAE_BUILD)
+set top     $::env(TOP)
+set corner  $::env(FAE_CORNER)
+set handoff $build/handoff
+
+# -----------------------------------------------------------------------------
+# Libraries of this corner only
+# -----------------------------------------------------------------------------
+# With several corners loaded, every view would get the slow corner's clock
+# to output, which hides hold misses at the next level up.
+read_lef $::env(FAE_TECH_LEF)
+foreach lef [concat $::env(FAE_CELL_LEFS) $::env(FAE_MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(FAE_CORNER_LIBS) $::env(FAE_MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $build/final/$top.odb
+
+# The view's SDC has no set_driving_cell, since the timing model would count
+# the port drivers into every arc.
+set ::clock_tree_built 1
+read_sdc $::env(FAE_VIEW_SDC)
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so each corner's SPEF differs
+# only by what the timer reads with it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $handoff/$top.$corner.spef
+read_spef $handoff/$top.$corner.spef
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/handoff.$corner.hold.rpt
+write_timing_model -library_name ${top}_$corner $handoff/$top.$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+}
