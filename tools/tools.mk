@@ -29,3 +29,25 @@ define run_pnr
 	@test -f $(BUILD)/$(1)/$(TOP).odb
 	@grep -h "^fae: $(1) " $(BUILD)/logs/$(1).log || true
 endef
+
+# -----------------------------------------------------------------------------
+# Final timing: one session a mode
+# -----------------------------------------------------------------------------
+define run_timing
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@FAE_STAGE=timing FAE_MODE=$(1) $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/timing_$(1).log \
+	    flow/timing.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/timing_$(1).log; exit 1; }
+	@grep -h "^fae: timing" $(BUILD)/logs/timing_$(1).log || true
+endef
+
+# -----------------------------------------------------------------------------
+# Hand-off: one session a corner
+# -----------------------------------------------------------------------------
+define run_handoff
+	@mkdir -p $(HANDOFF) $(BUILD)/logs
+	@echo "handoff: $(PNR) flow/handoff.tcl, corner $(1)"
+	@FAE_CORNER=$(1) FAE_CORNER_LIBS='$(LIBS_$(1))' FAE_VIEW_SDC=$(HANDOFF)/view_sdc/$(notdir $(FLOW_SDC)) \
+	    $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/handoff_$(1).log flow/handoff.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/handoff_$(1).log; exit 1; }
+	@test -f $(HANDOFF)/$(TOP).$(1).lib
+endef
