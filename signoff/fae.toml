@@ -2,7 +2,7 @@
 # fae.toml: sign-off configuration of the fae block
 # =============================================================================
 
-include = "signoff/fae.limits.toml"
+include = ["signoff/fae.limits.toml", "signoff/fae_bumps.toml"]
 design  = "design.json"
 
 # Build folder and the layout stage whose DEF is judged; CI checks the
