@@ -65,6 +65,8 @@ export FAE_MACRO_LIBS = $(MACRO_LIBS)
 export FAE_SDC        = $(FLOW_SDC)
 export FAE_DONT_USE   = $(FLOW_DONT_USE)
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/eqcheck.mk
 

@@ -261,9 +261,21 @@ of 44 um, which hold a 42 um macro each with its halo) and 340 um wide
 cross the columns west to east on M6 and north to south on M5 and M7, since
 the macros block M1 to M4.
 
-West pins (site data and the expected stream) and east pins (fail masks,
-verdicts and records) lie along the whole edge, each lane's bits at its own
-band. North pins (APB, TAP, clocks, resets and test) lie over the channels. Macros carry a routing halo on their
+The core is 340.20 x 176.04 um (6,300 sites by 652 rows, four bands of 163
+rows), inside a die of 342.36 x 178.20 um. The five channels take equal
+shares of about 40 um, with a 2.16 um keep-out in front of every pin edge.
+The two macros of a pair stand 72 nm apart, because the router treats their
+M4 obstructions as wide metal. Each 2048x39 sits on the south core edge, and
+each 42 um macro is centred in its band. A placement blockage covers each
+pair over the whole core height, which also takes the 9.4 um strip above
+each 2048x39 and the gaps between stacked macros. Rows are cut only there, so
+that the channel rows run from edge to edge and the rows span the whole core.
+
+West pins (site data) and east pins (fail masks and verdicts) lie along the
+whole edge, each lane's bits at its own band, and the shared pins
+(``exp_*``, the valids and the record stream) take the middle 20 um of their
+edge. Clocks, resets, test controls, APB and TAP lie over the centre channel,
+and each scan port over the channel nearest its chain. Macros carry a routing halo on their
 pin side. The strip left above each 2048x39 and between stacked macros gets a
 placement blockage.
 
@@ -275,9 +287,13 @@ rails, M5 and M6 straps, and M7, M8 and M9 straps up to the bumps, which sit
 at a 50 um pitch for each rail. The chip sets the offset of the bump grid, so
 the drop is judged with the bump map placed at its worst offset over the
 densest macro columns. The sign-off source points are several points on the
-straps under each bump pad. The macros' M4 supply
-stripes run west to east and join the grid through M5 straps laid across
-every column at a pitch under 4 um.
+straps under each bump pad. The bumps of each rail sit at a 50 um pitch, VSS
+25 um north of VDD, and the grid is placed with the densest macro pair (error
+histogram and retry bank 0, 12 mW in a 25 um stripe) midway between two bump
+columns. Each bump feeds the M9 straps under its 16 um pad at points 4 um
+apart. The macros' M4 supply stripes run west to east and join the grid
+through M5 straps laid across every column at a 3.84 um pitch per rail, which
+the core M6 straps cross.
 
 The heaviest load is all lanes at full rate with half the bits failing,
 unless parallel MBIST draws more; both are measured. The limit of 3% static

@@ -5,6 +5,10 @@
 include = ["signoff/fae.limits.toml", "signoff/fae_bumps.toml"]
 design  = "design.json"
 
+# About 83,000 placed cells and 20 macros: every tool gets three times its
+# default time
+patience = 3
+
 # Build folder and the layout stage whose DEF is judged; CI checks the
 # routed one
 [vars]
