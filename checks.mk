@@ -12,7 +12,7 @@ CI_OUT         ?= $(BUILD)/ci
 # Function: bench, coverage and mutants on the RTL
 # -----------------------------------------------------------------------------
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 # -----------------------------------------------------------------------------
 # Layout checks of the project's own
@@ -47,19 +47,20 @@ own-checks: check-flow check-scan check-targets scan-sim check-reset-sim check-m
 # CI: function, the flow through routing, equivalence and the early sign-off
 # -----------------------------------------------------------------------------
 ci-early: $(BUILD)/place/$(TOP).def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(CI_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(CI_OUT)/early \
+	    -D build=$(BUILD)
 
 ci-layout: $(BUILD)/route/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid,routing --out $(CI_OUT)/layout \
-	    -D stage=route
+	    -D build=$(BUILD) -D stage=route
 
 ci: function route
 	$(MAKE) --no-print-directory check-flow check-floorplan CHECK_DEF=$(BUILD)/route/$(TOP).def
-	$(MAKE) --no-print-directory check-scan equiv ci-early
+	$(MAKE) --no-print-directory check-scan ci-layout equiv ci-early
 
 # -----------------------------------------------------------------------------
 # Sign-off: every level from a clean checkout to GDS, then the own checks
 # -----------------------------------------------------------------------------
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D build=$(BUILD)
 	$(MAKE) --no-print-directory own-checks

@@ -12,8 +12,9 @@ patience = 3
 # Build folder and the layout stage whose DEF is judged; CI checks the
 # routed one
 [vars]
-build = "build/fae"
-stage = "final"
+build    = "build/fae"
+stage    = "final"
+workload = "test=workload"
 
 # -----------------------------------------------------------------------------
 # Built views
@@ -148,6 +149,14 @@ reason = "lockup latches where a scan chain changes clock"
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the bridge starts a transfer at its setup phase on apb_psel, so a transfer whose setup fell in the bridge reset still completes, and the access strobe adds nothing"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The full-rate workload with half the bits failing is the heaviest load;
+# -D workload=test=mbist measures parallel MBIST against it.
+[power]
+workload = "$workload"
 
 # -----------------------------------------------------------------------------
 # Clock-domain crossings
