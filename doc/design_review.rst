@@ -76,8 +76,8 @@ The findings of the first review are listed below.
    * - R10
      - the histogram macros of lanes 1 and 2 stacked into an IR hot spot (3.2% drop)
      - Serious
-     - lanes 2 and 3 mirrored, several source points under each bump pad, bumps over the middle macro rows
-     - sign-off IR check with the bump map
+     - first lanes 2 and 3 mirrored; in the macro columns (D3) the histogram macros spread over four columns with a channel between the pairs, several source points under each bump pad, the bump grid at its worst offset over the densest pair
+     - sign-off IR check with the bump sources: 1.62% against 2.4% (run 03)
 
 The minor findings are listed below.
 
@@ -130,15 +130,15 @@ The minor findings are listed below.
      - placed timing
    * - turned macros' M4 stripes parallel to M5
      - Minor
-     - M6 straps across them under 4 um pitch
-     - sign-off grid and macros checks
+     - no longer arises: the macros keep their own orientation (D3), and M5 straps at a 3.84 um pitch cross their M4 stripes
+     - sign-off grid and macros checks (run 03)
    * - macro input hold needs buffers
      - Minor
      - macro clock pins on the register tree
      - hold-buffer area measure (under 7%)
    * - pockets behind the short macros
      - Minor
-     - placement blockages
+     - placement blockages over each macro pair, which take the strips beside the shorter macros
      - floorplan check in CI
    * - asynchronous reset assertion untimed
      - Minor

@@ -215,7 +215,8 @@ core at 62%                                        59,713
 ================================================== ===========
 
 The core is 340 x 176 um (1.93:1), 176 um high for the four lane bands of
-Section 7.2. The outline is fixed at RTL freeze.
+Section 7.2. The RTL was frozen at commit 588734a, and the outline with it.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 7.2 Macro columns
 -----------------

@@ -10,7 +10,7 @@ The floorplan was rebuilt on the macro columns of the specification, Section
 7.2, after run 02: every macro in its own orientation (R0 or MY), the 42 um
 macros stacked one per lane band, the 2048x39 macros spanning all bands, and
 a core of 340.20 x 176.04 um. The flow ran from RTL to GDS in ``build/fae``
-(commit 45cc14a with the default goal fixed, 8 threads, about 4 minutes), and
+(commit 4ed1f5b, 8 threads, about 4 minutes), and
 ``routed.png`` shows the routed design.
 
 Three problems came up on the way and were fixed in the flow.
@@ -58,3 +58,27 @@ hold +6.1 ps, 0 router violations), scan chains (32 chains of 589 and 590
 flops), targets (utilization 61.8%, SLVT 11.5% of cells, hold buffers 2.21%
 of cell area), the scan shift simulation (32 of 32 chains), the four-state
 reset simulation (13 of 13) and the MBIST readout simulation (23 of 23).
+
+The whole sign-off run on this layout (``signoff.txt``, commit 4ed1f5b, 34
+minutes) passed 27 checks and failed one. Hold misses by 5.6 ps at the fast
+corner in every mode, at 9 input registers of the west edge:
+
+::
+
+    fail hold/func/FF: -0.005573 ns (at least 0), exp_data[8] to
+      u_randomizer.data_q[8]$_DFF_P_/D; 9 of 39129 endpoints miss
+
+The main figures of that run are listed below.
+
+============================== ====================
+Figure                         Value
+============================== ====================
+setup slack, worst mode (SS)   +29.7 ps
+hold slack (SS / TT / FF)      +13.5 / +3.5 / -5.6 ps
+clock skew, latency            47.6 ps, 314 ps
+clock-pin slew (TT)            52.3 ps (limit 60)
+utilization                    61.75%
+power (workload, TT)           166.5 mW
+static IR drop                 1.62% (11.3 mV)
+router violations, DRC         0, 0
+============================== ====================
