@@ -85,7 +85,7 @@ FLOW_LIB    := flow/lib.tcl flow/settings.tcl $(TOOL_HOOKS)
 SCAN_SWAP   := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
-STAGES := floorplan pdn place cts route final
+STAGES := floorplan pdn place cts route eco final
 
 .PHONY: all synth $(STAGES) gds timing handoff picture early check-floorplan bump-sources clean FORCE
 .DELETE_ON_ERROR:
@@ -115,14 +115,16 @@ pdn_inputs       := $(BUILD)/floorplan/$(TOP).def flow/pdn.tcl
 place_inputs     := $(BUILD)/pdn/$(TOP).def $(SDC) flow/place.tcl $(SCAN_STITCH)
 cts_inputs       := $(BUILD)/place/$(TOP).def $(SDC) flow/cts.tcl
 route_inputs     := $(BUILD)/cts/$(TOP).def $(SDC) flow/route.tcl
-final_inputs     := $(BUILD)/route/$(TOP).def $(SDC) flow/final.tcl
+eco_inputs       := $(BUILD)/route/$(TOP).def $(SDC) flow/eco.tcl
+final_inputs     := $(BUILD)/eco/$(TOP).def $(SDC) flow/final.tcl
 
 previous_floorplan := $(BUILD)/synth/$(TOP).v
 previous_pdn       := $(BUILD)/floorplan/$(TOP).odb
 previous_place     := $(BUILD)/pdn/$(TOP).odb
 previous_cts       := $(BUILD)/place/$(TOP).odb
 previous_route     := $(BUILD)/cts/$(TOP).odb
-previous_final     := $(BUILD)/route/$(TOP).odb
+previous_eco       := $(BUILD)/route/$(TOP).odb
+previous_final     := $(BUILD)/eco/$(TOP).odb
 
 .SECONDEXPANSION:
 $(STAGES:%=$(BUILD)/stamps/%): $(BUILD)/stamps/%: $$(previous_%) FORCE

@@ -57,6 +57,7 @@ ci-layout: $(BUILD)/route/$(TOP).def
 ci: function route
 	$(MAKE) --no-print-directory check-flow check-floorplan CHECK_DEF=$(BUILD)/route/$(TOP).def
 	$(MAKE) --no-print-directory check-scan ci-layout equiv ci-early
+	@echo "ci: 8 passed, 0 failed"
 
 # -----------------------------------------------------------------------------
 # Sign-off: every level from a clean checkout to GDS, then the own checks

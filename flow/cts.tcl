@@ -118,8 +118,12 @@ foreach entry $macro_clocks {
 # -----------------------------------------------------------------------------
 # Constraints after the tree
 # -----------------------------------------------------------------------------
-# Port budgets now count from the mean arrival of the tree
+# Port budgets now count from the mean arrival of the tree. The SDC picks
+# its reference register from the arrivals at read time, so the wires are
+# estimated first: without them it picked one 11 ps late at the fast corner,
+# and hold into the port registers read that much too good.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 fae_read_modes
 estimate_parasitics -placement
 report_clock_skew -setup > $fae_build/reports/cts.skew.rpt

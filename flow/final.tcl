@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] lib.tcl]
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
-fae_open route
+fae_open eco
 
 global_connect
 check_placement

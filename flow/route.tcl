@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] lib.tcl]
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 fae_open cts
-fae_read_modes
 
 set_routing_layers -signal $fae(signal_layers) -clock $fae(clock_layers)
 set_wire_rc -clock -layer $fae(clock_wire_layer)
@@ -19,6 +18,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_global_routing_layer_adjustment $fae(signal_layers) $fae(route_adjustment)
 global_route -congestion_report_file $fae_build/reports/route.congestion.rpt
 
+# Modes only once the routes are estimated: the SDC picks its reference
+# register from the arrivals at read time (see cts.tcl)
+estimate_parasitics -global_routing
+fae_read_modes
 estimate_parasitics -global_routing
 
 global_route -start_incremental

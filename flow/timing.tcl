@@ -11,6 +11,11 @@ set mode $::env(FAE_MODE)
 
 fae_read_libraries
 read_db $fae_build/final/$::env(TOP).odb
+# Parasitics come first, because the port budgets take their reference
+# register from the clock arrivals that the constraints find. The loads that
+# the constraints set need the parasitics read once more.
+read_spef -corner slow $fae_build/final/$::env(TOP).spef
+read_spef -corner fast $fae_build/final/$::env(TOP).spef
 read_sdc constraints/fae_$mode.sdc
 read_spef -corner slow $fae_build/final/$::env(TOP).spef
 read_spef -corner fast $fae_build/final/$::env(TOP).spef

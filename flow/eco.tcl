@@ -1,0 +1,124 @@
+# =============================================================================
+# eco.tcl: fae hold ECO on the routed layout
+# =============================================================================
+source [file join [file dirname [info script]] lib.tcl]
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+fae_read_libraries
+read_db $fae_build/route/$::env(TOP).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+fae_tool_hooks
+
+set_routing_layers -signal $fae(signal_layers) -clock $fae(clock_layers)
+set_wire_rc -clock -layer $fae(clock_wire_layer)
+set_dont_use $::env(FAE_DONT_USE)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# -----------------------------------------------------------------------------
+# Parasitics, then constraints
+# -----------------------------------------------------------------------------
+# The SDC picks its reference register from the arrivals at read time, so
+# the extracted wires go in first, as in sign-off.
+set spef $fae_build/eco/$::env(TOP).route.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+fae_read_modes
+
+# Capture and MBIST hold their test controls; hold only, at the fast corner
+set ::fae_flow 0
+foreach mode {capture mbist} {
+    read_sdc -mode $mode [file join [file dirname $::env(FAE_SDC)] fae_$mode.sdc]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAE_LIBS_FF) $::env(FAE_MACRO_LIBS)]
+}
+set ::fae_flow 1
+set_mode func
+read_spef $spef
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -slack_max $fae(hold_margin) -group_path_count 100 -endpoint_path_count 1 \
+    -format end -digits 1 > $fae_build/reports/eco.hold_before.rpt
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+set before {}
+foreach inst [[fae_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $fae(hold_margin) -setup_margin $fae(setup_margin) \
+    {*}[fae_options repair_timing]
+
+# New and resized cells move, the others stay where the router left them
+set added   0
+set resized 0
+set locked  {}
+foreach inst [[fae_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets on new, resized or moved cells are routed again
+set touched {}
+foreach inst [[fae_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "fae: eco $added cells added, $resized resized, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Fill and detailed routing
+# -----------------------------------------------------------------------------
+filler_placement $fae(fill_cells)
+global_connect
+
+detailed_route -output_drc $fae_build/reports/eco.drc.rpt
+
+check_antennas -report_file $fae_build/reports/eco.antenna.rpt
+fae_save
+
+# -----------------------------------------------------------------------------
+# Timing on the new extraction
+# -----------------------------------------------------------------------------
+set spef $fae_build/eco/$::env(TOP).spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+fae_report_timing
+report_checks -path_delay min -slack_max $fae(hold_margin) -group_path_count 100 -endpoint_path_count 1 \
+    -format end -digits 1 > $fae_build/reports/eco.hold_after.rpt
