@@ -11,3 +11,11 @@
 # On the placed fae the core_clk tree came out at 43.5 ps of skew without the
 # bound and at 39.0 ps with it.
 set fae_tool_options(clock_tree_synthesis) {-max_skew 0}
+
+# -----------------------------------------------------------------------------
+# Hold repair on the routed layout
+# -----------------------------------------------------------------------------
+# laypnr's hold repair also pads ends that already meet the margin. On the
+# routed fae that took 393 buffers for 22 ends that missed it; with
+# -hold_missed_only it took 22. An ECO moves no placed cell.
+set fae_tool_options(repair_timing) {-hold_missed_only -skip_cell_moves}
