@@ -427,3 +427,47 @@ access_wdata_q              in every cycle without a request   waits, because th
                                                                MBIST cancels the access
 =========================== ================================== ==============================================
 
+
+9 Checks of the Project's Own
+=============================
+
+The sign-off command judges most of the design. The scripts listed below
+cover what it does not measure, and ``make own-checks`` runs them. Each was
+seen to fail once on a bad input, as the last column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Seen to fail on
+   * - ``scripts/check_flow.py``
+     - the flow's setup and hold slack and router violations, against the pending list
+     - a build folder without reports, and the turned-macro layout of run 02 (5,160 violations)
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, macro orientation, bands and columns, keep-outs, pin sides, routing layers, scan chain count and balance
+     - a DEF with one macro turned R270 and one moved out of its band (six checks failed)
+   * - ``scripts/check_scan.tcl``
+     - 32 chains from scan_in to scan_out, every flop but the TAP's on a chain, a lockup at every clock change
+     - a DEF with the lockup removed and one chain skipping a flop
+   * - ``scripts/check_targets.tcl``
+     - utilization 62 +/- 2%, SLVT at most 35% of cells, hold buffers under 7% of cell area, chains within one flop
+     - the turned-macro DEF (79.1% utilization), a chain file short of ten flops, all cells renamed to SLVT, all repair buffers renamed as hold buffers
+   * - ``scripts/scan_shift_sim.py``
+     - a shift through all 32 chains of the final netlist
+     - a netlist with one scan input wired around a flop (chain 7: 36 of 66 bits wrong)
+   * - ``scripts/gate_sim.py reset``
+     - four-state start, every reset at 40 ns, no control output unknown and data outputs 0 while their valids are 0
+     - a netlist with the fail_valid flop's D tied to its own output
+   * - ``scripts/gate_sim.py mbist``
+     - MBIST started from APB and from the TAP on the final netlist with a loaded stuck-at fault, results read over APB and the TAP
+     - a netlist with two read-data bits of one macro swapped
+   * - ``tests/formal``
+     - the TAP start and APB request crossings with metastable synchronizers
+     - the toggle delayed no more than the TAP reset (case S5), the abort on core reset removed (case S4)
+
+The scan shift simulation runs at zero delay, so it cannot show a missing
+lockup latch: the chain check and the shift-mode hold check cover that. No
+constraint limits slew on clock paths (``set_max_transition -clock_path``),
+so no clock-pin slew script of the project's own is needed; sign-off's own
+clock-slew limit (60 ps at TT) holds.
