@@ -438,6 +438,10 @@ proc scan_flop {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
 }
 
+# A chain is followed by recursion, one level a cell, and the hold buffers on
+# shift paths take a chain past Tcl's default depth of 1,000.
+interp recursionlimit {} 20000
+
 proc follow {net visited} {
     upvar $visited seen
     foreach bterm [$net getBTerms] {
