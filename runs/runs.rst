@@ -44,4 +44,23 @@ with macros.
      - 5,160
      - 36,410
      - ``02_turned_macros/record.rst``
-RUN_ROWS
+   * - 03
+     - 4ed1f5b
+     - GDS, whole sign-off (FAIL on hold)
+     - +29.7 (sign-off)
+     - 0
+     - -5.6 at FF (sign-off)
+     - edges over adjusted capacity, all with free tracks
+     - 0
+     - 36,983
+     - ``03_macro_columns/record.rst``
+   * - 04
+     - 6fc55c8
+     - GDS, whole sign-off (PASS)
+     - +27.1 (sign-off)
+     - 0
+     - +7.5 at FF (sign-off)
+     - edges over adjusted capacity, all with free tracks
+     - 0
+     - 36,961
+     - ``04_fast_hold/record.rst``
