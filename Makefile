@@ -68,7 +68,7 @@ export FAE_DONT_USE   = $(FLOW_DONT_USE)
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps

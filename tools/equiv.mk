@@ -1,5 +1,5 @@
 # =============================================================================
-# eqcheck.mk: equivalence of the flow netlists against the RTL
+# equiv.mk: equivalence of the flow netlists against the RTL
 # =============================================================================
 EQUIV_SCRIPT := tools/equiv.tcl
 EQUIV_DIR    ?= $(BUILD)/equiv
