@@ -44,13 +44,14 @@ endef
 # Hand-off: one session a corner
 # -----------------------------------------------------------------------------
 define run_handoff
-	@mkdir -p $(HANDOFF) $(BUILD)/logs
+	@mkdir -p $(HANDOFF) $(VIEW_MODELS) $(BUILD)/logs
 	@echo "handoff: $(PNR) flow/handoff.tcl, corner $(1)"
 	@FAE_CORNER=$(1) FAE_CORNER_LIBS='$(LIBS_$(1))' FAE_VIEW_SPEF=$(HANDOFF_SPEF_DIR)/$(1).spef \
-	    FAE_VIEW_SDC=$(HANDOFF)/view_sdc/$(notdir $(FLOW_SDC)) \
+	    FAE_VIEW_SDC=$(HANDOFF)/view_sdc/$(notdir $(FLOW_SDC)) FAE_HANDOFF=$(HANDOFF) FAE_MODEL_DIR=$(VIEW_MODELS) \
 	    $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/handoff_$(1).log flow/handoff.tcl \
 	    > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/handoff_$(1).log; exit 1; }
-	@test -f $(HANDOFF)/$(TOP).$(1).lib
+	@test -f $(VIEW_MODELS)/$(TOP).$(1).lib
+	@sed -n 's/^worst slack \(m..\) /handoff: $(1) worst slack \1 /p' $(BUILD)/logs/handoff_$(1).log
 endef
 
 # -----------------------------------------------------------------------------
