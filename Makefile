@@ -170,15 +170,19 @@ $(MODES:%=$(BUILD)/reports/timing.%.wns.rpt): $(BUILD)/reports/timing.%.wns.rpt:
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Timing views come one corner a session, from the functional SDC without
-# its port drivers and from sign-off's parasitics of the corner, so the
-# sign-off run comes first. The abstract comes with the SS session.
+# Timing models come one corner a session, from the functional SDC without
+# the clock ports' drivers and from sign-off's parasitics of the corner, so
+# the sign-off run comes first. The abstract comes with the SS session. Each
+# model's port arcs are then margined to the flat layout's port timing, and
+# the margined model is the Liberty view.
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_SPEF_DIR := $(BUILD)/signoff/parasitics
 HANDOFF_SDC      := $(HANDOFF)/sdc
 SIGNOFF_OUT      ?= $(BUILD)/signoff
-VIEW_SDC        := $(HANDOFF)/view_sdc/fae.sdc $(HANDOFF)/view_sdc/$(notdir $(FLOW_SDC))
+VIEW_SDC         := $(HANDOFF)/view_sdc/fae.sdc $(HANDOFF)/view_sdc/$(notdir $(FLOW_SDC))
+VIEWS            := $(BUILD)/views
+VIEW_MODELS      := $(VIEWS)/models
 
 handoff: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib) $(HANDOFF)/$(TOP).lef \
     $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(MODES:%=$(HANDOFF_SDC)/$(TOP)_%.sdc) \
@@ -192,18 +196,48 @@ $(HANDOFF)/$(TOP)_scan_chains.rst: $(BUILD)/final/$(TOP).def $(BUILD)/place/$(TO
 
 $(HANDOFF)/view_sdc/fae.sdc: constraints/fae.sdc
 	@mkdir -p $(dir $@)
-	sed '/^ *set_driving_cell/d' $< > $@
+	grep -q '^set_driving_cell .*clock_ports' $<
+	sed '/^set_driving_cell .*clock_ports/d' $< > $@
 
 $(HANDOFF)/view_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib): $(HANDOFF)/$(TOP).%.lib: \
+$(HANDOFF_CORNERS:%=$(VIEW_MODELS)/$(TOP).%.lib): $(VIEW_MODELS)/$(TOP).%.lib: \
     $(BUILD)/final/$(TOP).odb $(VIEW_SDC) flow/handoff.tcl $(HANDOFF_SPEF_DIR)/%.spef
 	$(call run_handoff,$*)
 
-$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP).SS.lib
+$(HANDOFF)/$(TOP).lef: $(VIEW_MODELS)/$(TOP).SS.lib
 	@test -f $@
+
+# Flat port timing of one mode and corner, with the Liberty files that
+# sign-off's timer reads, for the margins and for the view checks
+define run_view_flat
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	@echo "views: flat $(1) timing at $(2)"
+	@FAE_VIEW_STEP=flat FAE_VIEW_MODE=$(1) FAE_CORNER=$(2) FAE_CORNER_LIBS='$(call signoff_libs,$(2))' \
+	    FAE_DEF=$(BUILD)/final/$(TOP).def FAE_SPEF_DIR=$(HANDOFF_SPEF_DIR) FAE_SDC=constraints/$(TOP)_$(1).sdc \
+	    FAE_VIEW_OUT=$(VIEWS) openroad -exit -no_splash -threads 1 scripts/compare_views.tcl \
+	    > $(BUILD)/logs/views_flat_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD)/logs/views_flat_$(1)_$(2).log; exit 1; }
+	@grep -h "^compare_views:" $(BUILD)/logs/views_flat_$(1)_$(2).log
+endef
+
+$(HANDOFF_CORNERS:%=$(VIEWS)/flat.func.%.tsv): $(VIEWS)/flat.func.%.tsv: \
+    $(BUILD)/final/$(TOP).def $(SDC) $(HANDOFF_SPEF_DIR)/%.spef scripts/compare_views.tcl
+	$(call run_view_flat,func,$*)
+
+# The model in a wrapper against the flat layout: every port check that it
+# reads better gets the difference as a margin
+$(VIEWS)/margins.%.tsv: $(VIEWS)/flat.func.%.tsv $(VIEW_MODELS)/$(TOP).%.lib $(HANDOFF)/$(TOP).lef
+	@FAE_VIEW_STEP=wrapper FAE_VIEW_MODE=func FAE_CORNER=$* FAE_CORNER_LIBS='$(LIBS_$*)' FAE_HANDOFF=$(HANDOFF) \
+	    FAE_VIEW_LIB=$(VIEW_MODELS)/$(TOP).$*.lib FAE_VIEW_REPORT=$(VIEWS)/model.func.$*.rpt FAE_VIEW_MARGINS=$@ \
+	    FAE_VIEW_OUT=$(VIEWS) openroad -exit -no_splash scripts/compare_views.tcl \
+	    > $(BUILD)/logs/views_model_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_model_$*.log; exit 1; }
+	@grep -h "^compare_views:" $(BUILD)/logs/views_model_$*.log
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib): $(HANDOFF)/$(TOP).%.lib: \
+    $(VIEW_MODELS)/$(TOP).%.lib $(VIEWS)/margins.%.tsv scripts/margin_view.py
+	python3 scripts/margin_view.py --model $< --margins $(VIEWS)/margins.$*.tsv --output $@
 
 $(HANDOFF)/$(TOP).v: $(BUILD)/final/$(TOP).odb
 	cp $(BUILD)/final/$(TOP).v $@

@@ -65,26 +65,29 @@ $(CLOCK_TARGETS): clock-report-%: $(CLOCK_NETLIST)
 # Hand-off views against the final layout
 # -----------------------------------------------------------------------------
 # Port timing of a wrapper around each corner's Liberty view and the LEF
-# abstract, against the flat layout with sign-off's parasitics, and the
-# abstract against the GDS and the final DEF
-VIEWS         := $(BUILD)/views
-VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# abstract, against the flat layout with sign-off's parasitics, in func mode
+# and in shift mode at the scan ports, and the abstract against the GDS and
+# the final DEF
+VIEW_MODES := func shift
+VIEW_BAR   := 0.5
 
 .PHONY: check-views check-abstract
 
-check-views: $(HANDOFF_CORNERS:%=$(VIEWS)/views.%.rpt) check-abstract
+check-views: $(foreach mode,$(VIEW_MODES),$(HANDOFF_CORNERS:%=$(VIEWS)/views.$(mode).%.rpt)) check-abstract
 
-$(HANDOFF_CORNERS:%=$(VIEWS)/flat.%.tsv): $(VIEWS)/flat.%.tsv: \
-    $(BUILD)/final/$(TOP).def $(SDC) scripts/compare_views.tcl
-	@mkdir -p $(VIEWS) $(BUILD)/logs
-	FAE_VIEW_STEP=flat FAE_CORNER=$* FAE_CORNER_LIBS='$(LIBS_$*)' FAE_DEF=$(BUILD)/final/$(TOP).def \
-	    FAE_SPEF_DIR=$(VIEW_SPEF_DIR) FAE_SDC=$(FLOW_SDC) FAE_VIEW_OUT=$(VIEWS) \
-	    openroad -exit -no_splash -threads 1 scripts/compare_views.tcl > $(BUILD)/logs/views_flat_$*.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/views_flat_$*.log; exit 1; }
+$(HANDOFF_CORNERS:%=$(VIEWS)/flat.shift.%.tsv): $(VIEWS)/flat.shift.%.tsv: \
+    $(BUILD)/final/$(TOP).def $(SDC) $(HANDOFF_SPEF_DIR)/%.spef scripts/compare_views.tcl
+	$(call run_view_flat,shift,$*)
 
-$(VIEWS)/views.%.rpt: $(VIEWS)/flat.%.tsv $(HANDOFF)/$(TOP).%.lib $(HANDOFF)/$(TOP).lef
-	FAE_VIEW_STEP=wrapper FAE_CORNER=$* FAE_CORNER_LIBS='$(LIBS_$*)' FAE_HANDOFF=$(HANDOFF) \
-	    FAE_VIEW_OUT=$(VIEWS) openroad -exit -no_splash scripts/compare_views.tcl
+define view_check_rule
+$(VIEWS)/views.$(1).$(2).rpt: $(VIEWS)/flat.$(1).$(2).tsv $(HANDOFF)/$(TOP).$(2).lib $(HANDOFF)/$(TOP).lef
+	@FAE_VIEW_STEP=wrapper FAE_VIEW_MODE=$(1) FAE_CORNER=$(2) FAE_CORNER_LIBS='$(LIBS_$(2))' FAE_HANDOFF=$(HANDOFF) \
+	    FAE_VIEW_LIB=$(HANDOFF)/$(TOP).$(2).lib FAE_VIEW_REPORT=$$@ FAE_VIEW_TOLERANCE=$(VIEW_BAR) \
+	    FAE_VIEW_OUT=$(VIEWS) openroad -exit -no_splash scripts/compare_views.tcl \
+	    > $(BUILD)/logs/views_$(1)_$(2).log 2>&1; status=$$$$?; \
+	    sed -n '/^# Generated/,$$$$p' $(BUILD)/logs/views_$(1)_$(2).log; exit $$$$status
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check_rule,$(mode),$(corner)))))
 
 check-abstract: $(HANDOFF)/$(TOP).lef $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	python3 scripts/check_abstract.py --build $(BUILD) --top $(TOP) --tech-lef $(TECH_LEF)
@@ -163,3 +166,4 @@ ci: function route
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
+

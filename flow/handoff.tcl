@@ -1,10 +1,12 @@
 # =============================================================================
-# handoff.tcl: abstract, timing view and parasitics of one corner
+# handoff.tcl: abstract, timing model and parasitics of one corner
 # =============================================================================
 set build   $::env(FAE_BUILD)
 set top     $::env(TOP)
 set corner  $::env(FAE_CORNER)
-set handoff $build/handoff
+set handoff $::env(FAE_HANDOFF)
+set models  $::env(FAE_MODEL_DIR)
+file mkdir $handoff $models $build/reports
 
 # -----------------------------------------------------------------------------
 # Libraries of this corner only
@@ -20,8 +22,10 @@ foreach lib [concat $::env(FAE_CORNER_LIBS) $::env(FAE_MACRO_LIBS)] {
 }
 read_db $build/final/$top.odb
 
-# The view's SDC has no set_driving_cell, since the timing model would count
-# the port drivers into every arc.
+# The view's SDC has no driving cell on the clock ports, since the timing
+# model would count it into every arc. The data inputs keep theirs: the
+# model indexes their arcs by the slew at the pin and leaves the driver out,
+# and with it the session's own slacks read as sign-off's.
 set ::clock_tree_built 1
 read_sdc $::env(FAE_VIEW_SDC)
 
@@ -37,12 +41,14 @@ file copy -force $::env(FAE_VIEW_SPEF) $spef
 read_spef $spef
 
 # -----------------------------------------------------------------------------
-# Views
+# Timing model
 # -----------------------------------------------------------------------------
+# The model goes to the work folder. Its port arcs are margined against the
+# flat layout before they are handed off.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/handoff.$corner.hold.rpt
-write_timing_model -library_name ${top}_$corner $handoff/$top.$corner.lib
+write_timing_model -library_name ${top}_$corner $models/$top.$corner.lib
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
