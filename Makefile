@@ -186,7 +186,7 @@ VIEW_MODELS      := $(VIEWS)/models
 
 handoff: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib) $(HANDOFF)/$(TOP).lef \
     $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(MODES:%=$(HANDOFF_SDC)/$(TOP)_%.sdc) \
-    $(HANDOFF)/$(TOP)_scan_chains.rst
+    $(HANDOFF)/$(TOP)_scan_chains.rst $(STUCK_AT).stil $(STUCK_AT).rst
 	@ls -l $(HANDOFF) $(HANDOFF)/sdc
 
 # Scan chain table, traced in the final DEF, with its CSV tables beside it
@@ -329,3 +329,4 @@ clean:
 	rm -rf $(BUILD)
 
 include checks.mk
+include atpg.mk
