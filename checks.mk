@@ -141,7 +141,7 @@ $(PATHS_OUT)/paths/%.tsv: $(PATHS_DEF) $(PATHS_SIGNOFF) $(SDC) scripts/path_clas
 	@test -f $@
 
 own-checks: check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim formal \
-    clock-report
+    clock-report pattern-sim
 
 # -----------------------------------------------------------------------------
 # CI: function, the flow through routing, equivalence and the early sign-off
@@ -167,3 +167,34 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
+# -----------------------------------------------------------------------------
+# Scan patterns of the hand-off on the final netlist
+# -----------------------------------------------------------------------------
+# PATTERN_SELECT takes all, every:K, spread:N or a list such as 0,7,10-19.
+# The whole set takes 46 minutes, so the own checks simulate 2,000 patterns
+# spread evenly over it.
+# The two bad-input runs must fail the comparison, and pass when they do:
+# PATTERN_FORCE holds a net stuck at a value (NET=0 or NET=1), PATTERN_FLIP
+# one expected bit to flip in a copy of the patterns (PATTERN:chainN:INDEX
+# in the unload of that pattern's capture, or PATTERN:PORT in its capture).
+PATTERN_STIL    ?= $(HANDOFF)/$(TOP)_stuck_at.stil
+PATTERN_NETLIST ?= $(BUILD)/final/$(TOP).v
+PATTERN_OUT     ?= $(BUILD)/pattern_sim
+PATTERN_SELECT  ?= spread:2000
+PATTERN_FORCE   ?=
+PATTERN_FLIP    ?=
+PATTERN_SIM      = python3 scripts/pattern_sim.py --stil $(PATTERN_STIL) --netlist $(PATTERN_NETLIST) \
+                   --select $(PATTERN_SELECT)
+
+.PHONY: pattern-sim pattern-sim-fault pattern-sim-flip
+
+pattern-sim: $(PATTERN_STIL) $(PATTERN_NETLIST)
+	$(PATTERN_SIM) --out $(PATTERN_OUT)
+
+pattern-sim-fault: $(PATTERN_STIL) $(PATTERN_NETLIST)
+	@test -n '$(PATTERN_FORCE)' || { echo "pattern-sim-fault: PATTERN_FORCE is not set"; exit 1; }
+	$(PATTERN_SIM) --force '$(PATTERN_FORCE)' --out $(PATTERN_OUT)/fault
+
+pattern-sim-flip: $(PATTERN_STIL) $(PATTERN_NETLIST)
+	@test -n '$(PATTERN_FLIP)' || { echo "pattern-sim-flip: PATTERN_FLIP is not set"; exit 1; }
+	$(PATTERN_SIM) --flip '$(PATTERN_FLIP)' --out $(PATTERN_OUT)/flip
