@@ -254,3 +254,48 @@ below.
      - Minor
      - rule dropped; the drop is judged with the bump map at its worst offset
      - sign-off IR check with the bump sources
+
+1.5 Review of release 1.0
+-------------------------
+
+The hand-off of release 1.0 was reviewed before it went to production test.
+The findings are listed below with their fixes in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - no stuck-at patterns, pattern count or coverage exist, and no capture was simulated, so the chip team has nothing to take into production test
+     - Serious
+     - stuck-at patterns of the final netlist in STIL with their coverage table, made by an open ATPG tool from a capture model of the netlist (production test notes, Section 2.6)
+     - coverage table of the hand-off, pattern simulation of the final netlist in the own checks, both bad-input runs of the simulation
+   * - H2
+     - a capture that pulses all three clocks can race where a register of one clock feeds one of another, since capture times no hold between them
+     - Serious
+     - every flop whose D cone holds a flop of another clock is masked in the patterns (90 flops)
+     - capture model, pattern simulation (every compared bit matched)
+   * - H3
+     - the SS view reads hold at ``scan_in[22]`` 7.6 ps better than the flat layout, and the view check passed it against a bar of 8 ps
+     - Serious
+     - cause found in the pin wires that the timing model counts into its arcs; each port arc carries the measured difference as a margin, and the check's bar is 0.5 ps
+     - view check at SS, TT and FF (``runs/08_release/views.rst``)
+   * - H4
+     - the views model the functional mode only, while the chip's chains pass through the block's scan ports at 100 MHz
+     - Minor
+     - the functional views were timed in shift mode against the flat layout at the scan ports and read them no better (within 0.1 ps)
+     - view check in shift mode at every corner
+   * - H5
+     - the only MBIST drop on record (1.63%, run 03 layout) lies above the workload's 1.62%, which the sign-off names as the heavier load
+     - Minor
+     - both loads measured on the released layout: the workload draws 0.1 mW more and stays the sign-off load, MBIST's drop is 0.01 points higher and sets the chip's share
+     - power and ir runs of run 08 (``runs/08_release/power_ir.txt``)
+   * - H6
+     - the README's hold-buffer row gives the hold slacks instead of the share of cell area, and other figures of the README and the integration notes name the wrong run or mode
+     - Minor
+     - every figure of both documents checked against the sign-off figures and the run records, and corrected
+     - run 08 record, Section 1

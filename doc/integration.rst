@@ -90,10 +90,12 @@ expected stream that all lanes share (``exp_*``) enters in the middle of the
 west edge. The east pins of each lane (``fail_*``, ``verdict_errors``,
 ``verdict_fail``) stand in its band, and the valid flags and the record
 stream (``rec_*``) leave in the middle of the east edge. APB, TAP, clocks,
-resets and test controls stand on the north edge: the TAP and the APB write
-inputs over channel 1, the APB handshake and read data, clocks, resets and
-test controls over the centre channel, and each scan port over the outer
-channel nearest its chain. The south edge has no pins. Every signal pin
+resets and test controls stand on the north edge. The TAP pins, ``tck`` and
+``tap_rst_n`` included, and the APB write inputs stand over channel 1. The
+APB handshake and read data, ``core_clk``, ``apb_clk``, ``core_rst_n``,
+``apb_rst_n`` and the test controls stand over the centre channel. Each scan
+port stands over the channel nearest its chain other than the centre
+(channel 0, 1, 3 or 4). The south edge has no pins. Every signal pin
 is 24 nm wide and reaches 84 nm into the outline.
 
 .. include:: pin_table.rst
@@ -102,7 +104,8 @@ Every west input drives a register placed at the edge, and every east output
 leaves a register placed at the edge, so that the chip sees one register and
 a port buffer on either side. ``rec_ready`` is the one input that is not
 registered first. It reaches the record output register's load enable
-through one gate and has a 300 ps budget. The budgets, drivers and loads of
+through one gate and its fanout buffers (9 cells and 241 ps from pin to
+register at SS on the run 07 layout) and has a 300 ps budget. The budgets, drivers and loads of
 every port are given in the FAE Interface Specification, Section 2.
 
 4 Clocks
@@ -159,8 +162,9 @@ FF     196.3     204.9     211.4
 The figures come from the project's clock-tree record
 (``make clock-report``), which counts the mean of the early and late
 arrival of each pin's active edge with the block's 5% derates, as sign-off
-does. The port registers of core_clk lie within 24.1 ps of the mean in the
-functional mode (run 07 sign-off, worst corner). The macros' views are
+does. The port registers of core_clk lie within 21.4 ps of the mean in the
+functional mode and within 24.1 ps in shift (sign-off of the run 08
+rebuild of the run 07 layout, worst corner). The macros' views are
 typical only, so the macro figures at SS and FF are estimates.
 
 5 Resets
@@ -216,22 +220,30 @@ heaviest load, from the chip's supply to the cells. The drop of the chip's
 grid, bumps and package adds to the block's own, so the 3% is shared
 between them. The block's share is its drop from the bump pads to the cells,
 scaled to 1.25 times the load, and the chip keeps the rest. Both are listed
-below for the heaviest load (all lanes at full rate with half the bits
-failing, 167.9 mW at TT) on the run 07 layout, at 0.70 V.
+below for the two candidate loads on the run 07 layout, as rebuilt in run 08,
+at 0.70 V: all lanes at full rate with half the bits failing (167.9 mW at
+TT), and parallel MBIST (167.8 mW at TT).
 
-====== ================== ================= ================= ===============
-Rail   Block at the load  Block at 1.25 x   Left to the chip  Worst point
-====== ================== ================= ================= ===============
-VDD    1.62% (11.4 mV)    2.03% (14.2 mV)   0.97% (6.8 mV)    lane 1 error
-                                                              histogram
-VSS    1.51% (10.6 mV)    1.89% (13.2 mV)   1.11% (7.8 mV)    lane 2 error
-                                                              histogram
-====== ================== ================= ================= ===============
+======== ====== ================== ================= ================= ===============
+Load     Rail   Block at the load  Block at 1.25 x   Left to the chip  Worst point
+======== ====== ================== ================= ================= ===============
+workload VDD    1.62% (11.4 mV)    2.03% (14.2 mV)   0.97% (6.8 mV)    lane 1 error
+                                                                       histogram
+workload VSS    1.51% (10.6 mV)    1.89% (13.2 mV)   1.11% (7.8 mV)    lane 2 error
+                                                                       histogram
+MBIST    VDD    1.63% (11.4 mV)    2.04% (14.3 mV)   0.96% (6.7 mV)    lane 1 error
+                                                                       histogram
+MBIST    VSS    1.52% (10.7 mV)    1.90% (13.3 mV)   1.10% (7.7 mV)    lane 2 error
+                                                                       histogram
+======== ====== ================== ================= ================= ===============
 
-Parallel MBIST draws the same power within 0.2 mW (1.63% on the run 03
-layout). The block is signed off against 2.4% at the load, which is the whole
-3% at 1.25 times the load, so the chip's share above holds for the measured
-layout only and is refreshed with every layout.
+The workload draws 0.1 mW more than MBIST and is the sign-off load, as the
+block specification defines the heaviest load by its draw. MBIST puts more
+of its current into the macros (124.0 mW against 123.8 mW), so its drop is
+0.01 points higher, and the chip should keep the MBIST shares above. The
+block is signed off against 2.4% at the load, which is the whole 3% at 1.25
+times the load, so the chip's share holds for the measured layout only and
+is refreshed with every layout.
 
 7 Test
 ======
@@ -260,7 +272,9 @@ LEF              ``fae.lef``                        abstract with the pins of Se
                                                     obstructions on M1 to M9 over the whole
                                                     outline, written with the SS view
 Liberty          ``fae.SS.lib``, ``fae.TT.lib``,    timing model of each corner in the
-                 ``fae.FF.lib``                     functional mode, one session a corner
+                 ``fae.FF.lib``                     functional mode, one session a corner,
+                                                    with its port arcs margined to the
+                                                    flat layout (Section 8.1)
 netlist          ``fae.v``                          final Verilog netlist with scan
 SPEF             ``fae.SS.spef``, ``fae.TT.spef``,  sign-off's extraction of each corner,
                  ``fae.FF.spef``                    from which the Liberty view was written
@@ -284,18 +298,43 @@ each is checked against the flat layout by ``make check-handoff``:
   the corner's SPEF, gives sign-off's worst setup and hold slack within
   1 ps, and every endpoint within 2 ps.
 - A wrapper around each corner's Liberty view, with the abstract and the
-  same budgets, gives the flat layout's port timing within 8 ps per port
-  group.
+  same budgets, reads no port group more than 0.5 ps better than the flat
+  layout, in the functional mode and in shift mode at the scan ports.
 - The abstract's pins, size and obstructions match the GDS and the final
   DEF.
 
+8.1 Liberty Views
+-----------------
+
 The Liberty views hold the block's derates in their setup and hold arcs
 only. The chip applies its own cell-delay derate to the views, which then
-lands on clock to output and on the clock latency. At the scan inputs the
-views read hold up to 7.6 ps better than the flat layout, and at the west
-and TAP inputs up to 4.7 ps (run 07 layout), so the chip keeps at least 8 ps
-of hold margin at the block's inputs. At the TAP inputs the views read setup
-up to 15 ps worse than the flat layout, which costs margin only.
+lands on clock to output and on the clock latency.
+
+The layout tool writes each view's arcs from an ideal edge at the pin.
+Sign-off's timer, with a driver on the port, counts the wire between the
+pin and its first cell into the driver's delay instead, so the unmargined
+views read hold at the scan inputs up to 7.6 ps better than the flat
+layout, and other port checks up to 4.7 ps (release 1.0 layout). Every port
+check that a view reads better than the flat layout therefore carries the
+difference as a margin on its arcs, measured at each corner with the
+drivers and loads of the FAE Interface Specification, Section 2. With those
+drivers the chip needs no hold margin of its own at the block's inputs, and
+a run at SS with stronger ones (``BUFx4_ASAP7_75t_R`` on the data inputs,
+``BUFx8_ASAP7_75t_R`` on the clocks) found the views no better than the flat
+layout either. At the TAP inputs the views read setup up to 15 ps worse
+than the flat layout, which costs margin only.
+
+8.2 Scan Shift
+--------------
+
+In scan shift the chip's chains pass through ``scan_in`` and ``scan_out``
+at 100 MHz with the three clock ports on one tester clock. The chip times
+these paths with the functional Liberty views, and no shift view is handed
+off. The view check times the flat layout in shift mode and the functional
+view with the shift clocks and budgets. At every corner the views read the
+scan ports no better than the flat layout, within 0.1 ps (``scan_out[14]``
+at SS, whose chain ends in the TCK domain). The capture and MBIST modes are
+handed off as SDC only.
 
 OpenSTA 3.1 times no rising clock edge through the kit's clock gates
 (``ICGx*``) once their test enable is held at 1, as it is in shift mode,
@@ -316,4 +355,6 @@ The views carry the limits below.
   empty, and DRC and LVS treat the macros as black boxes.
 - The scan shift simulation of the final netlist runs at zero delay. Shift
   timing rests on static timing in the shift mode.
-- The Liberty views model the functional mode only.
+- The Liberty views are written in the functional mode. They are checked
+  for shift timing at the scan ports only, and not for the capture or MBIST
+  modes.

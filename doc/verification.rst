@@ -481,8 +481,8 @@ seen to fail once on a bad input, as the last column says.
      - the stand-alone SDC of each mode reads without a warning and gives sign-off's worst setup and hold within 1 ps and every endpoint within 2 ps
      - a west input budget of 245 ps (120 endpoints), an APB hold budget of 5 ps (58 endpoints), a misspelt port name
    * - ``scripts/compare_views.tcl``
-     - port timing of a wrapper around each corner's Liberty view against the flat layout, within 8 ps per port group
-     - the FF view read in place of the TT view (16 of 18 groups off by up to 85 ps)
+     - port timing of a wrapper around each corner's Liberty view against the flat layout, in func mode and in shift mode at the scan ports, with no port group read more than 0.5 ps better than the flat layout
+     - the FF view read in place of the TT view (16 of 18 groups off by up to 85 ps), the timing models without their margins in place of the views (11 of 18 groups in func and 3 of 4 in shift failed at every corner)
    * - ``scripts/check_abstract.py``
      - pin names, layers, edges and positions, size and obstructions of the abstract against the GDS and the final DEF
      - a LEF with ``site_data[0]`` moved by 48 nm
@@ -492,9 +492,19 @@ seen to fail once on a bad input, as the last column says.
    * - ``scripts/pin_table.py``
      - every pin of the abstract or DEF in one port group of the integration notes' pin table
      - an extra pin in the DEF, a renamed TAP pin, a pin moved off the edge, a truncated DEF
+   * - ``scripts/atpg_model.py``
+     - the gates of every logic cell against each output's Liberty function, the chains traced from each scan_out to its scan_in against the chain table of the hand-off, every scan flop's SE held at 0 in capture
+     - a Liberty copy with the function of ``AO21x1_ASAP7_75t_R`` changed to an OA21, a chain table with two flops of chain 3 swapped
+   * - ``scripts/atpg_patterns.py``
+     - every ATPG run finished, each set graded with as many patterns as were generated and against as many faults as its network holds, the classes add up to the fault list
+     - a partition log cut short, a grading log that counts one pattern fewer
+   * - ``scripts/pattern_sim.py``
+     - the hand-off STIL applied to the final netlist by its protocol, with every expected bit at scan_out and the outputs compared and the macros' outputs unknown (2,000 patterns spread over the set; all 25,816 once)
+     - net ``_062874_`` forced to 0 (38 mismatches, in the 38 patterns that the ATPG tool says detect it), one expected bit flipped in a copy of the file (one mismatch)
 
-``make own-checks`` runs the checks up to the formal proofs and the clock-tree
-record. The hand-off checks run with ``make check-handoff`` after
+``make own-checks`` runs the checks up to the formal proofs, the clock-tree
+record and the pattern simulation, which builds the stuck-at patterns first
+when they are missing. The hand-off checks run with ``make check-handoff`` after
 ``make handoff``, and the worst paths with ``make path-classes``, since
 both need the sign-off run's parasitics.
 

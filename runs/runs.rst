@@ -116,3 +116,13 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 37,369
      - ``07_release/record.rst``
+   * - 08
+     - d2342d7
+     - GDS rebuilt from the release 1.0 files, whole sign-off (PASS, record check equal to run 07), stuck-at patterns, margined views
+     - +24.7 (sign-off)
+     - 0
+     - +5.9 at FF (sign-off)
+     - as run 07 (same routing, 979,342 um of wire)
+     - 0
+     - 37,369
+     - ``08_release/record.rst``
