@@ -105,8 +105,9 @@ leaves a register placed at the edge, so that the chip sees one register and
 a port buffer on either side. ``rec_ready`` is the one input that is not
 registered first. It reaches the record output register's load enable
 through one gate and its fanout buffers (9 cells and 241 ps from pin to
-register at SS on the run 07 layout) and has a 300 ps budget. The budgets, drivers and loads of
-every port are given in the FAE Interface Specification, Section 2.
+register at SS on the run 07 layout) and has a 300 ps budget. The budgets,
+drivers and loads of every port are given in the FAE Interface
+Specification, Section 2.
 
 4 Clocks
 ========
@@ -253,9 +254,11 @@ every clock port at 100 MHz. The 32 chains run from ``scan_in[i]`` to
 ``scan_out[i]`` and hold 589 or 590 flops each (run 07 layout). The TAP of
 each engine is a separate 1149.1 port. The chip may chain the eight TAPs,
 because each follows the standard state machine and BYPASS is the all-ones
-code. MBIST is started and read back from the TAP or from APB. The FAE
-Production Test Notes give the chains, the shift protocol and the MBIST
-procedure.
+code. MBIST is started and read back from the TAP or from APB. The
+hand-off carries stuck-at patterns in STIL for the block's chains, with a
+test coverage of 95.18% and 152.8 ms of tester time at 100 MHz shift (run
+08). The FAE Production Test Notes give the chains, the shift and capture
+protocol, the patterns' coverage and the MBIST procedure.
 
 8 Hand-off Views
 ================
@@ -285,6 +288,10 @@ SDC              ``sdc/fae_func.sdc``,              one stand-alone file per mod
 scan chains      ``fae_scan_chains.rst`` and        every chain traced in the final layout,
                  ``fae_scan_*.csv``                 its segments by clock and edge, the
                                                     lockup latches and the flops in order
+stuck-at         ``fae_stuck_at.stil`` and          chain test and 25,816 capture patterns in
+patterns         ``fae_stuck_at.rst``               the protocol of the FAE Production Test
+                                                    Notes, Section 2.6, and their coverage
+                                                    by fault class
 MBIST procedure  FAE Production Test Notes,         start, polling and readout over the TAP
                  Section 3                          and over APB, result format, run time
 TAP instructions FAE Interface Specification,       codes and data registers
@@ -338,9 +345,9 @@ handed off as SDC only.
 
 OpenSTA 3.1 times no rising clock edge through the kit's clock gates
 (``ICGx*``) once their test enable is held at 1, as it is in shift mode,
-because of a ``when`` condition on the gate's clock arc. A chip that times shift
-mode in OpenSTA removes that condition from its copy of the gate's Liberty
-view, as the block's own checks do. Without it the registers behind the 133
+because of a ``when`` condition on the gate's clock arc. A chip that times
+shift mode in OpenSTA removes that condition from its copy of the gate's
+Liberty view, as the block's own checks do. Without it the registers behind the 133
 clock gates are left out of the shift-mode hold check.
 
 9 Known Limits

@@ -257,11 +257,11 @@ applied, and a flop whose cone holds a flop of another clock is not
 observed. Its unload bit is X in every pattern. The 90 masked flops are the
 first stages of four synchronizers (the APB request and acknowledge, and
 MBIST busy and done toward the TAP) and the APB bridge's request and
-read-data registers, which the handshake holds steady in function. A flop whose cone
-holds only flops of its own clock captures a value that the capture mode's
-hold timing guarantees, and the outputs are strobed before the pulse, so no
-compared bit depends on the skew between the clocks. The launching flops are
-not affected, since they capture their own cones.
+read-data registers, which the handshake holds steady in function. A flop
+whose cone holds only flops of its own clock captures a value that the
+capture mode's hold timing guarantees, and the outputs are strobed before
+the pulse, so no compared bit depends on the skew between the clocks. The
+launching flops are not affected, since they capture their own cones.
 
 2.6.4 Coverage
 ~~~~~~~~~~~~~~
