@@ -183,6 +183,7 @@ SIGNOFF_OUT      ?= $(BUILD)/signoff
 VIEW_SDC         := $(HANDOFF)/view_sdc/fae.sdc $(HANDOFF)/view_sdc/$(notdir $(FLOW_SDC))
 VIEWS            := $(BUILD)/views
 VIEW_MODELS      := $(VIEWS)/models
+STUCK_AT         := $(HANDOFF)/$(TOP)_stuck_at
 
 handoff: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib) $(HANDOFF)/$(TOP).lef \
     $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(MODES:%=$(HANDOFF_SDC)/$(TOP)_%.sdc) \

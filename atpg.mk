@@ -9,7 +9,6 @@ ATPG_PARTITIONS := $(shell seq -f %02g 0 31)
 ATPG_WIDE       := $(shell seq -f %02g 0 32)
 ATPG_SETS       := capture macros_free clocks_free
 ATPG_COUNTS     := full tap_observed connected clocks_free macros_free capture
-STUCK_AT        := $(HANDOFF)/$(TOP)_stuck_at
 
 .PHONY: atpg atpg-partitions
 .PRECIOUS: $(ATPG)/%.test
