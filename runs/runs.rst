@@ -126,3 +126,13 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 37,369
      - ``08_release/record.rst``
+   * - 08 release
+     - 9bb8630 (v1.1)
+     - GDS, whole sign-off with the release bars from a clean clone (PASS), own checks with the pattern simulation, hand-off views and checks
+     - +24.7 (sign-off)
+     - 0
+     - +5.9 at FF (sign-off)
+     - as run 07
+     - 0
+     - 37,369
+     - ``08_release/record.rst``

@@ -141,8 +141,47 @@ it reported that one mismatch.
 6 Release Run
 =============
 
-The release run of tag ``v1.1`` from a clean clone is recorded here once it
-has ended.
+The release was run from clean clones of the repository, each with an empty
+build folder, in the commands below.
+
+::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make -j3 handoff THREADS=4
+    make -j3 check-handoff THREADS=4
+
+The first run, at commit 77a84ae, gave SIGNOFF PASS with the release bars
+and 29 checks passed, and the own checks passed with the pattern simulation
+among them (2,000 patterns, 0 mismatches). ``make handoff`` then stopped at
+once on a target named ``.stil``: the hand-off rule named the pattern files
+through a variable that ``atpg.mk`` set only after the rule had been read.
+``make check-handoff`` passed in the same folder. Commit 9bb8630 sets the
+names beside the other hand-off paths, and ``make handoff`` then completed
+in that folder with the coverage table unchanged. The release was run again
+from a new clone at 9bb8630, which is release 1.1, with the results listed
+below (``signoff_release.txt``).
+
+========================================= ======================================
+Step                                      Result
+========================================= ======================================
+whole sign-off with the release bars      SIGNOFF PASS, 29 checks passed, record
+                                          19 of 19 equal to run 07, lock passed
+setup / hold (sign-off)                   +24.7 ps / +5.9 ps at FF
+own checks                                passed: flow, scan, targets, scan shift
+                                          32 of 32, reset 13 of 13, MBIST 23 of
+                                          23, TAP MBIST 10 of 10, formal, clock
+                                          trees, pattern simulation (2,000
+                                          patterns, 36,126,866 bits, 0
+                                          mismatches)
+stuck-at coverage (make atpg)             340,127 faults, test coverage 95.18%,
+                                          25,816 patterns, equal to run 08
+make handoff                              every view built, the stuck-at STIL
+                                          and coverage table among them
+make check-handoff                        passed: hand-off SDC 12 of 12, views
+                                          in func and shift within 0.5 ps at
+                                          SS, TT and FF, abstract
+wall time                                 80 min (sign-off and own checks 68, hand-off 7, checks 5)
+========================================= ======================================
 
 7 Not Checked
 =============
