@@ -21,10 +21,12 @@ RUN_SYNTH = FAE_TOP='$(TOP)' FAE_RTL='$(RTL)' FAE_INCLUDES='$(INCLUDES)' \
 # -----------------------------------------------------------------------------
 # Place and route: one flow script a stage, saved as STAGE.odb and STAGE.def
 # -----------------------------------------------------------------------------
+# A build may give a stage another script as stage_script_STAGE
 define run_pnr
 	@mkdir -p $(BUILD)/$(1) $(BUILD)/reports $(BUILD)/logs
-	@echo "$(1): $(PNR) flow/$(1).tcl"
-	@FAE_STAGE=$(1) $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(1).log flow/$(1).tcl \
+	@echo "$(1): $(PNR) flow/$(or $(stage_script_$(1)),$(1)).tcl"
+	@FAE_STAGE=$(1) $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(1).log \
+	    flow/$(or $(stage_script_$(1)),$(1)).tcl \
 	    > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 	@test -f $(BUILD)/$(1)/$(TOP).odb
 	@grep -h "^fae: $(1) " $(BUILD)/logs/$(1).log || true
