@@ -188,6 +188,37 @@ fakeram_256x64               16.72 x 42.00  3        12    8,427      1.8 mW eac
 fakeram7_256x32              8.36 x 42.00   1        4     1,404      1.2 mW each
 ============================ ============== ======== ===== ========== ===========
 
+6.1 Test-Mode Bypass
+--------------------
+
+Release 1.2 adds a bypass of the macros' read data for stuck-at test. Each
+SRAM wrapper registers its macro's read data in a read-data register as wide
+as the macro word (``rdata``). With ``test_mode`` at 1 that register captures,
+in place of the read data, a word formed from the macro's inputs as the macro
+sees them, after the MBIST multiplexers. With ``test_mode`` at 0 (func and
+mbist modes) it captures the read data as in release 1.1. The macro is written
+and read as before in either mode, and the block gains no port, flop or clock.
+
+The bypass word is the write data with the chip enable, the write enable and
+the address folded into its low bits, as the table below gives. A is the
+number of address bits.
+
+========== ============================ =====================================
+Bits       Bypass word                  Wrappers
+========== ============================ =====================================
+0          ``wd_in[0] ^ ce_in``         all
+1          ``wd_in[1] ^ we_in``         all
+2 to A+1   ``wd_in[k] ^ addr_in[k-2]``  A = 11 (2048x39), A = 8 (256x64, 256x32)
+A+2 and up ``wd_in[k]``                 all
+========== ============================ =====================================
+
+Every input of a macro thus reaches exactly one bit of its read-data
+register, where the scan chains observe it. The reason is the coverage of
+release 1.1: 13,948 detectable stuck-at faults (4.5 points of test coverage)
+lay in logic whose only observation was a macro input, or in the read-data
+registers, which capture the macros' unknown read data (FAE Production Test
+Notes, Section 2.6.4).
+
 7 Floorplan
 ===========
 
