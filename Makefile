@@ -87,7 +87,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
+.PHONY: all synth eco eco-rtl eco-synth $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -277,6 +277,61 @@ $(HANDOFF_SDC)/$(TOP)_%.sdc: $$(foreach corner,$(SDC_CORNERS),$(SDC_ARRIVALS)/ar
 	FAE_MODE=$* FAE_ARRIVALS=$(SDC_ARRIVALS) tclsh scripts/handoff_sdc.tcl $(HANDOFF_SDC)
 
 # -----------------------------------------------------------------------------
+# Release 1.2: test-mode bypass of the SRAM wrappers, as an ECO
+# -----------------------------------------------------------------------------
+# The changed design is a patch on a copy of the RTL; release 1.1 builds
+# from rtl/ as before. The ECO build synthesizes the copy and starts its
+# eco stage from release 1.1's final routed database (flow/eco_bypass.tcl);
+# its final stage, GDS and hand-off follow as in release 1.1.
+ECO_BUILD  ?= build/fae_eco
+ECO_DESIGN := design_eco.json
+ECO_PATCH  := rtl/eco/test_bypass.patch
+ECO_RTL    := $(ECO_BUILD)/rtl
+
+# Registers whose fan-in the ECO replaces: the wrappers' read-data registers
+ECO_REGISTERS := *.u_sram*.rdata[[]*
+
+# The copy is rewritten only when rtl/ or the patch changes, and synthesis
+# reads the copy's content through its stamp
+$(ECO_RTL)/patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp rtl/*.sv $(ECO_RTL)/
+	patch -s -d $(ECO_RTL) -p1 < $(ECO_PATCH)
+	touch $@
+
+$(filter $(ECO_RTL)/%,$(RTL)): $(ECO_RTL)/patched
+
+eco-rtl: $(ECO_RTL)/patched
+
+# Start database: release 1.1's final stage in $(ECO_START)
+ECO_START ?=
+ifneq ($(ECO_START),)
+eco_inputs   := $(ECO_START)/final/$(TOP).def $(BUILD)/synth/$(TOP).v $(SDC) flow/eco_bypass.tcl \
+                scripts/eco_cones.py
+previous_eco := $(ECO_START)/final/$(TOP).odb $(BUILD)/synth/$(TOP).v
+stage_script_eco := eco_bypass
+export FAE_ECO_START     = $(ECO_START)
+export FAE_ECO_REGISTERS = $(ECO_REGISTERS)
+
+# The chains are the release's: the ECO adds no flop
+$(BUILD)/place/$(TOP).chains: $(ECO_START)/place/$(TOP).chains
+	@mkdir -p $(dir $@)
+	cp $< $@
+endif
+
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) ECO_START=$(BUILD)
+
+# The ECO'd block to GDS, after release 1.1's
+eco: gds
+	$(ECO_MAKE) eco-rtl
+	$(ECO_MAKE) gds
+
+eco-synth: 
+	$(ECO_MAKE) eco-rtl
+	$(ECO_MAKE) synth
+
+# -----------------------------------------------------------------------------
 # Views and checks
 # -----------------------------------------------------------------------------
 PICTURE_DEF ?= $(BUILD)/cts/$(TOP).def
@@ -331,3 +386,4 @@ clean:
 
 include checks.mk
 include atpg.mk
+include bypass.mk
