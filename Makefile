@@ -173,8 +173,9 @@ $(MODES:%=$(BUILD)/reports/timing.%.wns.rpt): $(BUILD)/reports/timing.%.wns.rpt:
 # Timing models come one corner a session, from the functional SDC without
 # the clock ports' drivers and from sign-off's parasitics of the corner, so
 # the sign-off run comes first. The abstract comes with the SS session. Each
-# model's port arcs are then margined to the flat layout's port timing, and
-# the margined model is the Liberty view.
+# model's port arcs and clock tree arcs are then margined to the flat
+# layout's port timing and clock insertion, and the margined model is the
+# Liberty view.
 HANDOFF          := $(BUILD)/handoff
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_SPEF_DIR := $(BUILD)/signoff/parasitics
@@ -211,8 +212,9 @@ $(HANDOFF_CORNERS:%=$(VIEW_MODELS)/$(TOP).%.lib): $(VIEW_MODELS)/$(TOP).%.lib: \
 $(HANDOFF)/$(TOP).lef: $(VIEW_MODELS)/$(TOP).SS.lib
 	@test -f $@
 
-# Flat port timing of one mode and corner, with the Liberty files that
-# sign-off's timer reads, for the margins and for the view checks
+# Flat port timing of one mode and corner, and in func mode the clock
+# insertion, with the Liberty files that sign-off's timer reads, for the
+# margins and for the view checks
 define run_view_flat
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	@echo "views: flat $(1) timing at $(2)"
@@ -227,8 +229,8 @@ $(HANDOFF_CORNERS:%=$(VIEWS)/flat.func.%.tsv): $(VIEWS)/flat.func.%.tsv: \
     $(BUILD)/final/$(TOP).def $(SDC) $(HANDOFF_SPEF_DIR)/%.spef scripts/compare_views.tcl
 	$(call run_view_flat,func,$*)
 
-# The model in a wrapper against the flat layout: every port check that it
-# reads better gets the difference as a margin
+# The model in a wrapper against the flat layout: every port check and clock
+# insertion that it reads better gets the difference as a margin
 $(VIEWS)/margins.%.tsv: $(VIEWS)/flat.func.%.tsv $(VIEW_MODELS)/$(TOP).%.lib $(HANDOFF)/$(TOP).lef
 	@FAE_VIEW_STEP=wrapper FAE_VIEW_MODE=func FAE_CORNER=$* FAE_CORNER_LIBS='$(LIBS_$*)' FAE_HANDOFF=$(HANDOFF) \
 	    FAE_VIEW_LIB=$(VIEW_MODELS)/$(TOP).$*.lib FAE_VIEW_REPORT=$(VIEWS)/model.func.$*.rpt FAE_VIEW_MARGINS=$@ \

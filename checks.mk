@@ -66,8 +66,8 @@ $(CLOCK_TARGETS): clock-report-%: $(CLOCK_NETLIST)
 # -----------------------------------------------------------------------------
 # Port timing of a wrapper around each corner's Liberty view and the LEF
 # abstract, against the flat layout with sign-off's parasitics, in func mode
-# and in shift mode at the scan ports, and the abstract against the GDS and
-# the final DEF
+# and in shift mode at the scan ports, the view's clock insertion in func
+# mode, and the abstract against the GDS and the final DEF
 VIEW_MODES := func shift
 VIEW_BAR   := 0.5
 

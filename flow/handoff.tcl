@@ -43,8 +43,8 @@ read_spef $spef
 # -----------------------------------------------------------------------------
 # Timing model
 # -----------------------------------------------------------------------------
-# The model goes to the work folder. Its port arcs are margined against the
-# flat layout before they are handed off.
+# The model goes to the work folder. Its port arcs and clock tree arcs are
+# margined against the flat layout before they are handed off.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/handoff.$corner.hold.rpt

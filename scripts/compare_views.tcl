@@ -1,9 +1,10 @@
 # =============================================================================
-# compare_views.tcl: port timing of the views against the flat layout
+# compare_views.tcl: port timing and clock insertion of the views
 # =============================================================================
 # FAE_VIEW_STEP=flat times the layout in one mode and writes each port's
-# slack and the wrapper's constraints; FAE_VIEW_STEP=wrapper times a timing
-# view in a wrapper and compares. Both steps need a timer that reads LEF.
+# slack, the clock insertion in func mode and the wrapper's constraints;
+# FAE_VIEW_STEP=wrapper times a timing view in a wrapper and compares. Both
+# steps need a timer that reads LEF.
 set step      $::env(FAE_VIEW_STEP)
 set mode      $::env(FAE_VIEW_MODE)
 set corner    $::env(FAE_CORNER)
@@ -79,6 +80,40 @@ proc checks_of {port} {
         return {setup hold}
     }
     return {max min}
+}
+
+# Clock insertion of one clock as the timer reports it, from the ideal
+# source edge to the register clock pins: {source_edge register_edge} ->
+# {min max liberty_min liberty_max}, in ps. The liberty figures are the
+# clock tree arcs of a timing view, zero without one.
+proc clock_latency {clock internal} {
+    set command [list report_clock_latency -clocks $clock -digits 3]
+    if {$internal} {
+        lappend command -include_internal_latency
+    }
+    with_output_to_variable text $command
+    set rows {}
+    set pair ""
+    set liberty {0.0 0.0}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+            set pair [list $from $to]
+            set liberty {0.0 0.0}
+        } elseif {$pair ne "" && [regexp {^(\S+)\s+(\S+)\s+(internal clock latency|liberty clock tree delay)$} $line -> early late]} {
+            set liberty [list $early $late]
+        } elseif {$pair ne "" && [regexp {^(\S+)\s+(\S+)\s+latency$} $line -> early late]} {
+            if {![string is double -strict $early] || ![string is double -strict $late]} {
+                error "unparsed clock latency of $clock: $line"
+            }
+            dict set rows $pair [list $early $late {*}$liberty]
+            set pair ""
+        }
+    }
+    if {![dict size $rows]} {
+        error "no clock latency of $clock in the timer's report: [string range $text 0 200]"
+    }
+    return $rows
 }
 
 # =============================================================================
@@ -188,6 +223,17 @@ if {$step eq "flat"} {
     dict for {clock values} $arrivals {
         puts $file "# clock\t$clock\t[dict get $values mean]\t[dict get $values min]\t[dict get $values max]\t[dict get $values reference]"
     }
+
+    # Clock insertion of the functional view, from each clock port's driver
+    # to the earliest and the latest register clock pin
+    if {$mode eq "func"} {
+        foreach clock [lsort [lmap object [all_clocks] { get_property $object name }]] {
+            dict for {pair values} [clock_latency $clock 0] {
+                lassign $values early late
+                puts $file [join [list "# insertion" $clock {*}$pair $early $late] "\t"]
+            }
+        }
+    }
     set count 0
     set others 0
     dict for {port_name sides} $delays {
@@ -294,10 +340,15 @@ close $file
 
 set rows {}
 set clock_lines {}
+set insertion_lines {}
 set flat_mode ""
 foreach line $flat_lines {
     if {[string match "# clock*" $line]} {
         lappend clock_lines $line
+        continue
+    }
+    if {[string match "# insertion*" $line]} {
+        lappend insertion_lines $line
         continue
     }
     regexp {^# mode\t(\S+)$} $line -> flat_mode
@@ -311,6 +362,154 @@ if {![dict size $rows]} {
 }
 if {$flat_mode ne $mode} {
     error "$flat_tsv holds $flat_mode mode, not $mode"
+}
+if {$mode eq "func" && ![llength $insertion_lines]} {
+    error "no clock insertion in $flat_tsv"
+}
+
+# -----------------------------------------------------------------------------
+# Clock insertion against the flat layout
+# -----------------------------------------------------------------------------
+# Linear in the slew between a table's points and beyond its ends, as the
+# timer reads it
+proc table_value {table slew} {
+    lassign $table index values
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    set low 0
+    while {$low < [llength $index] - 2 && $slew > [lindex $index $low+1]} {
+        incr low
+    }
+    lassign [lrange $index $low $low+1] x0 x1
+    lassign [lrange $values $low $low+1] y0 y1
+    return [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+}
+
+# Clock tree tables of the view: {pin bound source_edge register_edge} ->
+# {slew index, values}. A negative-unate table leads from the other source
+# edge.
+set tree_tables {}
+if {$mode eq "func"} {
+    set templates {}
+    set template ""
+    set pin ""
+    set bound ""
+    set sense ""
+    set edge ""
+    set file [open $view_lib]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+            continue
+        }
+        if {$template ne ""} {
+            regexp {^\s*variable_1\s*:\s*(\w+)} $line -> variable
+            if {[regexp {^\s*index_1\("([^"]*)"\)} $line -> points]} {
+                dict set templates $template [list $variable [split $points ,]]
+            }
+            if {[regexp {^\s*\}} $line]} {
+                set template ""
+            }
+            continue
+        }
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            continue
+        }
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set bound ""
+            set sense ""
+            continue
+        }
+        regexp {^\s*timing_sense\s*:\s*(\w+)} $line -> sense
+        if {[regexp {^\s*timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line -> bound]} {
+            continue
+        }
+        if {$bound ne "" && [regexp {^\s*cell_(rise|fall)\((\w+)\)} $line -> edge table_template]} {
+            continue
+        }
+        if {$edge eq "" || ![string match "*values(*" $line]} {
+            continue
+        }
+        if {![regexp {^\s*values\("([^"]*)"\);\s*$} $line -> points]} {
+            error "unparsed clock tree table of $pin in $view_lib: [string trim $line]"
+        }
+        switch $sense {
+            positive_unate { set source $edge }
+            negative_unate { set source [expr {$edge eq "rise" ? "fall" : "rise"}] }
+            default        { error "clock tree table of $pin in $view_lib with timing sense '$sense'" }
+        }
+        set index {}
+        if {$table_template ne "scalar"} {
+            if {![dict exists $templates $table_template]} {
+                error "template $table_template of $pin's clock tree table is missing from $view_lib"
+            }
+            lassign [dict get $templates $table_template] variable index
+            if {$variable ne "input_net_transition"} {
+                error "clock tree table of $pin in $view_lib is indexed by $variable"
+            }
+        }
+        set values [split $points ,]
+        if {[llength $values] != max(1, [llength $index])} {
+            error "clock tree table of $pin in $view_lib has [llength $values] values for [llength $index] slews"
+        }
+        dict set tree_tables [list $pin $bound $source $edge] [list $index $values]
+        set edge ""
+    }
+    close $file
+    if {![dict size $tree_tables]} {
+        error "$view_lib has no clock tree tables"
+    }
+}
+
+# The timer adds the view's clock tree delay to the arrival at its clock pin
+# as it stands, without the derates, and so does this comparison. The view's
+# insertion is therefore checked as a chip timer reads it.
+set insertion_rows {}
+set compared_tables {}
+set latencies {}
+foreach line $insertion_lines {
+    lassign [split $line "\t"] - clock from to flat_min flat_max
+    set port [lindex [get_property [get_clocks $clock] sources] 0]
+    set pin_name [get_full_name $port]
+    set pin [get_pins u_$top/$pin_name]
+    if {![dict exists $latencies $clock]} {
+        dict set latencies $clock [clock_latency $clock 1]
+    }
+    set latency [dict get $latencies $clock]
+    if {![dict exists $latency [list $from $from]]} {
+        dict lappend insertion_rows $clock [list $pin_name $from $to $flat_min $flat_max "" "" "no clock at the view's pin"]
+        continue
+    }
+    lassign [dict get $latency [list $from $from]] early late timer_min timer_max
+
+    # The timer reads the upright table of each edge at the pin, which must
+    # give the same value as here, and none of the inverted ones
+    set view {}
+    foreach bound {min max} total [list $early $late] timer [list $timer_min $timer_max] {
+        set key [list $pin_name $bound $from $to]
+        if {![dict exists $tree_tables $key]} {
+            continue
+        }
+        lappend compared_tables $key
+        set slew [get_property $pin slew_${bound}_$from]
+        set tree [table_value [dict get $tree_tables $key] $slew]
+        if {$from eq $to && abs($tree - $timer) > 0.01} {
+            error [format "%s %s %s clock tree delay reads %.3f ps in the timer and %.3f ps in %s" \
+                $pin_name $bound $from $timer $tree $view_lib]
+        }
+        dict set view $bound [expr {$total - $timer + $tree}]
+    }
+    if {[dict size $view] < 2} {
+        dict lappend insertion_rows $clock [list $pin_name $from $to $flat_min $flat_max "" "" "no clock tree table in the view"]
+        continue
+    }
+    dict lappend insertion_rows $clock [list $pin_name $from $to $flat_min $flat_max [dict get $view min] [dict get $view max] ""]
+}
+foreach key [dict keys $tree_tables] {
+    if {$key ni $compared_tables} {
+        lassign $key pin_name bound from to
+        dict lappend insertion_rows $pin_name [list $pin_name $from $to "" "" "" "" "$bound table without a flat insertion"]
+    }
 }
 
 set file [open $report w]
@@ -371,6 +570,42 @@ foreach group $port_groups {
             $flat_worst $view_worst $optimistic $pessimistic $optimistic_port $verdict]
     }
 }
+
+# The chip balances its own registers against the view's insertion. An
+# early figure that the view reads later than the flat layout hides setup
+# into the block and hold out of it, and a late figure read earlier hides
+# hold into the block and setup out of it, so either fails.
+if {[dict size $insertion_rows]} {
+    puts $file ""
+    puts $file [format "%-10s %-11s %9s %9s %9s %9s %9s %9s" clock edges "flat min" "view min" optimism \
+        "flat max" "view max" optimism]
+}
+dict for {clock clock_rows} $insertion_rows {
+    foreach row $clock_rows {
+        lassign $row pin_name from to flat_min flat_max view_min view_max missing
+        set edges "$from>$to"
+        if {$missing ne ""} {
+            if {$margins eq ""} {
+                incr failures
+            }
+            set flat_figures [lmap value [list $flat_min $flat_max] {
+                if {$value eq ""} { string cat - } else { format %.2f $value }
+            }]
+            puts $file [format "%-10s %-11s %9s %9s %9s %9s %9s %9s  %s  FAIL" $clock $edges \
+                [lindex $flat_figures 0] - - [lindex $flat_figures 1] - - $missing]
+            continue
+        }
+        set early_optimism [expr {$view_min - $flat_min}]
+        set late_optimism  [expr {$flat_max - $view_max}]
+        set verdict ""
+        if {$margins eq "" && ($early_optimism > $tolerance || $late_optimism > $tolerance)} {
+            incr failures
+            set verdict "  FAIL"
+        }
+        puts $file [format "%-10s %-11s %9.2f %9.2f %+9.2f %9.2f %9.2f %+9.2f%s" $clock $edges \
+            $flat_min $view_min $early_optimism $flat_max $view_max $late_optimism $verdict]
+    }
+}
 close $file
 
 set file [open $report]
@@ -415,14 +650,30 @@ if {$margins ne ""} {
             incr count
         }
     }
+
+    # Clock tree tables are read without derates, so their margin is the
+    # difference as it is
+    set tables 0
+    dict for {clock clock_rows} $insertion_rows {
+        foreach row $clock_rows {
+            lassign $row pin_name from to flat_min flat_max view_min view_max missing
+            if {$missing ne ""} continue
+            foreach bound {min max} delta [list [expr {$view_min - $flat_min}] [expr {$flat_max - $view_max}]] {
+                if {$delta <= 0} continue
+                set margin [expr {($bound eq "min" ? -1 : 1) * ceil($delta * 100.0) / 100.0}]
+                puts $file [format "%s\t%s_insertion_%s_%s\t%.2f" $pin_name $bound $from $to $margin]
+                incr tables
+            }
+        }
+    }
     close $file
-    puts "compare_views: $corner $mode, $count port checks margined in $margins"
+    puts "compare_views: $corner $mode, $count port checks and $tables clock tree tables margined in $margins"
     exit 0
 }
 
 if {$failures} {
-    puts "compare_views: $corner $mode FAIL, $failures port groups read more than $tolerance ps better than the flat layout or are untimed on one side"
+    puts "compare_views: $corner $mode FAIL, $failures port groups or clock insertions read more than $tolerance ps better than the flat layout or are untimed on one side"
     exit 1
 }
-puts "compare_views: $corner $mode PASS, no port group reads more than $tolerance ps better than the flat layout"
+puts "compare_views: $corner $mode PASS, no port group or clock insertion reads more than $tolerance ps better than the flat layout"
 exit 0

@@ -10,18 +10,21 @@ EARLY_NOTE = "/* Early times stand in the groups with an sdf_cond. */"
 PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
 TIMING = re.compile(r"^\s*timing\(\)\s*\{")
 TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
+TIMING_SENSE = re.compile(r"^\s*timing_sense\s*:\s*(\w+)\s*;")
 SDF_COND = re.compile(r"^\s*sdf_cond\s*:")
 TABLE = re.compile(r"^\s*(\w+)\([^)]*\)\s*\{")
 VALUES = re.compile(r'^(\s*(?:values\()?")([^"]*)(".*)$')
 
 CONSTRAINTS = ("rise_constraint", "fall_constraint")
 DELAYS = ("cell_rise", "cell_fall")
+PORT_CHECKS = ("setup", "hold", "max", "min")
+INSERTION = re.compile(r"^(min|max)_insertion_(rise|fall)_(rise|fall)$")
 
 
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True, help="timing model from the layout tool")
-    parser.add_argument("--margins", required=True, help="port, check and margin (ps) by line")
+    parser.add_argument("--margins", required=True, help="pin, check and margin (ps) by line")
     parser.add_argument("--output", required=True)
     return parser.parse_args()
 
@@ -32,20 +35,31 @@ def read_margins(path):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 3 or fields[1] not in ("setup", "hold", "max", "min"):
+        if len(fields) != 3 or not (fields[1] in PORT_CHECKS or INSERTION.match(fields[1])):
             sys.exit(f"margin_view: {path}:{number}: unparsed line: {line.rstrip()}")
         margins[(fields[0], fields[1])] = float(fields[2])
     return margins
 
 
-# Port check of one table: setup, hold, min, max, or None for other tables
-def table_check(timing_type, early, table):
+# Check of one table: setup, hold, min or max at a port, a clock tree table
+# by bound, clock edge and register edge (min_insertion_rise_rise), or None
+def table_check(timing_type, timing_sense, early, table):
     if table in CONSTRAINTS and timing_type.startswith("setup_"):
         return "setup"
     if table in CONSTRAINTS and timing_type.startswith("hold_"):
         return "hold"
     if table in DELAYS and timing_type in ("rising_edge", "falling_edge"):
         return "min" if early else "max"
+    if table in DELAYS and timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
+        bound = timing_type.split("_")[0]
+        edge = table.split("_")[1]
+        if timing_sense == "positive_unate":
+            source = edge
+        elif timing_sense == "negative_unate":
+            source = "fall" if edge == "rise" else "rise"
+        else:
+            sys.exit(f"margin_view: clock tree table with timing sense '{timing_sense}'")
+        return f"{bound}_insertion_{source}_{edge}"
     return None
 
 
@@ -68,6 +82,7 @@ def main():
 
     pin = None
     timing_type = None
+    timing_sense = None
     early = False
     margin = None
     in_values = False
@@ -80,15 +95,19 @@ def main():
             timing_type = None
         if TIMING.match(line):
             timing_type = None
+            timing_sense = None
             early = False
         match = TIMING_TYPE.match(line)
         if match:
             timing_type = match.group(1)
+        match = TIMING_SENSE.match(line)
+        if match:
+            timing_sense = match.group(1)
         if SDF_COND.match(line):
             early = True
         match = TABLE.match(line)
         if match and timing_type:
-            check = table_check(timing_type, early, match.group(1))
+            check = table_check(timing_type, timing_sense, early, match.group(1))
             margin = margins.get((pin, check)) if check else None
             if margin is not None:
                 applied.add((pin, check))
@@ -107,11 +126,13 @@ def main():
         names = ", ".join(f"{port} {check}" for port, check in missing[:5])
         sys.exit(f"margin_view: {len(missing)} margins match no arc of {options.model}: {names}")
 
-    note = f"/* Port arcs margined to the flat layout at {len(applied)} port checks. */"
+    tables = sum(1 for _, check in applied if INSERTION.match(check))
+    note = (f"/* Port arcs margined to the flat layout at {len(applied) - tables} port checks, "
+            f"clock tree arcs at {tables} tables. */")
     header = next(number for number, line in enumerate(output) if EARLY_NOTE in line)
     output.insert(header + 1, "  " + note)
     open(options.output, "w").write("\n".join(output))
-    print(f"margin_view: {options.output}, {len(applied)} port checks margined")
+    print(f"margin_view: {options.output}, {len(applied) - tables} port checks and {tables} clock tree tables margined")
 
 
 if __name__ == "__main__":
