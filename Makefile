@@ -87,7 +87,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth eco eco-rtl eco-synth $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
+.PHONY: all synth eco eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -309,7 +309,8 @@ eco-rtl: $(ECO_RTL)/patched
 # Start database: release 1.1's final stage in $(ECO_START)
 ECO_START ?=
 ifneq ($(ECO_START),)
-eco_inputs   := $(ECO_START)/final/$(TOP).def $(BUILD)/synth/$(TOP).v $(SDC) flow/eco_bypass.tcl \
+eco_inputs   := $(ECO_START)/final/$(TOP).def $(ECO_START)/final/$(TOP).v $(BUILD)/synth/$(TOP).v $(SDC) \
+                flow/eco_bypass.tcl \
                 scripts/eco_cones.py
 previous_eco := $(ECO_START)/final/$(TOP).odb $(BUILD)/synth/$(TOP).v
 stage_script_eco := eco_bypass
@@ -329,9 +330,26 @@ eco: gds
 	$(ECO_MAKE) eco-rtl
 	$(ECO_MAKE) gds
 
-eco-synth: 
+eco-synth:
 	$(ECO_MAKE) eco-rtl
 	$(ECO_MAKE) synth
+
+# Sign-off of the ECO'd block, then its own checks: the eco stage's results
+# and chains stand in for the route stage's, which the ECO build has not
+ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
+
+signoff-eco: eco
+	signoff run signoff/fae_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) -D build=$(ECO_BUILD) \
+	    -D start=$(BUILD) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks-eco
+
+own-checks-eco:
+	$(ECO_MAKE) FLOW_STAGE=eco check-flow check-scan
+	$(ECO_MAKE) check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim formal clock-report \
+	    pattern-sim check-bypass
+
+handoff-eco check-handoff-eco: %-eco:
+	$(ECO_MAKE) $*
 
 # -----------------------------------------------------------------------------
 # Views and checks

@@ -18,11 +18,13 @@ function:
 # -----------------------------------------------------------------------------
 # Layout checks of the project's own
 # -----------------------------------------------------------------------------
-check-flow: $(BUILD)/route/$(TOP).odb
-	python3 scripts/check_flow.py --build $(BUILD) --stage route
+FLOW_STAGE ?= route
 
-check-scan: $(BUILD)/route/$(TOP).def
-	FAE_DEF=$(BUILD)/route/$(TOP).def FAE_CHAINS=$(BUILD)/place/$(TOP).chains \
+check-flow: $(BUILD)/$(FLOW_STAGE)/$(TOP).odb
+	python3 scripts/check_flow.py --build $(BUILD) --stage $(FLOW_STAGE)
+
+check-scan: $(BUILD)/$(FLOW_STAGE)/$(TOP).def
+	FAE_DEF=$(BUILD)/$(FLOW_STAGE)/$(TOP).def FAE_CHAINS=$(BUILD)/place/$(TOP).chains \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/check_scan.tcl
 
 check-targets: $(BUILD)/final/$(TOP).def

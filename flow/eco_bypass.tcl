@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 # Each cone comes from the new synthesis, with its inputs on the nets that
 # the database already holds
 set edits $fae_build/eco/$::env(TOP).cones.tsv
-exec python3 scripts/eco_cones.py --netlist $fae_build/synth/$::env(TOP).v --top $::env(TOP) \
+exec python3 scripts/eco_cones.py --netlist $fae_build/synth/$::env(TOP).v \
+    --start-netlist $::env(FAE_ECO_START)/final/$::env(TOP).v --top $::env(TOP) \
     --registers $::env(FAE_ECO_REGISTERS) \
     --lef $::env(FAE_TECH_LEF) {*}$::env(FAE_CELL_LEFS) {*}$::env(FAE_MACRO_LEFS) \
     --liberty {*}$::env(FAE_LIBS_SS) --output $edits >@ stdout
@@ -87,6 +88,12 @@ proc eco_net {reference} {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block $name]
+            }
+        }
+        fnet {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
             }
         }
         port {
@@ -257,6 +264,7 @@ report_worst_slack -min -digits 1
 
 repair_design
 repair_timing -setup -setup_margin $fae(setup_margin) {*}[fae_options repair_timing]
+
 repair_timing -hold -hold_margin $fae(hold_margin) -setup_margin $fae(setup_margin) \
     {*}[fae_options repair_timing]
 detailed_placement
@@ -283,10 +291,11 @@ foreach inst [$block getInsts] {
     }
     if {[dict exists $start $name]} {
         lassign [dict get $start $name] master location
-        if {$master ne [[$inst getMaster] getName]} {
-            incr resized
-        } elseif {$location ne [$inst getLocation]} {
+        if {$location ne [$inst getLocation]} {
             incr moved
+        } elseif {$master ne [[$inst getMaster] getName]} {
+            incr resized
+            continue
         } else {
             continue
         }

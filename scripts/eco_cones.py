@@ -6,10 +6,13 @@
 
 Every register that the patterns name is traced back in the new synthesized
 netlist until its fan-in reaches a signal that the database already holds:
-a port, a register or macro output, or a net that drives a macro input.
-Those signals are named by the database object they sit on, since gate and
-net names differ between two syntheses while register, macro and port names
-do not. The cells in between are new.
+a port, a register or macro output, a net that drives a macro input, or a
+net whose logic the start netlist builds from the same registers and ports
+by the same gates. Gate and net names differ between two syntheses while
+register, macro and port names do not, so that logic is matched by its
+structure: buffers pass their input, inverter pairs cancel, gates count by
+function whatever their drive and threshold, and the inputs of a symmetric
+group are sorted. The cells in between are new.
 """
 
 import argparse
@@ -151,6 +154,111 @@ def read_netlist(path, top):
     return ports, instances
 
 
+SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR|MAJ|MAJI)\d*$")
+TIES = {"TIEHI": "1", "TIELO": "0"}
+
+
+class Structure:
+    """Signatures of the nets of one netlist, interned across netlists."""
+
+    table = {}
+
+    def __init__(self, ports, instances, lef_pins, sequential, macros):
+        self.ports = ports
+        self.instances = instances
+        self.lef_pins = lef_pins
+        self.held = sequential | {instances[name][0] for name in macros}
+        self.drivers = {}
+        for name, (master, pins) in instances.items():
+            for pin, bits in pins.items():
+                for bit_pin, net in bit_pins(pin, bits):
+                    if lef_pins[master].get(bit_pin) == "OUTPUT":
+                        self.drivers[net] = (name, bit_pin)
+        self.cache = {}
+
+    @classmethod
+    def intern(cls, key):
+        return cls.table.setdefault(key, len(cls.table))
+
+    def inputs(self, name):
+        master, pins = self.instances[name]
+        found = {}
+        for pin, bits in pins.items():
+            for bit_pin, net in bit_pins(pin, bits):
+                if self.lef_pins[master].get(bit_pin) == "INPUT":
+                    found[bit_pin] = net
+        return found
+
+    def signature(self, root):
+        """Interned signature of a net, or None where it reaches a net without a driver."""
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in self.cache:
+                stack.pop()
+                continue
+            key = self.leaf(net)
+            if key is not None:
+                self.cache[net] = self.intern(key) if key != "open" else None
+                stack.pop()
+                continue
+            name, out = self.drivers[net]
+            master = self.instances[name][0]
+            inputs = self.inputs(name)
+            pending = [value for value in inputs.values() if value not in self.cache]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            self.cache[net] = self.gate(master, out, inputs)
+        return self.cache[root]
+
+    def leaf(self, net):
+        if net in self.ports and self.ports[net][0] == "input":
+            return ("port", net)
+        if re.fullmatch(r"\d+'[bh].*", net):
+            return ("constant", net[-1])
+        if net not in self.drivers:
+            return "open"
+        name, pin = self.drivers[net]
+        master = self.instances[name][0]
+        if master in self.held:
+            return ("held", name, pin)
+        base = function(master)
+        if base in TIES:
+            return ("constant", TIES[base])
+        return None
+
+    def gate(self, master, out, inputs):
+        base = function(master)
+        values = {pin: self.cache[net] for pin, net in inputs.items()}
+        if None in values.values():
+            return None
+        if base == "BUF" or base.startswith("HB"):
+            return values["A"]
+        if base == "INV":
+            key = self.reverse.get(values["A"])
+            if key is not None:
+                return key
+            key = self.intern(("not", values["A"]))
+            self.reverse[key] = values["A"]
+            return key
+        groups = defaultdict(list)
+        for pin, value in values.items():
+            match = re.fullmatch(r"([A-Z]+?)(\d*)", pin)
+            group = "" if SYMMETRIC.match(base) and len(pin) == 1 else (match.group(1) if match else pin)
+            groups[group].append(value)
+        return self.intern((base, out, tuple(sorted((group, tuple(sorted(members))) for group, members in groups.items()))))
+
+    reverse = {}
+
+
+def function(master):
+    """Logic function of a kit cell, without its drive strength and threshold."""
+    match = re.match(r"^(.*?)x(\d|p)", master)
+    return match.group(1) if match else master
+
+
 def bit_pins(pin, bits):
     """Pin names of a connection, one a bit, as the database names them."""
     if len(bits) == 1:
@@ -165,6 +273,7 @@ def bit_pins(pin, bits):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--start-netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--registers", required=True, nargs="+")
     parser.add_argument("--lef", required=True, nargs="+")
@@ -196,25 +305,49 @@ def main():
                 elif name in macros:
                     macro_loads[net].append((name, bit_pin))
 
+    # Logic of the start netlist by signature, on the net its gate drives
+    start_ports, start_instances = read_netlist(args.start_netlist, args.top)
+    for name, (master, _) in start_instances.items():
+        if master not in lef_pins:
+            sys.exit(f"eco_cones: FAIL, no LEF view of {master} ({name})")
+    start_macros = {name for name, (master, _) in start_instances.items() if master.startswith("fakeram")}
+    start = Structure(start_ports, start_instances, lef_pins, sequential, start_macros)
+    new = Structure(ports, instances, lef_pins, sequential, macros)
+    known = {}
+    for net, (name, _) in start.drivers.items():
+        base = function(start_instances[name][0])
+        if base == "BUF" or base.startswith("HB") or start_instances[name][0] in start.held:
+            continue
+        key = start.signature(net)
+        if key is not None and key not in known:
+            known[key] = net
+
     registers = sorted(name for name in instances
                        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.registers))
     if not registers:
         sys.exit("eco_cones: FAIL, no register matches " + " ".join(args.registers))
 
     # Boundary of a net, or None where its driver is copied
+    matched = defaultdict(int)
+
     def boundary(net):
         if net in ports and ports[net][0] == "input":
             return f"port {net}"
         if re.fullmatch(r"\d+'[bh].*", net):
             sys.exit(f"eco_cones: FAIL, constant {net} in a cone")
-        if net in macro_loads:
-            macro, pin = sorted(macro_loads[net])[0]
-            return f"pin {macro} {pin}"
         if net not in drivers:
             sys.exit(f"eco_cones: FAIL, net {net} has no driver")
         name, pin = drivers[net]
         if instances[name][0] in sequential or name in macros:
             return f"pin {name} {pin}"
+        key = new.signature(net)
+        if key in known:
+            matched["logic"] += 1
+            return f"fnet {known[key]}"
+        if net in macro_loads:
+            matched["macro input"] += 1
+            macro, pin = sorted(macro_loads[net])[0]
+            return f"pin {macro} {pin}"
         return None
 
     copied = {}
@@ -292,7 +425,8 @@ def main():
         kinds[line.split("\t")[3].split()[0]] += 1
     summary = ", ".join(f"{count} {master}" for master, count in sorted(masters.items(), key=lambda item: -item[1]))
     print(f"eco_cones: {len(registers)} registers, {len(order)} cells to copy ({summary}), "
-          f"{len(new_nets)} new nets")
+          f"{len(new_nets)} new nets; inputs on {matched['logic']} nets of matching logic and "
+          f"{matched['macro input']} macro inputs")
 
 
 if __name__ == "__main__":

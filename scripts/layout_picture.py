@@ -18,6 +18,7 @@ LANE_COLOURS = [(230, 80, 80), (240, 170, 50), (80, 180, 90), (70, 140, 230)]
 SHARED_COLOUR = (170, 170, 170)
 MACRO_COLOUR = (40, 40, 70)
 MACRO_EDGE = (220, 220, 240)
+MARK_COLOUR = (255, 255, 255)
 BACKGROUND = (0, 0, 0)
 CORE_EDGE = (120, 120, 120)
 
@@ -57,6 +58,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--heatmap", help="routing congestion table (x0,y0,x1,y1,value in %%) to draw over the cells")
+    parser.add_argument("--mark-new", metavar="START_DEF", help="draw the cells that this earlier DEF lacks in white")
     args = parser.parse_args()
 
     die, cells = read_def(args.def_file)
@@ -73,10 +75,15 @@ def main():
         bottom = max(top + 1, height - int((y - die[1]) * scale))
         return max(top, 0), min(bottom, height), max(left, 0), min(right, args.width)
 
-    # Standard cells by lane
+    # Standard cells by lane, new ones last and one pixel larger
+    start = None
+    if args.mark_new:
+        start = {name for name, *_ in read_def(args.mark_new)[1]}
+        cells.sort(key=lambda cell: cell[0] not in start)
     missing = set()
     macros = []
     placed = 0
+    marked = 0
     for name, master, status, x, y, orient in cells:
         if master not in sizes:
             missing.add(master)
@@ -92,12 +99,19 @@ def main():
         lane = LANE.match(name)
         colour = LANE_COLOURS[int(lane.group(1)) % 4] if lane else SHARED_COLOUR
         top, bottom, left, right = box(x, y, width, depth)
+        if start is not None and name not in start:
+            colour = MARK_COLOUR
+            top, left = max(top - 1, 0), max(left - 1, 0)
+            bottom, right = min(bottom + 1, height), min(right + 1, args.width)
+            marked += 1
         image[top:bottom, left:right] = colour
         placed += 1
     if missing:
         sys.exit(f"layout_picture: no LEF size for {len(missing)} masters, such as {sorted(missing)[0]}")
     if not placed or not macros:
         sys.exit(f"layout_picture: {placed} cells and {len(macros)} macros found in {args.def_file}")
+    if start is not None and not marked:
+        sys.exit(f"layout_picture: no cell of {args.def_file} is new against {args.mark_new}")
 
     # Macros with their outlines
     for name, x, y, width, depth in macros:
@@ -140,13 +154,16 @@ def main():
     strip = numpy.zeros((28, args.width, 3), dtype=numpy.uint8)
     labels = [f"lane {lane}" for lane in range(4)] + ["shared logic", "SRAM macro"]
     colours = LANE_COLOURS + [SHARED_COLOUR, MACRO_COLOUR]
+    if start is not None:
+        labels.append(f"{marked} new cells")
+        colours.append(MARK_COLOUR)
     if args.heatmap:
         labels = ["usage 0%", "50%", "100% or more", f"peak {peak:.0f}%", "SRAM outline"]
         colours = [tuple(int(v) for v in HEAT_LOW), tuple(int(v) for v in HEAT_MID),
                    tuple(int(v) for v in HEAT_HIGH), tuple(int(v) for v in HEAT_HIGH), MACRO_EDGE]
     annotations = []
     for index, (label, colour) in enumerate(zip(labels, colours)):
-        left = 10 + index * 150
+        left = 10 + index * (140 if len(labels) > 6 else 150)
         strip[8:22, left:left + 14] = colour
         annotations += ["-annotate", f"+{left + 20}+{height + 20}", label]
     image = numpy.concatenate([image, strip])
@@ -157,7 +174,8 @@ def main():
         raw.flush()
         subprocess.run(["convert", raw.name, "-fill", "white", "-font", "DejaVu-Sans", "-pointsize", "14",
                         *annotations, "-colors", "64", args.out], check=True)
-    print(f"layout_picture: {placed} cells and {len(macros)} macros drawn into {args.out}")
+    new = f", {marked} of them new" if start is not None else ""
+    print(f"layout_picture: {placed} cells{new} and {len(macros)} macros drawn into {args.out}")
 
 
 if __name__ == "__main__":
