@@ -20,3 +20,26 @@ equiv: $(BUILD)/final/$(TOP).odb
 
 equiv-synth: $(BUILD)/synth/$(TOP).v
 	@FAE_NETLIST='$<' FAE_EQUIV_DIR='$(EQUIV_DIR)/synth' FAE_REMOVE_PORTS='' $(RUN_EQUIV)
+
+# -----------------------------------------------------------------------------
+# ECO'd netlist against release 1.1
+# -----------------------------------------------------------------------------
+# Both netlists are gate level with the same registers and chains, so they
+# are compared register by register, with the bypass held off by test_mode.
+EQUIV_NETLISTS_SCRIPT := tools/equiv_netlists.tcl
+REFERENCE             ?= build/fae/final/$(TOP).v
+IMPLEMENTATION        ?= $(ECO_BUILD)/final/$(TOP).v
+EQUIV_ECO_DIR         ?= $(EQUIV_DIR)/eco
+EQUIV_TEST_MODE       ?= 0
+EQUIV_MEMORY          ?= 11
+
+.PHONY: equiv-eco
+
+# The netlists are checked by the script, not made here: the ECO'd one comes
+# from the ECO build.
+equiv-eco:
+	@FAE_TOP='$(TOP)' FAE_DESIGN='$(DESIGN)' FAE_LIBS='$(LIBS_SS) $(MACRO_LIBS)' \
+	    FAE_REFERENCE='$(REFERENCE)' FAE_IMPLEMENTATION='$(IMPLEMENTATION)' \
+	    FAE_TEST_MODE='$(EQUIV_TEST_MODE)' FAE_EQUIV_DIR='$(EQUIV_ECO_DIR)' \
+	    FAE_EQUIV_WALL='$(EQUIV_WALL)' FAE_EQUIV_MEMORY='$(EQUIV_MEMORY)' \
+	    THREADS='$(THREADS)' tclsh $(EQUIV_NETLISTS_SCRIPT)
