@@ -344,6 +344,7 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory own-checks-eco
 
 own-checks-eco:
+	$(MAKE) --no-print-directory equiv-eco
 	$(ECO_MAKE) FLOW_STAGE=eco check-flow check-scan
 	$(ECO_MAKE) check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim formal clock-report \
 	    pattern-sim check-bypass

@@ -30,9 +30,30 @@ write_spef $spef
 
 # Every cell of the release keeps its master and place: repair may add
 # buffers and size new cells only
-set start {}
+proc eco_state {} {
+    set state {}
+    foreach inst [[fae_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
+
+set start [eco_state]
+
+# Locked cells go back to their start status, new cells to PLACED
+set start_status {}
 foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+proc eco_restore_status {} {
+    foreach inst [[fae_block] getInsts] {
+        if {[dict exists $::start_status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $::start_status [$inst getName]]
+        } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -270,60 +291,104 @@ repair_timing -hold -hold_margin $fae(hold_margin) -setup_margin $fae(setup_marg
 detailed_placement
 check_placement -verbose
 
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
+eco_restore_status
 
 # -----------------------------------------------------------------------------
 # Incremental routing
 # -----------------------------------------------------------------------------
-# Nets on new cells and the register inputs are routed again
-set touched {}
+# Nets on new, resized or moved cells are routed again. A threshold swap
+# keeps the footprint and the pins, so its nets keep their wires.
+proc eco_reroute {before} {
+    set touched {}
+    foreach inst [[fae_block] getInsts] {
+        set name [$inst getName]
+        if {[string match "FILLER*" $name] || [string match "*DECAP*" [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location
+            if {$location eq [$inst getLocation] && [regsub {_ASAP7_75t_\w+$} $master ""] eq \
+                    [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""]} {
+                continue
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [dict size $touched]
+}
+
+set rerouted [eco_reroute $start]
+global_route -end_incremental
+filler_placement $fae(fill_cells)
+global_connect
+detailed_route -output_drc $fae_build/reports/eco.drc.rpt
+
+# -----------------------------------------------------------------------------
+# Second round on the extracted wires
+# -----------------------------------------------------------------------------
+# Global routes misjudge the long wires from the tap buffers to the new
+# cells, so the new paths are repaired again on the routed layout
+set spef $fae_build/eco/$::env(TOP).route.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set routed [eco_state]
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $fae(setup_margin) {*}[fae_options repair_timing]
+repair_timing -hold -hold_margin $fae(hold_margin) -setup_margin $fae(setup_margin) \
+    {*}[fae_options repair_timing]
+detailed_placement
+check_placement -verbose
+eco_restore_status
+
+incr rerouted [eco_reroute $routed]
+global_route -end_incremental
+filler_placement $fae(fill_cells)
+global_connect
+detailed_route -output_drc $fae_build/reports/eco.drc.rpt
+check_antennas -report_file $fae_build/reports/eco.antenna.rpt
+
+# Changes against the release, without fill
+set new 0
 set resized 0
 set moved 0
-set new 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match "FILLER*" $name] || [string match "*DECAP*" [[$inst getMaster] getName]]} {
         continue
     }
-    if {[dict exists $start $name]} {
-        lassign [dict get $start $name] master location
-        if {$location ne [$inst getLocation]} {
-            incr moved
-        } elseif {$master ne [[$inst getMaster] getName]} {
-            incr resized
-            continue
-        } else {
-            continue
-        }
-    } else {
+    if {![dict exists $start $name]} {
         incr new
+        continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    lassign [dict get $start $name] master location
+    if {$location ne [$inst getLocation]} {
+        incr moved
+    } elseif {$master ne [[$inst getMaster] getName]} {
+        incr resized
     }
 }
-puts "fae: eco $new cells added, $resized resized, $moved moved, [dict size $touched] nets routed again"
-
-global_route -end_incremental
-
-filler_placement $fae(fill_cells)
-global_connect
-
-detailed_route -output_drc $fae_build/reports/eco.drc.rpt
-check_antennas -report_file $fae_build/reports/eco.antenna.rpt
+puts "fae: eco $new cells added, $resized resized, $moved moved, $rerouted nets routed again in two rounds"
 fae_save
 
 # -----------------------------------------------------------------------------
