@@ -87,7 +87,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth eco eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
+.PHONY: all synth eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -325,10 +325,14 @@ endif
 
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) ECO_START=$(BUILD)
 
-# The ECO'd block to GDS, after release 1.1's
+# The ECO'd block to GDS, after release 1.1's, or to its final stage
 eco: gds
 	$(ECO_MAKE) eco-rtl
 	$(ECO_MAKE) gds
+
+eco-final: final
+	$(ECO_MAKE) eco-rtl
+	$(ECO_MAKE) final
 
 eco-synth:
 	$(ECO_MAKE) eco-rtl

@@ -156,10 +156,16 @@ ci-layout: $(BUILD)/route/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid,routing --out $(CI_OUT)/layout \
 	    -D build=$(BUILD) -D stage=route
 
+# The ECO of release 1.2 follows on the layout that CI builds: its layout
+# to the final stage with the eco stage's flow check, its equivalence with
+# release 1.1 at test_mode 0, and the bypass testbench with its mutants
 ci: function route
 	$(MAKE) --no-print-directory check-flow check-floorplan CHECK_DEF=$(BUILD)/route/$(TOP).def
 	$(MAKE) --no-print-directory check-scan ci-layout equiv ci-early
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) --no-print-directory eco-final
+	$(ECO_MAKE) FLOW_STAGE=eco check-flow
+	$(MAKE) --no-print-directory equiv-eco check-bypass bypass-mutants
+	@echo "ci: 12 passed, 0 failed"
 
 # -----------------------------------------------------------------------------
 # Sign-off: every level from a clean checkout to GDS, then the own checks

@@ -16,3 +16,20 @@ fae,setup_slack_ns,0.024727
 fae,synth_cells,73292
 fae,timed_endpoints,157912
 fae,wire_length_um,979342
+fae_eco,bench_codeword_cycles,2304
+fae_eco,bench_fail_latency_cycles,4
+fae_eco,bench_mbist_cycles,22621
+fae_eco,bench_verdict_latency_cycles,6
+fae_eco,cell_area_um2,14185.7
+fae_eco,core_area_um2,59888.8
+fae_eco,die_area_um2,61008.6
+fae_eco,excepted_endpoints,21475
+fae_eco,exceptions,11
+fae_eco,hold_slack_ns,0.005904
+fae_eco,max_delays_ns,0.666
+fae_eco,period_ns,0.666
+fae_eco,power_mw,168.132
+fae_eco,setup_slack_ns,0.014403
+fae_eco,synth_cells,73688
+fae_eco,timed_endpoints,157912
+fae_eco,wire_length_um,1.13174e+06
