@@ -299,3 +299,39 @@ The findings are listed below with their fixes in release 1.1.
      - Minor
      - every figure of both documents checked against the sign-off figures and the run records, and corrected
      - run 08 record, Section 1
+
+1.6 Release 1.2 change
+----------------------
+
+Release 1.1's coverage table showed that the macros held its stuck-at test
+coverage to 95.18%. The change made for release 1.2, and the cases that it
+raised, are listed below with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - 13,948 detectable stuck-at faults (4.5 points of test coverage) lie in logic observed only at macro inputs, or in the read-data registers, which capture the macros' unknown read data, so the patterns of release 1.1 cannot detect them
+     - Serious
+     - test-mode bypass of the read-data registers (specification, Section 6.1), carried into the released layout as a functional ECO
+     - bypass testbench of each wrapper kind, with its mutants and coverage; equivalence of the ECO'd netlist with the changed RTL's synthesis; coverage table of release 1.2 (production test notes, Section 2.6)
+   * - E2
+     - the bypass must not change the functional or MBIST logic of the signed-off block
+     - Serious
+     - the bypass multiplexer selects the read data whenever ``test_mode`` is 0, and the ECO adds cells and wires only, every cell of release 1.1 keeping its master and place
+     - own equivalence of the ECO'd netlist with ``test_mode`` held at 0 against release 1.1's final netlist; sign-off frozen check (placement, clock tree, ports, pins, outline)
+   * - E3
+     - taps on the release's nets add load to functional paths that met timing with little margin, such as the update loops into the macro address pins
+     - Minor
+     - each tapped net of the release gets one buffer beside its driver, which carries all the new loads
+     - sign-off slack in every mode and corner on the ECO'd layout (run 09 record)
+   * - E4
+     - a second synthesis of the changed RTL names its gates and nets afresh, so the new cones cannot be joined to the database by name below the registers
+     - Minor
+     - the cones are traced to registers, ports, macro pins and to nets whose logic the release builds by the same gates (matched by structure), and copied from there
+     - sign-off equivalence of the ECO'd netlist with the changed RTL's synthesis

@@ -61,7 +61,7 @@ tck                 in    1                 50 MHz
 core_rst_n          in    1                 core reset, active low
 apb_rst_n           in    1                 APB bridge reset, active low
 tap_rst_n           in    1                 TAP reset (TRST), active low, asynchronous
-test_mode           in    1                 scan and reset bypass, 0 in function
+test_mode           in    1                 scan, reset and SRAM read bypass, 0 in function
 scan_en             in    1                 scan shift enable
 scan_in             in    32                scan chain inputs
 scan_out            out   32                scan chain outputs
@@ -377,6 +377,14 @@ tap_rst_n    Puts the TAP into Test-Logic-Reset. MBIST does not start, and the l
 
 In ``test_mode`` the resets act on the core and APB registers directly
 (scan controls them), and the TAP is held in Test-Logic-Reset.
+
+From release 1.2, each SRAM wrapper's read-data register takes the
+test-mode bypass word of the specification (Section 6.1) in place of the
+macro's read data while ``test_mode`` is 1. The memories are written as
+before, but every read in test mode (the update loops, the fail log drain and
+``SRAM_RDATA_LO`` and ``SRAM_RDATA_HI``) returns that word, so tallies,
+histograms and records are not valid in test mode. With ``test_mode`` at 0
+nothing differs from release 1.1.
 
 6.2 Memory clear
 ----------------

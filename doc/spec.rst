@@ -351,12 +351,12 @@ are ICG cells with their test enable on ``scan_en``. Scan shift runs at
 
 Stuck-at patterns are generated for the final netlist with the macros as
 black boxes. Every capture pulses the three clocks from one tester clock, so
-the flops that capture from another clock are masked rather than timed. The
-macros' read data feeds registers directly and their inputs come from
-registers and the logic around them, so the macros limit the stuck-at test
-coverage, which a macro bypass in test mode would raise. No bypass is built.
-The FAE Production Test Notes, Section 2.6, give the patterns and their
-coverage.
+the flops that capture from another clock are masked rather than timed. In
+release 1.1 the macros limited the stuck-at coverage, because their read
+data fed registers directly and their inputs were observed nowhere else.
+Release 1.2 adds the test-mode bypass of Section 6.1, by which every macro
+input reaches a scan flop in capture. The FAE Production Test Notes,
+Section 2.6, give the patterns and their coverage.
 
 MBIST runs March C- on all 20 macros in parallel, at core speed. The
 background alternates between neighbouring bits and with address bit 0, so

@@ -502,11 +502,25 @@ seen to fail once on a bad input, as the last column says.
      - the hand-off STIL applied to the final netlist by its protocol, with every expected bit at scan_out and the outputs compared and the macros' outputs unknown (2,000 patterns spread over the set; all 25,816 once)
      - net ``_062874_`` forced to 0 (38 mismatches, in the 38 patterns that the ATPG tool says detect it), one expected bit flipped in a copy of the file (one mismatch)
 
+   * - ``scripts/eco_cones.py``
+     - every read-data register named by the ECO is found in the new synthesis, every cell of its cone has a LEF view and every cone input a driver, no cone holds a constant or an assign
+     - a register pattern that matches nothing (``eco_cones: FAIL, no register matches``, and the eco stage stops)
+   * - ``make equiv-eco``
+     - release 1.2's final netlist equals release 1.1's register by register, with ``test_mode`` held at 0 and ``scan_en`` free, so the ECO leaves functional, MBIST and scan logic unchanged (19,011 registers, 330 outputs and 1,284 macro pins in 2 to 4 s)
+     - ``test_mode`` held at 1 (all 1,052 read-data registers differ), one AND2 of the MBIST sequencer changed to an OR2 in a copy of the ECO'd netlist (four registers of ``u_mbist`` differ)
+   * - ``scripts/compare_views.tcl`` (clock insertion)
+     - each view's minimum and maximum clock insertion of ``core_clk``, ``apb_clk`` and ``tck`` at every corner and edge pair against the flat layout's earliest and latest clock pin, no table more than 0.5 ps optimistic
+     - a view with the earliest ``core_clk`` rise table raised by 1.5 ps, one with the latest lowered by 1.5 ps, one without ``tck``'s inverted tables, and the unmargined SS model (8 clock rows failed)
+
 ``make own-checks`` runs the checks up to the formal proofs, the clock-tree
 record and the pattern simulation, which builds the stuck-at patterns first
 when they are missing. The hand-off checks run with ``make check-handoff`` after
 ``make handoff``, and the worst paths with ``make path-classes``, since
-both need the sign-off run's parasitics.
+both need the sign-off run's parasitics. For release 1.2, ``make
+own-checks-eco`` runs ``make equiv-eco`` and the same checks on the ECO
+build, with the eco stage's flow results and DEF in place of the route
+stage's, and adds the bypass testbench of Section 10. ``make handoff-eco``
+and ``make check-handoff-eco`` do the same for the hand-off.
 
 The scan shift simulation runs at zero delay, so it cannot show a missing
 lockup latch: the chain check and the shift-mode hold check cover that. No
@@ -514,3 +528,100 @@ constraint limits slew on clock paths (``set_max_transition -clock_path``),
 so the clock-tree record reports the slew at every pin of the tree and
 fails only on a limit given for a trial. Sign-off holds the register clock
 pins to 60 ps at TT.
+
+10 Test-Mode Bypass of the SRAM Wrappers
+========================================
+
+The test-mode bypass of the specification, Section 6.1, is checked on the
+patched RTL of the three wrapper kinds, each wrapper alone with the project's
+macro models. One checker module, ``fae_sram_bypass_check``, drives a wrapper
+at its ports and holds the reference model: the macro's words and read
+register, the MBIST input registers, and the bypass word as the table of that
+section gives it. Inputs change at the falling edge of ``clk``. At the next
+falling edge ``rdata`` is compared with the model in every cycle in which the
+model knows the value, which leaves out only words never written.
+
+The testbench ``fae_sram_bypass_tb`` checks the three kinds one after the
+other in one four-state run of the simulator, so an unknown ``rdata`` where a
+value is expected fails. ``make check-bypass`` builds the patched copy of the
+RTL when it is missing and runs the testbench. Its last line is ``BENCH
+PASS`` or ``BENCH FAIL``, and a watchdog fails a run still going after
+100 µs (seen with ``+period_ns=10``). For the sign-off command each kind has
+its own testbench (``fae_sram_2048x39_tb``, ``fae_sram_256x64_tb``,
+``fae_sram_256x32_tb``) with the wrapper as ``dut`` and the same checker, in
+three runs (``+test=bypass``, ``+test=memory``, ``+test=mixed``).
+``signoff/fae_sram_bypass.toml`` takes the kind as ``-D kind=KIND``, and
+``make bypass-mutants`` runs its design, bench, coverage and mutant checks
+for the three kinds.
+
+The checks are listed in the table below with the bad input that each was
+seen to fail on. ``BYPASS_BAD=KIND:K`` makes ``make check-bypass`` run on a
+copy of that wrapper in which address bit K is not folded into the bypass
+word. Mutant numbers are those of the sign-off runs named below, and a
+mutant is named under the check of the run that caught it first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run)
+     - What it holds
+     - Seen to fail on
+   * - reach (bypass)
+     - with ``test_mode`` 1, each chip-enable, write-enable, address and
+       write-data bit of the macro's inputs, flipped alone in a random word,
+       changes ``rdata`` in exactly the bit that the specification gives,
+       from the ``func_*`` inputs with ``mbist_active`` 0 and from the
+       ``mbist_*`` inputs one cycle later with ``mbist_active`` 1
+     - ``BYPASS_BAD=2048x39:5`` (``addr_in[5] flipped: rdata changed in
+       0000000000, expected bit 7 alone`` at both ``mbist_active`` values,
+       848 mismatches in all), ``256x32:0`` and ``256x64:7``
+   * - unselected side (bypass)
+     - flipping any input bit of the side that ``mbist_active`` does not
+       select, before or after the MBIST input registers, leaves ``rdata``
+       unchanged
+     - a 256x64 copy whose chip enable takes ``func_ce`` into the MBIST side
+       (``mbist_active 1, unselected ce_in flipped``)
+   * - random words (bypass)
+     - 200 random input words for each ``mbist_active`` value give the bypass
+       word in ``rdata``
+     - ``BYPASS_BAD=2048x39:5`` (``rdata 58a9b967ce, expected 58a9b9674e``)
+   * - write and read (memory, mixed)
+     - with ``test_mode`` 0, every word written through the selected side
+       reads back, for each ``mbist_active`` value, and words written in
+       test mode read back after ``test_mode`` falls, with a read made in
+       test mode shown in the first cycle after
+     - mutants 6, 12 and 18 of the 256x32 draw (chip enable stuck at 1 and
+       inverted at the macro pin, ``test_mode`` stuck at 1 as the select)
+   * - address bits (memory)
+     - for each address bit, two words whose addresses differ in that bit
+       alone are written and read back, with a stuck cell loaded into one of
+       them through the fault table, which an address bit inverted at the
+       macro pins moves to the other word
+     - a 2048x39 copy with address bit 6 inverted at the macro pin (27
+       mismatches, all in the memory run), which is mutant 17 of the 2048x39
+       draw
+   * - mixed (mixed)
+     - after every word is written, 2,000 cycles with random ``test_mode``,
+       ``mbist_active``, enables, addresses and data
+     - ``BYPASS_BAD=2048x39:5`` with ``+test=mixed`` (``mixed modes: test_mode
+       1, mbist_active 0: rdata 2810722963, expected 28107229e3``), and
+       mutant 29 of the 256x64 draw (write-data bit 56 stuck at 0 at the
+       macro pin)
+
+``make check-bypass`` made 13,813, 5,147 and 4,924
+checks on the 2048x39, 256x64 and 256x32 wrappers (23,884 in all) with no
+mismatch, in 17.0 µs of simulated time and 0.6 s. Each kind was run by
+``signoff run signoff/fae_sram_bypass.toml -j 4 -D kind=KIND --only
+design,bench,coverage,mutants --out DIR``, in about
+23 s. Every kind gave the same figures: three bench runs passed, 11 of 11
+lines and 10 of 10 branches covered, 30 of 30 drawn mutants caught and 18 of
+18 in control logic, where the draw gave only 18 mutants that are not
+equivalent. ``make bypass-mutants`` takes about 65 s at 4 threads.
+
+No mutant survives. Before the address-bit check was added, mutant 17 of the
+2048x39 draw (``macro_addr[6]`` inverted at the macro pin) was not caught by
+any run and was set aside by the command's rule for RAM address bits, since
+writes and reads through the inverted bit still pair up. The gate-level
+simulation of the wrappers (the command's gatesim check) was not run on
+these configurations, and the bypass at the block's ports is left to the
+block's own checks.
