@@ -28,7 +28,7 @@ fae_eco,exceptions,11
 fae_eco,hold_slack_ns,0.005904
 fae_eco,max_delays_ns,0.666
 fae_eco,period_ns,0.666
-fae_eco,power_mw,168.132
+fae_eco,power_mw,168.616
 fae_eco,setup_slack_ns,0.014403
 fae_eco,synth_cells,73688
 fae_eco,timed_endpoints,157912

@@ -131,8 +131,9 @@ reason = "the bridge starts a transfer at its setup phase on apb_psel, so a tran
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-# The full-rate workload with half the bits failing is the heaviest load;
-# -D workload=test=mbist measures parallel MBIST against it.
+# The heavier of two loads is signed off: the full-rate workload with half
+# the bits failing, or parallel MBIST. Each layout's configuration names
+# its own in [vars], and -D workload=... measures the other.
 [power]
 workload = "$workload"
 

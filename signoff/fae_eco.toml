@@ -9,12 +9,14 @@ design  = "design_eco.json"
 # default time
 patience = 3
 
-# ECO build and the release build that it starts from
+# ECO build and the release build that it starts from. Parallel MBIST is
+# the heavier load here, since the bypass logic toggles with every macro
+# input: 168.62 mW against the workload's 168.13 mW.
 [vars]
 build    = "build/fae_eco"
 start    = "build/fae"
 stage    = "final"
-workload = "test=workload"
+workload = "test=mbist"
 
 # -----------------------------------------------------------------------------
 # Built views
