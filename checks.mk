@@ -179,9 +179,9 @@ signoff: gds
 # Scan patterns of the hand-off on the final netlist
 # -----------------------------------------------------------------------------
 # PATTERN_SELECT takes all, every:K, spread:N or a list such as 0,7,10-19.
-# The whole set takes 46 minutes, so the own checks simulate 2,000 patterns
+# The whole set takes 12 minutes, so the own checks simulate 2,000 patterns
 # spread evenly over it.
-# The two bad-input runs must fail the comparison, and pass when they do:
+# The bad-input runs must fail the comparison, and pass when they do:
 # PATTERN_FORCE holds a net stuck at a value (NET=0 or NET=1), PATTERN_FLIP
 # one expected bit to flip in a copy of the patterns (PATTERN:chainN:INDEX
 # in the unload of that pattern's capture, or PATTERN:PORT in its capture).
@@ -194,15 +194,28 @@ PATTERN_FLIP    ?=
 PATTERN_SIM      = python3 scripts/pattern_sim.py --stil $(PATTERN_STIL) --netlist $(PATTERN_NETLIST) \
                    --select $(PATTERN_SELECT)
 
-.PHONY: pattern-sim pattern-sim-fault pattern-sim-flip
+.PHONY: pattern-sim pattern-sim-fault pattern-sim-fault-check pattern-sim-flip pattern-sim-scan-enable
 
 pattern-sim: $(PATTERN_STIL) $(PATTERN_NETLIST)
 	$(PATTERN_SIM) --out $(PATTERN_OUT)
 
 pattern-sim-fault: $(PATTERN_STIL) $(PATTERN_NETLIST)
 	@test -n '$(PATTERN_FORCE)' || { echo "pattern-sim-fault: PATTERN_FORCE is not set"; exit 1; }
-	$(PATTERN_SIM) --force '$(PATTERN_FORCE)' --out $(PATTERN_OUT)/fault
+	$(PATTERN_SIM) --force '$(PATTERN_FORCE)' --max-print 100000 --out $(PATTERN_OUT)/fault
+
+# The forced run's mismatches against those that the ATPG tool's simulation
+# of the capture network with the net stuck predicts, bit for bit
+pattern-sim-fault-check: pattern-sim-fault
+	python3 scripts/atpg_fault_check.py --atpg $(ATPG) --quaigh $(QUAIGH) --force '$(PATTERN_FORCE)' \
+	    --select $(PATTERN_SELECT) --single-clock $(ATPG_CLOCKS) --log $(PATTERN_OUT)/fault/sim.log \
+	    --out $(PATTERN_OUT)/fault/predicted
 
 pattern-sim-flip: $(PATTERN_STIL) $(PATTERN_NETLIST)
 	@test -n '$(PATTERN_FLIP)' || { echo "pattern-sim-flip: PATTERN_FLIP is not set"; exit 1; }
 	$(PATTERN_SIM) --flip '$(PATTERN_FLIP)' --out $(PATTERN_OUT)/flip
+
+# Stuck-at 1 on the scan-enable tree, the third bad input: the tree net with
+# the most SE pins of scan flops is forced to 1, so that its flops shift in
+# capture. Passes when the comparison fails.
+pattern-sim-scan-enable: $(PATTERN_STIL) $(PATTERN_NETLIST)
+	$(PATTERN_SIM) --force-scan-enable --out $(PATTERN_OUT)/scan_enable

@@ -349,6 +349,7 @@ def main():
     parser.add_argument("--scan-order", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--single-clock", nargs="*", default=[], choices=CLOCK_PORTS)
     options = parser.parse_args()
 
     netlist = Netlist(options.netlist)
@@ -870,6 +871,34 @@ def main():
         "full": write(f"{options.out}/fae_full.bench", clock_outputs, full=True),
     }
 
+    # Single-clock capture: a capture that pulses one clock alone observes
+    # that clock's flops masked across clocks, while the flops of the other
+    # clocks keep their loaded state
+    single_clock = {port: [] for port in options.single_clock}
+    for entry in masked_clock:
+        port = domain[entry[2]].split()[0]
+        same_port = sum(flags[name] for name in domains if name.split()[0] == port)
+        if port in single_clock and flop_support(entry[2]) & same_port & ~flags[domain[entry[2]]] == 0:
+            single_clock[port].append(entry)
+    single_observed = {}
+    for port, entries in single_clock.items():
+        if not entries:
+            fail(f"no flop of {port} is masked across clocks, so {port} needs no single-clock capture")
+        sizes[f"clock_{port}"] = write(f"{options.out}/fae_clock_{port}.bench", state_outputs(entries))
+        unmasked = {flop for _, _, flop in entries}
+        observed, outputs = [], [bench(p) for p in observed_ports]
+        for chain, position, flop in state_inputs:
+            if domain[flop].split()[0] != port:
+                observed.append([chain, position])
+                outputs.append(state_name[flop])
+            elif flop in unmasked or not flop_support(flop) & ~flags[domain[flop]]:
+                observed.append([chain, position])
+                outputs.append(captured[flop])
+        single_observed[port] = observed
+        sizes[f"single_{port}"] = write(f"{options.out}/fae_single_{port}.bench", outputs)
+    sizes["capture_clocks"] = write(f"{options.out}/fae_capture_clocks.bench",
+                                    capture_outputs + state_outputs(sum(single_clock.values(), [])))
+
     # map for the pattern writer
     description = {
         "netlist": options.netlist,
@@ -884,6 +913,7 @@ def main():
         "observed_states": [[c, p] for c, p, _ in observed_states],
         "masked_macro": [[c, p] for c, p, _ in masked_macro],
         "masked_clock": [[c, p] for c, p, _ in masked_clock],
+        "single_clock": single_observed,
     }
     with open(f"{options.out}/fae_atpg_map.json", "w") as out:
         json.dump(description, out)
@@ -909,6 +939,8 @@ def main():
     print(f"atpg_model: observed {len(observed_states)} states and {len(observed_ports)} outputs; "
           f"masked {len(masked_macro)} states behind the macros, {len(masked_clock)} across clocks, "
           f"{len(masked_ports)} outputs behind the macros")
+    print("atpg_model: observed by a single-clock capture " +
+          ", ".join(f"{port} {len(entries)}" for port, entries in sorted(single_clock.items())))
     held = sorted(n for n in constant if n in names)
     print(f"atpg_model: {len(held)} nets held constant in capture")
 

@@ -10,6 +10,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import atpg_model  # noqa: E402
 import scan_shift_sim  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -171,6 +172,7 @@ class Protocol:
         self.chains = []
         self.waveforms = {}
         self.setup = []
+        self.captures = {}
         self.pattern_statements = None
         self.read()
 
@@ -467,20 +469,34 @@ class Protocol:
                 self.check_fixed(shift, body[1], {"_clk": "PPP"})
                 self.references(shift, "_si", count, body[1])
                 self.references(shift, "_so", count, body[1])
-            elif name == "capture":
+            elif name in self.capture_pulses():
                 if len(body) != 1:
-                    self.error(procedure, "capture must be one V")
+                    self.error(procedure, f"{name} must be one V")
                 vector = self.vector_assignments(body[0])
                 if set(vector) != {"test_mode", "scan_en", "_pi", "_po", "_clk"}:
-                    self.error(body[0], "capture vector sets test_mode, scan_en, _pi, _po and _clk only")
-                self.check_fixed(vector, body[0], {"test_mode": "1", "scan_en": "0", "_clk": "PPP"})
+                    self.error(body[0], f"{name} vector sets test_mode, scan_en, _pi, _po and _clk only")
+                self.check_fixed(vector, body[0], {"test_mode": "1", "scan_en": "0",
+                                                   "_clk": self.capture_pulses()[name]})
+                self.captures[name] = "".join("P" if name in ("capture", f"capture_{clock}") else "0"
+                                              for clock in CLOCKS)
                 self.references(vector, "_pi", len(self.groups["_pi"]), body[0])
                 self.references(vector, "_po", len(self.groups["_po"]), body[0])
             else:
                 self.error(procedure, f"procedure {name} is not part of the protocol")
             found.add(name)
-        if found != {"load_unload", "capture"}:
+        if "load_unload" not in found or "capture" not in found:
             raise PatternError(f"{self.stil.path}: procedures load_unload and capture are both needed")
+
+    # A capture pulses all three clocks, and capture_CLOCK that clock alone.
+    # The _clk value follows the group's order of the clocks.
+    def capture_pulses(self):
+        if "_clk" not in self.groups:
+            raise PatternError(f"{self.stil.path}: Procedures come before the group _clk")
+        order = self.groups["_clk"]
+        pulses = {"capture": "P" * len(order)}
+        for clock in CLOCKS:
+            pulses[f"capture_{clock}"] = "".join("P" if name == clock else "0" for name in order)
+        return pulses
 
     def read_macros(self, statement):
         for macro in statement.body:
@@ -584,15 +600,15 @@ def read_patterns(protocol, shifts):
             if match:
                 load.pattern = int(match.group(1))
             loads.append(load)
-        elif keyword == "Call" and len(words) == 2 and words[1].name == "capture":
+        elif keyword == "Call" and len(words) == 2 and words[1].name in protocol.captures:
             if not loads or loads[-1].pattern is None or loads[-1].capture is not None:
-                protocol.error(statement, "capture does not follow the load of a pattern")
+                protocol.error(statement, f"{words[1].name} does not follow the load of a pattern")
             parameters = call_parameters(protocol, statement)
             if set(parameters) != {"_pi", "_po"}:
                 protocol.error(statement, "capture needs exactly the parameters _pi and _po")
             pi = read_value(protocol, parameters["_pi"], len(protocol.groups["_pi"]), {"0", "1"})
             po = read_value(protocol, parameters["_po"], len(protocol.groups["_po"]), {"L", "H", "X"})
-            loads[-1].capture = (pi, po, statement)
+            loads[-1].capture = (pi, po, statement, protocol.captures[words[1].name])
         else:
             protocol.error(statement, f"statement '{' '.join(texts(statement))}' is not part of the pattern format")
 
@@ -770,7 +786,7 @@ def write_stimulus(protocol, loads, chosen, shifts, path):
             stimulus.write("\n".join(load.scan_in) + "\n")
             stimulus.write("\n".join(expected) + "\n")
             if load.capture:
-                stimulus.write(f"capture {load.pattern}\n{load.capture[0]}\n{load.capture[1]}\n")
+                stimulus.write(f"capture {load.pattern} {load.capture[3]}\n{load.capture[0]}\n{load.capture[1]}\n")
             previous = index
         stimulus.write("end\n")
     return masked
@@ -821,6 +837,37 @@ def write_fault(netlist, spec, path):
     return net, value
 
 
+# The net of the scan-enable tree with the most SE pins of scan flops, among
+# the nets that carry scan_en without inversion
+def scan_enable_net(netlist_path):
+    netlist = atpg_model.Netlist(netlist_path)
+    loads, outputs = {}, {}
+    for cell, name, pins in netlist.instances:
+        outputs[name] = pins.get("Y", [None])[0]
+        for pin, nets in pins.items():
+            for net in nets:
+                loads.setdefault(net, []).append((cell, name, pin))
+    tree, stack = {}, [("scan_en", 0)]
+    while stack:
+        net, inversions = stack.pop()
+        if net in tree:
+            continue
+        tree[net] = inversions
+        for cell, name, pin in loads.get(net, []):
+            base = atpg_model.base_name(cell)
+            if pin == "A" and re.fullmatch(r"BUF|HB\d|INV", base) and outputs[name]:
+                stack.append((outputs[name], inversions + (base == "INV")))
+    candidates = []
+    for net, inversions in tree.items():
+        enables = sum(1 for cell, _, pin in loads.get(net, []) if pin == "SE" and cell.startswith("SDF"))
+        if net != "scan_en" and inversions % 2 == 0 and enables:
+            candidates.append((-enables, net))
+    if not candidates:
+        fail(f"no net of the scan-enable tree reaches an SE pin in {netlist_path}")
+    enables, net = min(candidates)
+    return net, -enables, len(tree) - 1
+
+
 # -----------------------------------------------------------------------------
 # Run
 # -----------------------------------------------------------------------------
@@ -837,14 +884,16 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-print", type=int, default=100, help="mismatch lines printed by the bench")
     parser.add_argument("--force", metavar="NET=V", help="stuck-at fault: the net is forced to V, mismatches expected")
+    parser.add_argument("--force-scan-enable", action="store_true",
+                        help="stuck-at 1 on the scan-enable tree net with the most SE pins, mismatches expected")
     parser.add_argument("--flip", metavar="SPEC",
                         help="one expected bit flipped in a copy of the STIL, exactly that mismatch expected: "
                              "PATTERN:chainN:INDEX for the unload of a pattern's capture, PATTERN:PORT for its _po")
     parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/scan_sim.sh"),
                         help="command that takes a file list, a top and a seed")
     args = parser.parse_args()
-    if args.force and args.flip:
-        fail("--force and --flip are separate demonstrations")
+    if sum(map(bool, (args.force, args.flip, args.force_scan_enable))) > 1:
+        fail("--force, --force-scan-enable and --flip are separate demonstrations")
     for path in (args.stil, args.netlist, args.simulator, BENCH):
         if not os.path.isfile(path):
             fail(f"{path} not found")
@@ -889,6 +938,10 @@ def main():
     files = [os.path.join(args.out, "cells.v"), os.path.join(args.out, "macro_stubs.v"),
              os.path.abspath(args.netlist), BENCH]
     top = "fae_pattern_tb"
+    if args.force_scan_enable:
+        net, enables, tree = scan_enable_net(args.netlist)
+        report(f"pattern_sim: scan-enable tree of {tree} nets; {net} drives the SE pins of {enables} scan flops")
+        args.force = f"{net}=1"
     if args.force:
         net, value = write_fault(args.netlist, args.force, os.path.join(args.out, "fae_pattern_fault.sv"))
         files.append(os.path.join(args.out, "fae_pattern_fault.sv"))

@@ -17,7 +17,9 @@ module fae_pattern_tb;
   // --------------------------------------------------------------------------
   // Design
   // --------------------------------------------------------------------------
-  logic                tester_clock = 1'b0;
+  logic                core_clock   = 1'b0;
+  logic                apb_clock    = 1'b0;
+  logic                tap_clock    = 1'b0;
   logic                test_mode    = 1'bx;
   logic                scan_en      = 1'bx;
   logic [PI_COUNT-1:0] pi           = 'x;
@@ -57,9 +59,9 @@ module fae_pattern_tb;
   wire        tap_tdo;
 
   fae u_fae (
-    .core_clk       (tester_clock),
-    .apb_clk        (tester_clock),
-    .tck            (tester_clock),
+    .core_clk       (core_clock),
+    .apb_clk        (apb_clock),
+    .tck            (tap_clock),
     .core_rst_n     (core_rst_n),
     .apb_rst_n      (apb_rst_n),
     .tap_rst_n      (tap_rst_n),
@@ -143,9 +145,16 @@ module fae_pattern_tb;
     return result;
   endfunction
 
-  task automatic pulse();
-    #(RISE - STROBE) tester_clock = 1'b1;
-    #(FALL - RISE)   tester_clock = 1'b0;
+  // Pulses of core_clk, apb_clk and tck, in that order: P pulses, 0 stays low
+  task automatic pulse(string clocks = "PPP");
+    #(RISE - STROBE);
+    core_clock = clocks[0] == "P";
+    apb_clock  = clocks[1] == "P";
+    tap_clock  = clocks[2] == "P";
+    #(FALL - RISE);
+    core_clock = 1'b0;
+    apb_clock  = 1'b0;
+    tap_clock  = 1'b0;
     #(PERIOD - FALL);
   endtask
 
@@ -184,7 +193,7 @@ module fae_pattern_tb;
     end
   endtask
 
-  task automatic capture(string forced, string expected);
+  task automatic capture(string clocks, string forced, string expected);
     test_mode = 1'b1;
     scan_en   = 1'b0;
     foreach (pi[index]) begin
@@ -194,7 +203,7 @@ module fae_pattern_tb;
     foreach (po[index]) begin
       compare(po[index], expected[index], {"port ", PO_NAME[index]}, index);
     end
-    pulse();
+    pulse(clocks);
   endtask
 
   // --------------------------------------------------------------------------
@@ -219,6 +228,7 @@ module fae_pattern_tb;
     string kind;
     string load [CHAINS];
     string unload [CHAINS];
+    string clocks;
     string forced;
     string expected;
     int    file;
@@ -264,12 +274,14 @@ module fae_pattern_tb;
         load_unload(load, unload);
       end else if (kind == "capture") begin
         pattern  = token(file).atoi();
+        clocks   = token(file);
         forced   = token(file);
         expected = token(file);
+        expect_length(clocks, 3);
         expect_length(forced, PI_COUNT);
         expect_length(expected, PO_COUNT);
         owner = $sformatf("pattern_%0d", pattern);
-        capture(forced, expected);
+        capture(clocks, forced, expected);
         patterns++;
         if (patterns % 100 == 0) begin
           $display("pattern_sim: %0d patterns applied, %0d mismatches", patterns, mismatches);
