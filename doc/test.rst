@@ -144,9 +144,11 @@ The three clocks are mutually asynchronous in capture (block specification,
 Section 2). Their crossings are bounded in delay but have no synchronous
 timing, so a pattern should pulse one clock in its capture cycles, or mask
 the flops that capture from another clock. The stuck-at patterns of Section
-2.6 take the second way. The macros are not on the chains. Their outputs feed
-registers directly (block specification, Section 10), so a pattern tool that
-treats them as black boxes masks only those registers.
+2.6 pulse all three clocks and mask those flops, and a few single-clock
+patterns observe them. The macros are not on the chains. From release 1.2
+their read-data registers capture the test-mode bypass word in capture
+(block specification, Section 6.1), so no register captures a macro's read
+data in test mode, and the macros' inputs are observed at those registers.
 
 2.5 Shift Simulation
 --------------------
@@ -156,7 +158,8 @@ The scan shift simulation runs the final netlist at zero delay with
 clock ports and the resets held high. It shifts random data into every chain
 for 654 cycles (the longest chain and 64 more) and checks that every bit
 leaves each chain after exactly its length, with the chain's polarity. On the
-run 07 layout's netlist all 32 chains pass:
+run 07 layout's netlist all 32 chains pass, and again on the ECO'd netlist
+of release 1.2 (run 09):
 
 ::
 
@@ -181,20 +184,37 @@ Time in period   Event
                  values of every other input)
 4 ns             outputs are strobed (``scan_out`` in shift, every output in
                  capture)
-5 ns             ``core_clk``, ``apb_clk`` and ``tck`` rise together
-8 ns             the three clocks fall
+5 ns             the clocks that the vector pulses rise (all three in shift)
+8 ns             those clocks fall
 ================ ============================================================
 
 ``test_mode`` is 1 throughout. A pattern is one ``load_unload`` and one
-``capture``. The ``load_unload`` procedure holds ``scan_en`` at 1 for one
-period without a clock pulse and then shifts 590 times. The 589-flop chains
-take one pad bit first. The unload of each pattern's capture overlaps the
-next pattern's load. The ``capture`` procedure sets ``scan_en`` to 0,
-forces every input other than the clocks, ``test_mode`` and ``scan_en`` to
-the pattern's values, strobes every output and pulses the three clocks once.
-The forced values stay on the inputs through the next load. The load and
-unload strings are the values at ``scan_in`` and ``scan_out`` in shift order,
-so the inversion of each flop's QN is already taken into account.
+capture. The ``load_unload`` procedure holds ``scan_en`` at 1 for one period
+without a clock pulse and then shifts 590 times with all three clocks. The
+589-flop chains take one pad bit first. The unload of each pattern's capture
+overlaps the next pattern's load. The load and unload strings are the values
+at ``scan_in`` and ``scan_out`` in shift order, so the inversion of each
+flop's QN is already taken into account.
+
+A capture procedure sets ``scan_en`` to 0, forces every input other than the
+clocks, ``test_mode`` and ``scan_en`` to the pattern's values, strobes every
+output and pulses its clocks once. The forced values stay on the inputs
+through the next load. The four capture procedures are listed below with
+their patterns in the release 1.2 set. The single-clock patterns follow the
+others in the file (Section 2.6.3).
+
+==================== ============================= ==========
+Procedure            Clocks pulsed                 Patterns
+==================== ============================= ==========
+``capture``          ``core_clk``, ``apb_clk``,    12,631
+                     ``tck``
+``capture_core_clk`` ``core_clk``                  18
+``capture_apb_clk``  ``apb_clk``                   23
+``capture_tck``      ``tck``                       2
+==================== ============================= ==========
+
+A clock that a capture does not pulse stays low, so its flops keep their
+loaded values, and the unload compares those values as well.
 
 The set opens with a chain test. It loads 0011 repeated into every chain and
 unloads it with the chain's polarity (Section 2.1), which tests the
@@ -225,43 +245,82 @@ with the rules listed below.
   folded into the gates. The TAP's state, instruction and update registers
   are held in reset by ``test_mode``, so their outputs are constants. The
   reset bypass thus gives ``core_rst_n`` and ``apb_rst_n`` to the registers
-  as ordinary inputs.
+  as ordinary inputs. In release 1.2 the same folding selects the bypass
+  word at every read-data register of the SRAM wrappers (block
+  specification, Section 6.1).
 * A flop behind a clock gate captures its D pin when the gate's enable is 1
   and keeps its state otherwise. The gates' test enable is ``scan_en``.
 * The macros' read data is unknown in capture. A flop whose D cone reaches a
   macro output is not observed, and its unload bits are X.
-* A flop whose D cone reaches a flop of another clock is not observed either
-  (Section 2.6.3).
+* A flop whose D cone reaches a flop of another clock is not observed in a
+  capture of all three clocks (Section 2.6.3).
 * Logic that reaches no observed pin is left out of the patterns' network,
   and its faults are counted by cause (Section 2.6.4).
 
-Of the 18,866 scan flops, 17,724 are observed, 1,052 capture the macros'
-read data and 90 capture from another clock. All 330 outputs are observed.
-The network is split into 32 partitions, one per chain (the outputs go with
-chain 0), each the fan-in cone of its observation points, and the tool runs
-on each. A pattern found in a partition detects its faults in the whole
-block, because the partition holds the whole cone of the pins where it
-observes them. The patterns of all partitions are then graded together by
-the tool's fault simulation of the whole capture network, and the tool
-computes the expected responses on that network.
+The ECO of release 1.2 needed no change to these rules. Its bypass cells are
+ordinary cells of the kit (AO32 multiplexers in front of the read-data
+registers, copies of the wrappers' input multiplexers in OA332 and OA331
+cells, XOR2 and XNOR2 gates and tap buffers), and with ``test_mode`` folded
+to 1 the macros' read data reaches no observed pin, so it is left unobserved
+instead of masking the read-data registers. The scan flops are observed as
+listed below.
+
+======================================== ============ ============
+Scan flops                               Release 1.1  Release 1.2
+======================================== ============ ============
+observed in a capture of all clocks      17,724       18,776
+masked by the macros' read data          1,052        0
+masked across clocks                     90           90
+observed by a single-clock capture       0            90
+all scan flops                           18,866       18,866
+======================================== ============ ============
+
+All 330 outputs are observed. The network is split into 32 partitions, one
+per chain (the outputs go with chain 0), each the fan-in cone of its
+observation points, and the tool runs on each. A pattern found in a
+partition detects its faults in the whole block, because the partition holds
+the whole cone of the pins where it observes them. The patterns of all
+partitions are merged (Section 2.6.5) and graded together by the tool's
+fault simulation of the whole capture network, and the tool computes the
+expected responses on that network.
 
 2.6.3 Capture Between Clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every capture pulses ``core_clk``, ``apb_clk`` and ``tck`` together from the
-tester clock. The capture mode's constraints time hold within each clock
-only, so a flop that captures from a flop of another clock may take either
-the value from before the pulse or the one after it. Such flops are masked:
-their D cones are traced through the gates, with the test-mode constants
-applied, and a flop whose cone holds a flop of another clock is not
-observed. Its unload bit is X in every pattern. The 90 masked flops are the
-first stages of four synchronizers (the APB request and acknowledge, and
-MBIST busy and done toward the TAP) and the APB bridge's request and
-read-data registers, which the handshake holds steady in function. A flop
-whose cone holds only flops of its own clock captures a value that the
-capture mode's hold timing guarantees, and the outputs are strobed before
-the pulse, so no compared bit depends on the skew between the clocks. The
-launching flops are not affected, since they capture their own cones.
+The ``capture`` procedure pulses ``core_clk``, ``apb_clk`` and ``tck``
+together from the tester clock. The capture mode's constraints time hold
+within each clock only, so a flop that captures from a flop of another clock
+may take either the value from before the pulse or the one after it. Such
+flops are masked in these patterns: their D cones are traced through the
+gates, with the test-mode constants applied, and a flop whose cone holds a
+flop of another clock is not observed. Its unload bit is X. The 90 masked
+flops are the first stages of four synchronizers (the APB request and
+acknowledge, and MBIST busy and done toward the TAP) and the APB bridge's
+request and read-data registers, which the handshake holds steady in
+function. A flop whose cone holds only flops of its own clock captures a
+value that the capture mode's hold timing guarantees, and the outputs are
+strobed before the pulse, so no compared bit depends on the skew between the
+clocks.
+
+A capture that pulses one clock alone observes the masked flops of that
+clock, because every flop of the other clocks keeps its state through it.
+The model writes a network for each clock that observes that clock's masked
+flops (54 on ``core_clk``, 34 on ``apb_clk`` and 2 on ``tck``), and the tool
+generates the single-clock patterns on it. Their expected responses come
+from a second network for each clock, in which the flops of that clock
+capture and all others keep their state. A flop whose cone held a flop on
+the other edge of its own clock would stay masked, but every scan flop of
+the block captures on the rising edge. No timing beyond the capture mode's
+is needed, since the flops of the clocks that are not pulsed do not change.
+
+The choice was measured on the final netlist of release 1.1 (the run 08
+build) before it was made. The 43 single-clock patterns (18 of ``core_clk``,
+23 of ``apb_clk`` and 2 of ``tck``), graded together with the merged capture
+set on a capture network that also observes the 90 flops, detected 288,971
+faults against 288,107 for the capture set alone. They recover exactly the
+864 faults that release 1.1 lists as masked across clocks, for 0.4% more
+patterns (0.25 ms of tester time), so release 1.2 carries them. On the
+release 1.2 netlist the same 43 patterns recover 864 faults again.
 
 2.6.4 Coverage
 ~~~~~~~~~~~~~~
@@ -271,32 +330,41 @@ and outputs of every gate of the whole network, before any constant is
 folded or any logic left out. It holds every cell pin of the final netlist
 outside the clock trees, the D and QN pins of every scan flop and the enable
 of every clock gate, with the inner nodes of the AO, OA and full-adder cells.
-The faults of the run 08 build are listed below by class.
+The faults of release 1.1 (run 08 build) and release 1.2 (run 09 build, the
+ECO'd final netlist) are listed below by class.
 
-====================================== ========= =======
-Class                                  Faults    Share
-====================================== ========= =======
-Detected by the capture patterns         288,107  84.71%
-Detected by the chain test (scan path)     7,358   2.16%
-Blocked by the macros                     13,948   4.10%
-Masked across clocks                         864   0.25%
-Redundant                                 24,220   7.12%
-Held by test mode                          5,475   1.61%
-Not observed by scan (TAP registers)         155   0.05%
-Aborted                                        0   0.00%
-Not run                                        0   0.00%
-All faults                               340,127 100.00%
-====================================== ========= =======
+====================================== ================== ==================
+Class                                  Release 1.1        Release 1.2
+====================================== ================== ==================
+Detected by the capture patterns       288,107 (84.71%)   302,345 (85.12%)
+Detected by the single-clock patterns  none               864 (0.24%)
+Detected by the chain test (scan path) 7,358 (2.16%)      7,384 (2.08%)
+Blocked by the macros                  13,948 (4.10%)     6,357 (1.79%)
+Masked across clocks                   864 (0.25%)        0
+Redundant                              24,220 (7.12%)     24,935 (7.02%)
+Held by test mode                      5,475 (1.61%)      13,154 (3.70%)
+Not observed by scan (TAP registers)   155 (0.05%)        155 (0.04%)
+Aborted                                0                  0
+Not run                                0                  0
+All faults                             340,127            355,194
+Fault coverage                         86.87%             87.44%
+Test coverage                          95.18%             97.95%
+====================================== ================== ==================
 
 The classes are counted as follows.
 
-* Detected by the capture patterns: the tool's grading of all patterns
-  against the whole capture network.
+* Detected by the capture patterns: the tool's grading of the merged capture
+  set against the whole capture network.
+* Detected by the single-clock patterns: the grading of the capture and
+  single-clock patterns together on the capture network that also observes
+  the flops masked across clocks, less the capture patterns' own count.
 * Blocked by the macros and masked across clocks: the tool also generated
   and graded patterns for two wider networks, one in which the macros' read
   data is controlled and their address, data and enable pins are observed,
   and one in which every flop is observed as well. The faults that those
-  sets detect beyond the capture patterns fall in these classes.
+  sets detect beyond the capture patterns fall in these classes. The class
+  masked across clocks leaves out those that the single-clock patterns
+  detect.
 * Redundant: the faults that no pattern detects in the widest network. The
   tool proved for each of them that no detecting pattern exists in any
   partition that observes it.
@@ -307,59 +375,116 @@ The classes are counted as follows.
   difference is exact up to the tool's collapsing of a few faults at the
   edges of the left-out logic.
 
-No fault was aborted and none was left unrun. The coverages follow the usual
-definitions, with the faults of the scan path counted as detected:
+The coverages follow the usual definitions, with the faults of the scan path
+counted as detected:
 
-* fault coverage = detected / all faults = 86.87%
-* test coverage = detected / (all faults - redundant - held by test mode) =
-  95.18%
+* fault coverage = detected / all faults
+* test coverage = detected / (all faults - redundant - held by test mode)
+
+With the bypass the class blocked by the macros shrinks from 13,948 to 6,357
+faults. The class held by test mode grows by 7,679 faults, because the macro
+side of the bypass multiplexers in front of the 1,052 read-data registers and
+the ``test_mode`` tree that selects the bypass are constant with
+``test_mode`` at 1. MBIST reads through that side with ``test_mode`` at 0.
 
 Most redundant faults lie on cell inputs that share a net with another input
 of the same cell. Synthesis left 10,313 cells with two pins on one net
 (5,362 AO32, 2,416 OA332 and 1,341 OA331 among them), and a stuck-at at the
-non-controlling value on one of the two changes nothing. The tool's
-equivalence check confirmed this on a sample: of 80 output faults and 90
-input faults drawn at random from the widest network, the four redundant
-ones were inputs of AND and OR groups inside such AO and OA cells.
+non-controlling value on one of the two changes nothing. The bypass
+multiplexers of release 1.2 are such AO32 cells. The tool's equivalence check
+confirmed this on a sample of release 1.1: of 80 output faults and 90 input
+faults drawn at random from the widest network, the four redundant ones were
+inputs of AND and OR groups inside such AO and OA cells.
 
 The scan path class holds the faults of the scan-enable tree and of the
 buffers between chain flops. The chain test detects all of them but the
 stuck-at-1 faults of the scan-enable tree, which a capture detects because
 the flops behind them shift instead of capturing. That effect is not in the
-tool's model, so those faults are counted as detected by this reasoning, not
-by a simulation. The flops' own SI and SE pins are not in the list, since the
-tool's network models a flop by its D and QN pins.
+tool's model, so those faults are counted as detected by this reasoning. The
+pattern simulation shows it for one net of the tree (Section 2.6.6). The
+flops' own SI and SE pins are not in the list, since the tool's network
+models a flop by its D and QN pins.
 
-The test coverage stays below the 98% that a chip team expects, and the
-macros limit it. The logic whose only observation is a macro's address, data
-or enable pins, or a register that captures a macro's read data, holds
-13,948 detectable faults, 4.5% of the test coverage's base. A bypass that
-routes each macro's write data to its read data in test mode would expose
-that logic and the registers behind the macros, for up to 4.5 points of test
-coverage (99.7% in all). This is an estimate, since the wider network
-controls the read data freely where a bypass ties it to the write data.
-Capturing one clock per pattern would observe the 90 flops masked across
-clocks and add up to 0.3 points. The design was not changed for either.
+The test coverage of release 1.2 is 97.95%, short of the 98% that a chip
+team expects by 0.05 points (170 faults). The macros limit it: 6,357
+detectable faults are observed only at the macros' input pins. They lie in
+the 2,482 cells between the points where the ECO takes the bypass word and
+the macro pins, listed below by kind. The bypass word is taken at the outputs
+of the wrappers' input multiplexers, while the macro pins are reached
+through the hold buffers and rebuffering that layout placed in release 1.1.
+A stuck-at on these cells changes what the macro sees, so MBIST's March test
+exercises them, but no simulation has shown that, and they are not counted
+as detected.
+
+========================== ====== =========================================
+Cells after the bypass     Count  Macro pins that they drive
+========================== ====== =========================================
+hold buffers (HB1 to HB4)  1,951  write data 1,566, address 342, write
+                                  enable 26, chip enable 19, on all 20
+                                  macros
+buffers and inverters      391    write data 211, address 167, write enable
+                                  8, chip enable 6
+logic cells (AO and OA)    140    address 135, write enable 6, chip enable 1
+========================== ====== =========================================
+
+Taking the bypass word at the macro pins themselves would observe these
+cells and lift the test coverage to about 99.9%. This is an estimate, since
+the bypass word folds the address and enables into the write data bits.
 
 2.6.5 Pattern Count and Tester Time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The set holds 25,816 capture patterns after the chain test. The tool
-compacts the patterns of each partition, but not across partitions, and it
-keeps one pattern for most faults that only its SAT solver found, so the set
-is long for the block's size. Its tester time is listed below beside the
-MBIST's, at 100 MHz shift and 1.5 GHz ``core_clk``.
+The tool compacts the patterns of each partition by its own fault simulation,
+but not across partitions, and every pattern that it writes fixes every
+input. A partition's observation points depend only on the inputs that its
+gates read, so a pattern of one partition detects its faults whatever the
+other inputs hold. ``make atpg`` therefore merges the partitions' patterns:
+patterns of different partitions that agree on every input that both
+partitions read become one pattern, taken first fit in partition order, and
+an input that none of the merged partitions reads is set to 0. The merge is
+checked by the tool's fault simulation twice. The merged set is graded on
+every partition network and must detect every fault that the partition's
+own patterns detect, and it is graded on the whole network for the coverage
+table. The same merge is applied to the sets of the two wider networks.
 
-====================== ================================ ============
-Test                   Cycles                           Time
-====================== ================================ ============
-stuck-at scan          15,284,255 tester cycles         152.8 ms 
-MBIST (APB start)      22,590 core cycles               15.1 us
-====================== ================================ ============
+The merge was first run on the partitions of release 1.1 (run 08 build).
+The 11,879 merged patterns detect 288,107 faults of the whole capture
+network, exactly as the 25,816 unmerged patterns do. In partition 9 (and in
+release 1.2 also in partition 29) the merged set detects one fault more than
+the partition's own patterns, a fault that the tool had counted as proved
+undetectable there. The tool's SAT result and its fault simulation disagree
+on that fault, and the coverage takes it as detected, since the grading
+found a pattern for it.
 
-Each pattern takes 592 tester cycles (590 shifts, one period with
-``scan_en`` set and the capture), and the chain test and the last unload add
-about 1,180. Scan test thus dominates the block's test time.
+The pattern counts and tester times are listed below at 100 MHz shift. Each
+pattern takes 592 tester cycles (590 shifts, one period with ``scan_en`` set
+and the capture), and the chain test and the last unload add about 1,180.
+
+================================= ========== ================ ===========
+Set                               Patterns   Tester cycles    Time
+================================= ========== ================ ===========
+release 1.1                       25,816     15,284,255       152.8 ms
+release 1.2 before merging        26,105     15,455,343       154.6 ms
+release 1.2 after merging         12,674     7,504,191        75.0 ms
+================================= ========== ================ ===========
+
+The release 1.2 set is 12,631 merged capture patterns and the 43
+single-clock patterns, which are not merged, since they pulse other clocks.
+MBIST takes 22,590 core cycles (15.1 us), so scan test still dominates the
+block's test time. ``make atpg`` took 40 minutes on the run 09 build with six
+ATPG runs and three gradings at a time. A grading of a merged set on the
+whole network takes about 5 minutes and 4.5 GB.
+
+Merging stops where partitions read common inputs. Nineteen partitions (0 to
+5, 10 to 15, 18 to 21 and 27 to 29) share between 20 and 539 inputs pairwise
+(121 in the median pair), and their patterns clash on those inputs in 99% or
+more of the pairs compared (the first 60 patterns of each). Those
+partitions hold 12,449 patterns, a count that no merge of these patterns can
+go below, and the merged set has 12,631. A shorter set needs patterns that
+leave the inputs that a fault does not need open, which the tool does not
+write, or a generator that packs several faults into one pattern. The tool
+reports a grading as totals only, so patterns cannot be dropped one by one by
+a grading in reverse order either.
 
 2.6.6 Pattern Simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,40 +492,52 @@ about 1,180. Scan test thus dominates the block's test time.
 ``make pattern-sim`` applies the STIL file to the final netlist at zero delay
 (``scripts/pattern_sim.py`` with ``tests/scan/fae_pattern_tb.sv``), written
 from the protocol of Section 2.6.1 alone. It reads the whole file, fails on
-any construct outside that protocol, drives every port by it and compares
-every bit that the file expects, at ``scan_out`` in every shift and at every
-output in every capture. The macros are black boxes whose outputs are
-unknown, so a compared bit that depended on the macros' read data would read
-X and fail. Each pattern is loaded through ``scan_in``, captured and
-unloaded through ``scan_out``. In a selection the unload of each pattern
-overlaps the load of the next one selected, since a load does not depend on
-the chains' earlier content. The inputs keep their capture values through
-the next load, so many shifts run with a reset asserted (``core_rst_n`` low
-in 18% of the patterns, ``apb_rst_n`` in 87%) and with the TAP pins at
-pattern values.
+any construct outside that protocol, drives every port by it, pulses in each
+capture the clocks that its procedure names, and compares every bit that the
+file expects, at ``scan_out`` in every shift and at every output in every
+capture. The macros are black boxes whose outputs are unknown, so a compared
+bit that depended on the macros' read data would read X and fail. Each
+pattern is loaded through ``scan_in``, captured and unloaded through
+``scan_out``. In a selection the unload of each pattern overlaps the load of
+the next one selected, since a load does not depend on the chains' earlier
+content. The inputs keep their capture values through the next load, so many
+shifts run with a reset asserted and with the TAP pins at pattern values.
 
-The whole set takes 46 minutes, so ``make own-checks`` simulates 2,000
-patterns spread evenly over it (every 12th or 13th). The runs on the run 08
-build are listed below.
+The whole set takes 12 minutes, so ``make own-checks`` simulates 2,000
+patterns spread evenly over it (every 6th or 7th, seven single-clock patterns
+among them). The runs on the run 09 build are listed below.
 
 ========================================= ============ ================= ==========
 Run                                       Patterns     Bits compared     Mismatches
 ========================================= ============ ================= ==========
-every pattern (once, 2,779 s)             25,816       466,100,930       0
-own checks, spread selection (207 s)      2,000        36,126,866        0
+every pattern (once, 677 s)               12,674       242,172,180       0
+own checks, spread selection (100 s)      2,000        38,231,496        0
 ========================================= ============ ================= ==========
 
-The comparison was seen to fail on two bad inputs, both on the spread
-selection:
+The comparison was seen to fail on three bad inputs, all on the spread
+selection, as listed below.
 
-* Net ``_062874_`` (the output of an OA211 cell) held at 0 by a ``force``.
-  The tool's own simulation of the capture network with that net at 0 says
-  that 38 of the 2,000 patterns detect it, each at one unload bit. The
-  netlist simulation reported 38 mismatches, in exactly those 38 patterns
-  (chain 9, bit 88, expected L, seen 1).
-* A copy of the file with the expected bit 300 of chain 7 in the unload of
-  pattern 12,907 turned from H to L. The simulation reported that one
-  mismatch and no other.
+================================ ============ =================================
+Bad input                        Mismatches   Check
+================================ ============ =================================
+net ``eco_bypass_net245`` held   39           the same 39 bits that the tool's
+at 0                                          simulation predicts
+expected bit 300 of chain 7 in   1            that bit and no other
+the unload of pattern 6,340
+turned from H to L
+net ``scan_en_0_0`` held at 1    61,564       in 1,996 of the 2,000 patterns
+================================ ============ =================================
+
+Net ``eco_bypass_net245`` is the XNOR2 output that forms bit 5 of the bypass
+word in lane 0's fail-log wrapper. ``make pattern-sim-fault-check`` simulates
+the capture network with that net stuck in the tool, on the same selection,
+and compares the two lists of mismatches bit for bit. Net ``scan_en_0_0`` is
+driven by ``scan_en_buffer_0_0`` of the scan-enable tree and reaches the SE
+pins of 32 scan flops of chain 31, the most of any net of the tree (``make
+pattern-sim-scan-enable`` picks it from the netlist). Held at 1, it makes
+those flops shift in every capture, and every mismatch lies at one of their
+32 unload bits. This shows by simulation the stuck-at-1 detection on the
+scan-enable tree that Section 2.6.4 credits to the scan path.
 
 3 Memory BIST
 =============
