@@ -13,8 +13,10 @@ The engine is delivered as one hardened block, ``fae``, which the
 flash-tester channel ASIC places eight times. The block is flat, has one
 supply pair and no power domain of its own. Signals are routed on M2 to M7,
 and M8 and M9 carry the supply down from the bumps. Its outline is fixed and
-is given below for the run 07 layout, which holds 89,537 placed cells and 20
-SRAM macros at 62.4% utilization.
+is given below. Release 1.2 (run 09 layout) holds 94,110 placed cells and 20
+SRAM macros at 63.1% utilization. It is release 1.1's layout (run 07, 89,537
+cells at 62.4%) with the test-mode bypass added as an ECO, so its outline,
+pins, placement and clock tree are release 1.1's (Section 10).
 
 =============== ===================================================
 Item            Value
@@ -132,40 +134,42 @@ The port budgets count from the mean clock arrival at the block's
 registers. The chip therefore balances the clock of its own registers that
 talk to the block to the arrival at the block's clock port plus the mean
 insertion delay. The delays from each clock port to the register clock pins
-are listed below in ps (run 07 layout, sign-off parasitics). They are the
-same in every mode.
+are listed below in ps (release 1.2, run 09 layout, sign-off parasitics).
+They are the same in every mode. The clock tree is release 1.1's, but the
+ECO's new wires beside it moved the core_clk mean by 2.2 ps at SS (350.8 ps
+in release 1.1), so a chip balanced to release 1.1 is balanced again.
 
 ========== ====== ========= ========= ========= =========
 Clock      Corner Least     Mean      Most      Skew
 ========== ====== ========= ========= ========= =========
-core_clk   SS     331.7     350.8     374.5     42.8
-core_clk   TT     239.7     252.3     275.5     35.9
-core_clk   FF     182.9     196.4     220.5     37.6
-apb_clk    SS     109.2     111.6     115.5     6.3
-apb_clk    TT     75.9      79.1      83.6      7.7
-apb_clk    FF     56.9      60.9      65.6      8.8
-tck        SS     203.1     206.8     224.1     21.0
-tck        TT     149.7     152.7     159.6     9.9
-tck        FF     117.3     120.9     123.6     6.3
+core_clk   SS     332.2     353.0     377.7     45.6
+core_clk   TT     241.4     253.9     276.7     35.4
+core_clk   FF     184.2     197.6     220.8     36.5
+apb_clk    SS     108.9     111.3     115.2     6.3
+apb_clk    TT     75.7      78.9      83.3      7.6
+apb_clk    FF     56.7      60.8      65.5      8.8
+tck        SS     204.6     208.3     226.5     21.9
+tck        TT     151.0     153.8     161.3     10.4
+tck        FF     118.7     121.7     125.1     6.4
 ========== ====== ========= ========= ========= =========
 
 Only core_clk reaches the macros. Its delays to the macro clock pins are
-listed below, in ps (run 07 layout).
+listed below, in ps (run 09 layout).
 
 ====== ========= ========= =========
 Corner Least     Mean      Most
 ====== ========= ========= =========
-SS     359.1     368.5     375.2
-TT     256.1     263.9     270.3
-FF     196.3     204.9     211.4
+SS     359.9     370.9     379.5
+TT     257.5     265.6     273.3
+FF     198.0     206.2     213.7
 ====== ========= ========= =========
 
 The figures come from the project's clock-tree record
 (``make clock-report``), which counts the mean of the early and late
 arrival of each pin's active edge with the block's 5% derates, as sign-off
-does. The port registers of core_clk lie within 21.4 ps of the mean in the
-functional mode and within 24.1 ps in shift (sign-off of the run 08
-rebuild of the run 07 layout, worst corner). The macros' views are
+does. The port registers of core_clk lie within 23.5 ps of the mean in the
+functional mode and within 24.7 ps in shift (sign-off of the run 09
+layout, worst corner; 21.4 ps and 24.1 ps in release 1.1). The macros' views are
 typical only, so the macro figures at SS and FF are estimates.
 
 5 Resets
@@ -221,30 +225,30 @@ heaviest load, from the chip's supply to the cells. The drop of the chip's
 grid, bumps and package adds to the block's own, so the 3% is shared
 between them. The block's share is its drop from the bump pads to the cells,
 scaled to 1.25 times the load, and the chip keeps the rest. Both are listed
-below for the two candidate loads on the run 07 layout, as rebuilt in run 08,
-at 0.70 V: all lanes at full rate with half the bits failing (167.9 mW at
-TT), and parallel MBIST (167.8 mW at TT).
+below for the two candidate loads on the release 1.2 layout (run 09), at
+0.70 V: all lanes at full rate with half the bits failing (168.1 mW at TT),
+and parallel MBIST (168.6 mW at TT).
 
 ======== ====== ================== ================= ================= ===============
 Load     Rail   Block at the load  Block at 1.25 x   Left to the chip  Worst point
 ======== ====== ================== ================= ================= ===============
-workload VDD    1.62% (11.4 mV)    2.03% (14.2 mV)   0.97% (6.8 mV)    lane 1 error
+workload VDD    1.63% (11.4 mV)    2.03% (14.2 mV)   0.97% (6.8 mV)    lane 1 error
                                                                        histogram
 workload VSS    1.51% (10.6 mV)    1.89% (13.2 mV)   1.11% (7.8 mV)    lane 2 error
                                                                        histogram
 MBIST    VDD    1.63% (11.4 mV)    2.04% (14.3 mV)   0.96% (6.7 mV)    lane 1 error
                                                                        histogram
-MBIST    VSS    1.52% (10.7 mV)    1.90% (13.3 mV)   1.10% (7.7 mV)    lane 2 error
+MBIST    VSS    1.52% (10.7 mV)    1.91% (13.3 mV)   1.09% (7.7 mV)    lane 2 error
                                                                        histogram
 ======== ====== ================== ================= ================= ===============
 
-The workload draws 0.1 mW more than MBIST and is the sign-off load, as the
-block specification defines the heaviest load by its draw. MBIST puts more
-of its current into the macros (124.0 mW against 123.8 mW), so its drop is
-0.01 points higher, and the chip should keep the MBIST shares above. The
-block is signed off against 2.4% at the load, which is the whole 3% at 1.25
-times the load, so the chip's share holds for the measured layout only and
-is refreshed with every layout.
+Parallel MBIST draws 0.5 mW more than the workload in release 1.2, since the
+bypass logic follows every macro input, and MBIST drives all 20 macros in
+every cycle. It is the sign-off load of release 1.2 (in release 1.1 the
+workload drew 0.1 mW more), and the chip should keep the MBIST shares above.
+The block is signed off against 2.4% at the load, which is the whole 3% at
+1.25 times the load, so the chip's share holds for the measured layout only
+and is refreshed with every layout.
 
 7 Test
 ======
@@ -256,16 +260,22 @@ each engine is a separate 1149.1 port. The chip may chain the eight TAPs,
 because each follows the standard state machine and BYPASS is the all-ones
 code. MBIST is started and read back from the TAP or from APB. The
 hand-off carries stuck-at patterns in STIL for the block's chains, with a
-test coverage of 95.18% and 152.8 ms of tester time at 100 MHz shift (run
-08). The FAE Production Test Notes give the chains, the shift and capture
-protocol, the patterns' coverage and the MBIST procedure.
+test coverage of 97.95% and 75.0 ms of tester time at 100 MHz shift
+(release 1.2, run 09; 95.18% and 152.8 ms in release 1.1). The patterns
+hold ``test_mode`` at 1, in which each SRAM read-data register captures the
+test-mode bypass word of the block specification, Section 6.1, in place of
+the macro's read data, so that no compared bit depends on the macros. Three
+of the four capture procedures pulse one clock alone. The FAE Production
+Test Notes give the chains, the shift and capture protocol, the patterns'
+coverage and the MBIST procedure.
 
 8 Hand-off Views
 ================
 
-``make handoff`` builds the views below in ``build/fae/handoff`` from the
-final layout. Each file is also a make target of its own, for example
-``make build/fae/handoff/fae.TT.lib``.
+``make handoff-eco`` builds the views of release 1.2 below in
+``build/fae_eco/handoff`` from the ECO'd final layout (``make handoff`` builds
+release 1.1's in ``build/fae/handoff``). Each file is also a make target of
+its own in its build, for example ``make build/fae/handoff/fae.TT.lib``.
 
 ================ ================================== =========================================
 View             File                               Content
@@ -288,7 +298,7 @@ SDC              ``sdc/fae_func.sdc``,              one stand-alone file per mod
 scan chains      ``fae_scan_chains.rst`` and        every chain traced in the final layout,
                  ``fae_scan_*.csv``                 its segments by clock and edge, the
                                                     lockup latches and the flops in order
-stuck-at         ``fae_stuck_at.stil`` and          chain test and 25,816 capture patterns in
+stuck-at         ``fae_stuck_at.stil`` and          chain test and 12,674 capture patterns in
 patterns         ``fae_stuck_at.rst``               the protocol of the FAE Production Test
                                                     Notes, Section 2.6, and their coverage
                                                     by fault class
@@ -365,3 +375,31 @@ The views carry the limits below.
 - The Liberty views are written in the functional mode. They are checked
   for shift timing at the scan ports only, and not for the capture or MBIST
   modes.
+
+10 Changes in Release 1.2
+=========================
+
+Release 1.2 adds the test-mode bypass of the SRAM read data (block
+specification, Section 6.1) to release 1.1's layout as an ECO. The chip sees
+the changes listed below. The pins, their order and shapes, the outline, the
+abstract's obstructions and the clock tree's cells stay as in release 1.1.
+
+================== ===========================================================
+Item               Change
+================== ===========================================================
+function           none with ``test_mode`` at 0. With ``test_mode`` at 1 every
+                   SRAM read returns the bypass word (FAE Interface
+                   Specification, Section 6.1)
+stuck-at patterns  12,674 patterns, 75.0 ms of tester time, test coverage
+                   97.95% (release 1.1: 25,816, 152.8 ms, 95.18%), with three
+                   single-clock capture procedures beside the three-clock one
+Liberty views      new characterization of the ECO'd layout, and the clock
+                   tree arcs now carry margins to the flat layout's clock
+                   insertion (Section 8.3)
+clock insertion    core_clk mean 353.0 ps at SS, 2.2 ps later than release 1.1,
+                   and 45.6 ps of skew (Section 4)
+power and drop     parallel MBIST is the heavier load, 168.6 mW at TT, with
+                   1.63% and 1.52% of static drop (Section 6)
+GDS, netlist, SPEF the ECO'd layout: 4,573 cells added, none moved, resized or
+                   removed, 63.1% utilization
+================== ===========================================================

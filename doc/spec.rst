@@ -213,7 +213,9 @@ A+2 and up ``wd_in[k]``                 all
 ========== ============================ =====================================
 
 Every input of a macro thus reaches exactly one bit of its read-data
-register, where the scan chains observe it. The reason is the coverage of
+register, where the scan chains observe it. In the layout the bypass takes
+each input ahead of the hold buffers that layout places before the macro
+pins, so those buffers are observed at the macro pins alone. The reason is the coverage of
 release 1.1: 13,948 detectable stuck-at faults (4.5 points of test coverage)
 lay in logic whose only observation was a macro input, or in the read-data
 registers, which capture the macros' unknown read data (FAE Production Test

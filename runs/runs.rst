@@ -136,3 +136,13 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 37,369
      - ``08_release/record.rst``
+   * - 09
+     - 0dfef25
+     - ECO of the test-mode bypass on release 1.1's routed database, GDS, whole sign-off with --record (PASS), own checks, stuck-at patterns of the ECO'd netlist
+     - +14.4 (sign-off)
+     - 0
+     - +5.9 at FF (sign-off)
+     - incremental: 2,941, then 1,180 tracks over the adjusted capacity, 0 edges without a free track
+     - 0
+     - 37,803
+     - ``09_eco_bypass/record.rst``
