@@ -317,6 +317,10 @@ each is checked against the flat layout by ``make check-handoff``:
 - A wrapper around each corner's Liberty view, with the abstract and the
   same budgets, reads no port group more than 0.5 ps better than the flat
   layout, in the functional mode and in shift mode at the scan ports.
+- The clock insertion of each corner's Liberty view, as the timer reads its
+  clock tree arcs behind the same driver, reads its earliest register no
+  more than 0.5 ps later and its latest no more than 0.5 ps earlier than
+  the flat layout, in the functional mode (Section 8.3).
 - The abstract's pins, size and obstructions match the GDS and the final
   DEF.
 
@@ -325,7 +329,8 @@ each is checked against the flat layout by ``make check-handoff``:
 
 The Liberty views hold the block's derates in their setup and hold arcs
 only. The chip applies its own cell-delay derate to the views, which then
-lands on clock to output and on the clock latency.
+lands on clock to output, and on the clock tree arcs where the chip's timer
+derates them (Section 8.3).
 
 The layout tool writes each view's arcs from an ideal edge at the pin.
 Sign-off's timer, with a driver on the port, counts the wire between the
@@ -359,6 +364,102 @@ because of a ``when`` condition on the gate's clock arc. A chip that times
 shift mode in OpenSTA removes that condition from its copy of the gate's
 Liberty view, as the block's own checks do. Without it the registers behind the 133
 clock gates are left out of the shift-mode hold check.
+
+8.3 Clock Insertion
+-------------------
+
+Each Liberty view gives the insertion delay from its three clock pins to the
+block's registers as clock tree arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``). Each arc holds one table for each edge at the
+registers, indexed by the slew at the pin. The minimum is the earliest
+arrival at any register or macro clock pin of the clock, and the maximum the
+latest. ``tck`` has inverted tables as well, for the TDO register on the
+falling edge. The chip balances its own registers that talk to the block
+against these figures (Section 4).
+
+An error in either direction of either figure is optimistic for some path
+between the chip's registers and the block's, as listed below.
+
+============== ========================================== ==========================================
+Figure         View later than the flat layout            View earlier than the flat layout
+============== ========================================== ==========================================
+minimum        optimistic for setup into the block and    pessimistic
+               for hold out of it
+maximum        pessimistic                                optimistic for hold into the block and
+                                                          for setup out of it
+============== ========================================== ==========================================
+
+Hold is therefore exposed in both directions, and the view check fails on
+both. The check times the flat layout in the functional mode with
+sign-off's Liberty files and parasitics, the block's 5% derates and the
+driving cell of the FAE Interface Specification, Section 2, on each clock
+port (``BUFx4_ASAP7_75t_R``). It takes the earliest early arrival and the
+latest late arrival over every register and macro clock pin, from each edge
+of the clock port. The wrapper drives the view's clock pin with the same
+cell, and the view's figure is the arrival at the pin plus the view's table
+at the pin's slew, as the timer adds them, without a derate (``report_clock_latency
+-include_internal_latency`` gives the same values).
+
+The layout tool writes the tables without the block's derates and from an
+ideal edge at the pin. On release 1.1's layout the unmargined views read the
+insertion range narrower than the flat layout on both sides, by 4.3 to
+19.2 ps on the minimum and 1.5 to 17.1 ps on the maximum. Most of it is the
+derate. With the derates applied to the tables, the minimum still read 2.4
+to 3.2 ps late on ``core_clk``, 1.8 to 2.5 ps on ``apb_clk`` and 0.3 ps on
+``tck``, which is the clock pin's wire of Section 8.1, and the maximum up to
+2.5 ps late, which is pessimistic.
+
+Every table that the timer reads optimistic therefore carries the
+difference as a margin, rounded up to 0.01 ps, as the port arcs do. Minimum
+tables are lowered and maximum tables raised. The margins of release 1.2's
+views are listed below (run 09 layout, sign-off parasitics). The edges are
+those of the clock port and of the registers.
+
+====== ========= ========= ========== ==========
+Corner Clock     Edges     Min (ps)   Max (ps)
+====== ========= ========= ========== ==========
+SS     core_clk  rise-rise -18.24     +16.73
+SS     core_clk  fall-fall -19.23     +17.18
+SS     apb_clk   rise-rise -6.79      +3.86
+SS     apb_clk   fall-fall -7.15      +4.38
+SS     tck       rise-rise -10.20     +10.52
+SS     tck       fall-fall -11.19     +11.43
+SS     tck       rise-fall -10.32     +10.23
+SS     tck       fall-rise -11.28     +11.22
+TT     core_clk  rise-rise -13.74     +11.85
+TT     core_clk  fall-fall -14.62     +12.02
+TT     apb_clk   rise-rise -5.16      +2.48
+TT     apb_clk   fall-fall -5.50      +2.51
+TT     tck       rise-rise -7.64      +7.76
+TT     tck       fall-fall -8.10      +8.18
+TT     tck       rise-fall -7.65      +7.38
+TT     tck       fall-rise -8.15      +7.93
+FF     core_clk  rise-rise -11.08     +9.02
+FF     core_clk  fall-fall -11.85     +9.02
+FF     apb_clk   rise-rise -4.20      +1.64
+FF     apb_clk   fall-fall -4.47      +1.56
+FF     tck       rise-rise -6.03      +6.15
+FF     tck       fall-fall -6.29      +6.45
+FF     tck       rise-fall -6.04      +5.84
+FF     tck       fall-rise -6.34      +6.17
+====== ========= ========= ========== ==========
+
+With the margins every view reads each minimum at most 0.01 ps earlier and
+each maximum at most 0.01 ps later than the flat layout. A timer that applies
+its cell derate to the clock tree tables reads the margined range wider than
+the flat layout instead, by up to 15 ps on the minimum and 20 ps on the
+maximum (``core_clk`` at SS, release 1.1), which costs margin only. OpenSTA
+reports the upright tables alone, so a chip timed in OpenSTA gets no
+inverted insertion for ``tck``. The check reads the inverted tables from the
+view at the same slews as the upright ones. The insertion is checked in the
+functional mode only, in which the views are written, and the mean insertion
+of Section 4 is not in the views.
+
+Each corner's view is written in a session of its own, with that corner's
+libraries alone. On release 1.1's layout the FF view gives ``rec_valid`` a
+minimum clock to output of 281.4 ps (50 ps clock slew, 6.9 fF on the pin),
+against 360.3 ps in the TT view and 494.6 ps in the SS view, so the fast
+view holds the fast corner's delays.
 
 9 Known Limits
 ==============
