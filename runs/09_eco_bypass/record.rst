@@ -165,9 +165,9 @@ and 893 buffers and gates of repair. Fill is not counted.
 6 Own Checks on the ECO'd Netlist
 =================================
 
-The project's own checks were run on the ECO build (``make own-checks-eco``
-without the pattern simulation, which the patterns of Section 2.6 of the
-production test notes cover). Every one passed, as listed below.
+The project's own checks were run on the ECO build (``make own-checks-eco``),
+the pattern simulation on a build of the same netlist. Every one passed, as
+listed below.
 
 ============================= ==============================================================
 Check                         Result
@@ -184,6 +184,8 @@ check-tap-sim                 10 of 10, MBIST over the TAP alone
 formal                        both proofs pass
 clock-report                  core_clk skew 45.6 ps at SS, 35.4 ps at TT, 36.5 ps at FF
 check-bypass                  23,884 checks of the three wrapper kinds, 0 mismatches
+pattern-sim                   2,000 of the 12,674 patterns, 38,231,496 bits, 0 mismatches;
+                              all patterns once, 242,172,180 bits, 0 mismatches
 ============================= ==============================================================
 
 7 Not Checked
