@@ -146,3 +146,13 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 37,803
      - ``09_eco_bypass/record.rst``
+   * - 09 release
+     - 355a015 (v1.2)
+     - from a clean clone: release 1.1 rebuilt with its whole sign-off (PASS, record equal to run 07), the ECO, whole sign-off with the release bars (PASS), own checks, stuck-at patterns, hand-off views and checks
+     - +14.4 (sign-off)
+     - 0
+     - +5.9 at FF (sign-off)
+     - as run 09 (same netlist and DEF)
+     - 0
+     - 37,803
+     - ``09_eco_bypass/record.rst``

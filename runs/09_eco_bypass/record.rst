@@ -200,3 +200,37 @@ pattern-sim                   2,000 of the 12,674 patterns, 38,231,496 bits, 0 m
 - The flow's own timing and sign-off differed by 13 ps on the bypass paths
   before the second round. The cause lies in the two extractions of the
   long new wires and was not traced further.
+
+8 Release Run
+=============
+
+Release 1.2 is commit 355a015. A clean clone of it, beside the project's
+folder so that the lock check compares the limits, ran the steps below on
+an empty build folder (``signoff_release.txt``).
+
+=============================================== ========== ====================================
+Step                                            Time       Result
+=============================================== ========== ====================================
+``make eco`` (release 1.1 to GDS, then the ECO) 8 min      the ECO'd netlist and DEF equal to
+                                                           run 09's, byte for byte
+release 1.1: whole sign-off of ``fae.toml``     33 min     SIGNOFF PASS, 29 checks, record 19
+                                                           of 19 equal to run 07
+release 1.2: whole sign-off of ``fae_eco.toml`` 31 min     SIGNOFF PASS, 30 checks, lock and
+with ``--release``                                         record 19 of 19 passed
+stuck-at patterns of the ECO build              41 min     the run 09 set, byte for byte
+``make own-checks-eco``                         6 min      every check passed, the pattern
+                                                           simulation of 2,000 patterns among
+                                                           them (38,231,496 bits, 0 mismatches)
+``make handoff-eco``                            24 min     every view built
+``make check-handoff-eco``                      14 min     views within 0.5 ps in func and
+                                                           shift at every corner, clock
+                                                           insertion too, abstract, SDC 12 of
+                                                           12
+=============================================== ========== ====================================
+
+The stuck-at patterns ran beside the sign-off runs. Their first make was
+stopped by hand 22 minutes in, by mistake, with a command meant for another
+build. It was started again and went on from the finished partitions, and
+its set equals the one made on the development build. The check of the
+hand-off is excerpted in ``check_handoff.txt``, and its clock insertion
+margins equal those that the integration notes list (Section 8.3).
