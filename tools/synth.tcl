@@ -57,7 +57,9 @@ puts "synth: [llength $bypass_cells] reset bypass cells kept as instantiated"
 # Constraints and build
 # -----------------------------------------------------------------------------
 set fae_flow 1
-read_sdc -read_dir /opt/signoff $env(FAE_SDC)
+# A speed grade's mode file reads the shared constraints from the folder
+# above its own
+read_sdc -read_dir /opt/signoff -read_dir constraints $env(FAE_SDC)
 
 synthesize -stages $reports/stages
 
