@@ -18,9 +18,13 @@ TOP      := $(call design_key,top)
 RTL      := $(call design_key,files)
 INCLUDES := $(call design_key,inc)
 
-MODES    := func shift capture mbist
-SDC      := constraints/fae.sdc $(MODES:%=constraints/fae_%.sdc)
-FLOW_SDC := constraints/fae_func.sdc
+# A speed grade's mode files stand in a folder of their own and set the
+# core_clk period before they read the shared constraints
+MODES       := func shift capture mbist
+SDC_DIR     ?= constraints
+SDC         := constraints/fae.sdc $(MODES:%=$(SDC_DIR)/fae_%.sdc)
+FLOW_SDC    := $(SDC_DIR)/fae_func.sdc
+CORE_PERIOD := $(shell python3 -c 'import json; d=json.load(open("$(DESIGN)")); print(round(1000*next(c["period_ns"] for c in d["clocks"] if c["port"]=="core_clk")))')
 
 # -----------------------------------------------------------------------------
 # Libraries: ASAP7 in three threshold flavours, SRAM macros typical only
@@ -63,6 +67,8 @@ export FAE_LIBS_SS    = $(LIBS_SS)
 export FAE_LIBS_FF    = $(LIBS_FF)
 export FAE_MACRO_LIBS = $(MACRO_LIBS)
 export FAE_SDC        = $(FLOW_SDC)
+export FAE_SDC_DIR    = $(SDC_DIR)
+export FAE_CORE_PERIOD = $(CORE_PERIOD)
 export FAE_DONT_USE   = $(FLOW_DONT_USE)
 
 .DEFAULT_GOAL := all
@@ -81,13 +87,17 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-FLOW_LIB    := flow/lib.tcl flow/settings.tcl $(TOOL_HOOKS)
+# A speed grade may add settings that change the shared ones
+GRADE_SETTINGS ?=
+export FAE_GRADE_SETTINGS = $(GRADE_SETTINGS)
+
+FLOW_LIB    := flow/lib.tcl flow/settings.tcl $(GRADE_SETTINGS) $(TOOL_HOOKS)
 SCAN_SWAP   := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
+.PHONY: all synth g16 g16-rtl eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -201,9 +211,11 @@ $(HANDOFF)/view_sdc/fae.sdc: constraints/fae.sdc
 	grep -q '^set_driving_cell .*clock_ports' $<
 	sed '/^set_driving_cell .*clock_ports/d' $< > $@
 
-$(HANDOFF)/view_sdc/%.sdc: constraints/%.sdc
+# A speed grade's mode file reads the shared file from the folder above;
+# beside it in the views it reads it from its own folder
+$(HANDOFF)/view_sdc/%.sdc: $(SDC_DIR)/%.sdc
 	@mkdir -p $(dir $@)
-	cp $< $@
+	sed 's/\] \.\. fae\.sdc\]/] fae.sdc]/' $< > $@
 
 $(HANDOFF_CORNERS:%=$(VIEW_MODELS)/$(TOP).%.lib): $(VIEW_MODELS)/$(TOP).%.lib: \
     $(BUILD)/final/$(TOP).odb $(VIEW_SDC) flow/handoff.tcl $(HANDOFF_SPEF_DIR)/%.spef
@@ -219,7 +231,7 @@ define run_view_flat
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	@echo "views: flat $(1) timing at $(2)"
 	@FAE_VIEW_STEP=flat FAE_VIEW_MODE=$(1) FAE_CORNER=$(2) FAE_CORNER_LIBS='$(call signoff_libs,$(2))' \
-	    FAE_DEF=$(BUILD)/final/$(TOP).def FAE_SPEF_DIR=$(HANDOFF_SPEF_DIR) FAE_SDC=constraints/$(TOP)_$(1).sdc \
+	    FAE_DEF=$(BUILD)/final/$(TOP).def FAE_SPEF_DIR=$(HANDOFF_SPEF_DIR) FAE_SDC=$(SDC_DIR)/$(TOP)_$(1).sdc \
 	    FAE_VIEW_OUT=$(VIEWS) openroad -exit -no_splash -threads 1 scripts/compare_views.tcl \
 	    > $(BUILD)/logs/views_flat_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD)/logs/views_flat_$(1)_$(2).log; exit 1; }
 	@grep -h "^compare_views:" $(BUILD)/logs/views_flat_$(1)_$(2).log
@@ -355,6 +367,43 @@ own-checks-eco:
 
 handoff-eco check-handoff-eco: %-eco:
 	$(ECO_MAKE) $*
+
+# -----------------------------------------------------------------------------
+# Release 1.3: the 1.6 GHz speed grade
+# -----------------------------------------------------------------------------
+# Release 1.2's function at core_clk 625 ps, laid out anew in release 1.2's
+# outline with its pins. Its RTL is release 1.2's copy with a second patch,
+# which holds every change that the faster clock calls for, so that rtl/
+# and the 1.5 GHz releases built from it stay as they are. Its constraints
+# are the mode files in constraints/1g6, and its flow settings are the
+# shared ones with flow/settings_1g6.tcl after them.
+G16_BUILD    ?= build/fae_1g6
+G16_DESIGN   := design_1g6.json
+G16_PATCH    := rtl/1g6/speed.patch
+G16_RTL      := $(G16_BUILD)/rtl
+G16_SETTINGS := flow/settings_1g6.tcl
+
+$(G16_RTL)/patched: $(wildcard rtl/*.sv) $(ECO_PATCH) $(G16_PATCH)
+	rm -rf $(G16_RTL)
+	mkdir -p $(G16_RTL)
+	cp rtl/*.sv $(G16_RTL)/
+	patch -s -d $(G16_RTL) -p1 < $(ECO_PATCH)
+	patch -s -d $(G16_RTL) -p1 < $(G16_PATCH)
+	touch $@
+
+$(filter $(G16_RTL)/%,$(RTL)): $(G16_RTL)/patched
+
+g16-rtl: $(G16_RTL)/patched
+
+G16_MAKE = $(MAKE) --no-print-directory BUILD=$(G16_BUILD) DESIGN=$(G16_DESIGN) SDC_DIR=constraints/1g6 \
+    GRADE_SETTINGS=$(G16_SETTINGS)
+
+# The 1.6 GHz block to GDS, or to a stage: make g16 G16_STAGE=place
+G16_STAGE ?= gds
+
+g16:
+	$(G16_MAKE) g16-rtl
+	$(G16_MAKE) $(G16_STAGE)
 
 # -----------------------------------------------------------------------------
 # Views and checks

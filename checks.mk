@@ -119,6 +119,7 @@ PATHS_DEF      ?= $(BUILD)/final/$(TOP).def
 PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 PATHS_SIGNOFF  ?= $(SIGNOFF_OUT)/report.json
 PATHS_LAYOUT   ?= final layout
+# A layout before sign-off: PATHS_SPEF_DIR=placement PATHS_SIGNOFF=none
 SRAM_PERCENT   := 20
 PATHS_RUNS     := $(foreach mode,$(MODES),$(mode).SS $(mode).FF) \
                   $(foreach mode,$(filter-out shift,$(MODES)),$(mode).SS.sram$(SRAM_PERCENT))
@@ -131,7 +132,7 @@ path-classes: $(PATHS_RUNS:%=$(PATHS_OUT)/paths/%.tsv)
 	python3 scripts/path_classes.py --paths $(PATHS_OUT)/paths --signoff $(PATHS_SIGNOFF) \
 	    --layout '$(PATHS_LAYOUT)' --sram-percent $(SRAM_PERCENT)
 
-$(PATHS_OUT)/paths/%.tsv: $(PATHS_DEF) $(PATHS_SIGNOFF) $(SDC) scripts/path_classes.tcl
+$(PATHS_OUT)/paths/%.tsv: $(PATHS_DEF) $(filter-out none,$(PATHS_SIGNOFF)) $(SDC) scripts/path_classes.tcl
 	@mkdir -p $(dir $@)
 	@echo "path-classes: $*"
 	@FAE_MODE=$(call path_field,1) FAE_CORNER=$(call path_field,2) \

@@ -10,6 +10,11 @@ if {![info exists fae_mode]} {
 if {![info exists ::fae_flow]} {
     set ::fae_flow 0
 }
+# core_clk period in ps: the 1.5 GHz grade's unless a speed grade's mode
+# file sets it first
+if {![info exists fae_core_period]} {
+    set fae_core_period 666
+}
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -19,7 +24,7 @@ set clock_ports {core_clk apb_clk tck}
 if {$fae_mode eq "shift"} {
     array set period {core_clk 10000 apb_clk 10000 tck 10000}
 } else {
-    array set period {core_clk 666   apb_clk 5000  tck 20000}
+    array set period [list core_clk $fae_core_period apb_clk 5000 tck 20000]
 }
 
 foreach clock $clock_ports {

@@ -2,6 +2,10 @@
 # lib.tcl: shared procedures of the fae layout flow
 # =============================================================================
 source [file join [file dirname [info script]] settings.tcl]
+# A speed grade's own settings follow and change the shared ones
+if {[info exists ::env(FAE_GRADE_SETTINGS)] && $::env(FAE_GRADE_SETTINGS) ne ""} {
+    source $::env(FAE_GRADE_SETTINGS)
+}
 
 set fae_build $::env(FAE_BUILD)
 set fae_stage $::env(FAE_STAGE)

@@ -16,7 +16,7 @@ read_db $fae_build/final/$::env(TOP).odb
 # the constraints set need the parasitics read once more.
 read_spef -corner slow $fae_build/final/$::env(TOP).spef
 read_spef -corner fast $fae_build/final/$::env(TOP).spef
-read_sdc constraints/fae_$mode.sdc
+read_sdc [file join [file dirname $::env(FAE_SDC)] fae_$mode.sdc]
 read_spef -corner slow $fae_build/final/$::env(TOP).spef
 read_spef -corner fast $fae_build/final/$::env(TOP).spef
 

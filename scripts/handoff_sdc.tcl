@@ -31,7 +31,9 @@ if {$mode eq "shift"} {
     set scan_out_budget 3000
     set tdo_budget      2000
 } else {
-    array set period {core_clk 666 apb_clk 5000 tck 20000}
+    # core_clk period of the speed grade in ps
+    set core_period [expr {[info exists ::env(FAE_CORE_PERIOD)] ? $::env(FAE_CORE_PERIOD) : 666}]
+    array set period [list core_clk $core_period apb_clk 5000 tck 20000]
     set scan_in_budget  240
     set scan_out_budget 330
     set tdo_budget      8000

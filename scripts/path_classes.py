@@ -9,7 +9,8 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--paths", required=True, help="folder of the session results")
-parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
+parser.add_argument("--signoff", required=True,
+                    help="report.json of the sign-off run, or 'none' for a layout before sign-off")
 parser.add_argument("--layout", default="final layout", help="layout named in the tables")
 parser.add_argument("--modes", default="func capture mbist shift")
 parser.add_argument("--sram-percent", default="20", help="SRAM late derate of the analysis run")
@@ -20,7 +21,7 @@ modes = arguments.modes.split()
 analysis_modes = [mode for mode in modes if mode != "shift"]
 TOLERANCE_PS = 1.0
 
-CLASSES = ["loop", "compare", "west", "east", "crossing", "chain", "gate", "other"]
+CLASSES = ["loop", "compare", "west", "east", "crossing", "chain", "gate", "bypass", "other"]
 TITLES = {
     "loop": "1 macro read and update loop",
     "compare": "2 compare and popcount",
@@ -29,7 +30,8 @@ TITLES = {
     "crossing": "5 crossings under their bound",
     "chain": "6 chain hops and lockups",
     "gate": "7 clock-gate enables",
-    "other": "8 other",
+    "bypass": "8 bypass into read data",
+    "other": "9 other",
 }
 UNITS = {
     "lane.u_fail_log": "fail log",
@@ -196,7 +198,7 @@ out = [
 ]
 sessions = {}
 try:
-    report = json.loads(pathlib.Path(arguments.signoff).read_text())["figures"]
+    report = None if arguments.signoff == "none" else json.loads(pathlib.Path(arguments.signoff).read_text())["figures"]
 except (OSError, KeyError, ValueError) as error:
     print(f"FAIL  sign-off figures unreadable: {error}")
     print("path_classes: 0 passed, 1 failed")
@@ -220,7 +222,9 @@ for mode in modes:
             classes = [row["slack"] for (row_side, _), row in session["classes"].items()
                        if row_side == side and "slack" in row]
             worst = min(classes) if classes else float("inf")
-            if key not in report:
+            if report is None:
+                print(f"NOTE  {name} {check}: worst class {worst:+.2f} ps, not compared: no sign-off run")
+            elif key not in report:
                 judge(False, f"{name} {check}: sign-off gives no {key}")
             else:
                 signoff = report[key] * 1000.0

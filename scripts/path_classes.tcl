@@ -23,10 +23,14 @@ proc input_file {path} {
 set mode     [setting FAE_MODE func]
 set corner   [setting FAE_CORNER SS]
 set def      [setting FAE_DEF build/fae/final/fae.def]
-set spef     [file join [setting FAE_SPEF_DIR build/fae/signoff/parasitics] $corner.spef]
+set spef_dir [setting FAE_SPEF_DIR build/fae/signoff/parasitics]
+# FAE_SPEF_DIR=placement estimates the wires of a placed layout instead
+set estimate [expr {$spef_dir eq "placement"}]
+set spef     [expr {$estimate ? "placement" : [file join $spef_dir $corner.spef]}]
 set out_dir  [setting FAE_PATHS build/fae/reports/paths]
 set sram_pct [setting FAE_SRAM_LATE_PERCENT ""]
-set sdc      [file join [file dirname [info script]] .. constraints fae_$mode.sdc]
+set sdc_dir  [setting FAE_SDC_DIR [file join [file dirname [info script]] .. constraints]]
+set sdc      [file join $sdc_dir fae_$mode.sdc]
 
 # Setup only at the slow corner, hold at every corner timed
 set sides [expr {$corner eq "SS" ? {max min} : {min}}]
@@ -97,10 +101,19 @@ proc load_design {} {
     }
     read_def [input_file $::def]
 
-    read_spef [input_file $::spef]
     set ::clock_tree_built 1
-    read_sdc [input_file $::sdc]
-    read_spef $::spef
+    if {$::estimate} {
+        # A layout before routing: wires estimated from placement, with the
+        # clock wires on the layer that the flow's tree builder assumes
+        read_sdc [input_file $::sdc]
+        source [input_file $::env(PLATFORM_DIR)/setRC.tcl]
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    } else {
+        read_spef [input_file $::spef]
+        read_sdc [input_file $::sdc]
+        read_spef $::spef
+    }
 
     set ::sta_recovery_removal_checks_enabled 1
     set ::sta_gated_clock_checks_enabled 1
@@ -173,6 +186,10 @@ proc build_rule_sets {} {
     member_set scan_in [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SI"]
     member_set lockup  [all_registers -level_sensitive -cells]
 
+    # The wrappers' read-data registers, which in test mode take the bypass
+    # word of the macro inputs instead of the macro's read data
+    member_set read_data [unit_cells *.u_sram*.rdata* -filter "ref_name =~ *DF*"]
+
     # Clock gate enables
     member_set gate_enable [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
 }
@@ -187,9 +204,11 @@ array set may_be_empty {
     crossing,max  {shift}
     chain,max     {func capture mbist}
     chain,min     {func capture mbist}
+    bypass,max    {func mbist}
+    bypass,min    {func mbist}
 }
 
-set classes {loop compare west east crossing chain gate other}
+set classes {loop compare west east crossing chain gate bypass other}
 
 proc owner {pin} {
     if {[$pin is_top_level_port]} {
@@ -232,6 +251,9 @@ proc classify {path_end start_pin end_pin} {
     }
     if {[is_in gate_enable [get_full_name $end_pin]] || [$path_end is_gated_clock]} {
         return gate
+    }
+    if {[is_in read_data $end] && ![is_in macro $start]} {
+        return bypass
     }
     if {$start_kind eq "port" && [is_in west_port $start]} {
         return west

@@ -15,6 +15,7 @@ patience = 3
 build    = "build/fae"
 stage    = "final"
 workload = "test=workload"
+sdc_dir  = "constraints"
 
 # -----------------------------------------------------------------------------
 # Built views

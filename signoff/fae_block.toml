@@ -22,21 +22,24 @@ model = ["model/sram/fae_sram_fault_pkg.sv", "model/sram/fae_sram_model.sv", "mo
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
+# Each speed grade's configuration names its folder of mode files as
+# sdc_dir in [vars]; a mode file sets the grade's core_clk period and reads
+# the shared constraints/fae.sdc.
 [[mode]]
 name = "func"
-sdc  = ["constraints/fae_func.sdc"]
+sdc  = ["$sdc_dir/fae_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/fae_shift.sdc"]
+sdc  = ["$sdc_dir/fae_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/fae_capture.sdc"]
+sdc  = ["$sdc_dir/fae_capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/fae_mbist.sdc"]
+sdc  = ["$sdc_dir/fae_mbist.sdc"]
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the locked ones (the specification's own values)

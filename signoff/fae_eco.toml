@@ -17,6 +17,7 @@ build    = "build/fae_eco"
 start    = "build/fae"
 stage    = "final"
 workload = "test=mbist"
+sdc_dir  = "constraints"
 
 # -----------------------------------------------------------------------------
 # Built views
