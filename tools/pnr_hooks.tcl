@@ -19,3 +19,17 @@ set fae_tool_options(clock_tree_synthesis) {-max_skew 0}
 # routed fae that took 393 buffers for 22 ends that missed it; with
 # -hold_missed_only it took 22. An ECO moves no placed cell.
 set fae_tool_options(repair_timing) {-hold_missed_only -skip_cell_moves}
+
+# -----------------------------------------------------------------------------
+# Setup repair of a faster grade
+# -----------------------------------------------------------------------------
+# At 625 ps laypnr's setup repair stopped at -26.5 ps on the global routes of
+# run 10g, reporting that further steps gained less than they cost in area.
+# Where the grade asks for high setup effort, repair may spend more area on
+# the period and goes on to close the ends within reach.
+if {[info exists ::fae(setup_effort)] && $::fae(setup_effort) eq "high"} {
+    set_opt_config -effort high -area_per_period 20 -close_reachable 1
+}
+
+# Setup repair on the routed layout moves no placed cell either
+set fae_tool_options(repair_timing_setup) {-skip_cell_moves}
