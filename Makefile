@@ -89,9 +89,10 @@ endef
 
 # A speed grade may add settings that change the shared ones
 GRADE_SETTINGS ?=
+GRADE_INPUTS   ?=
 export FAE_GRADE_SETTINGS = $(GRADE_SETTINGS)
 
-FLOW_LIB    := flow/lib.tcl flow/settings.tcl $(GRADE_SETTINGS) $(TOOL_HOOKS)
+FLOW_LIB    := flow/lib.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS) $(TOOL_HOOKS)
 SCAN_SWAP   := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
@@ -382,6 +383,7 @@ G16_DESIGN   := design_1g6.json
 G16_PATCH    := rtl/1g6/speed.patch
 G16_RTL      := $(G16_BUILD)/rtl
 G16_SETTINGS := flow/settings_1g6.tcl
+G16_PINS     := flow/pins_1g6.tsv
 
 $(G16_RTL)/patched: $(wildcard rtl/*.sv) $(ECO_PATCH) $(G16_PATCH)
 	rm -rf $(G16_RTL)
@@ -396,7 +398,7 @@ $(filter $(G16_RTL)/%,$(RTL)): $(G16_RTL)/patched
 g16-rtl: $(G16_RTL)/patched
 
 G16_MAKE = $(MAKE) --no-print-directory BUILD=$(G16_BUILD) DESIGN=$(G16_DESIGN) SDC_DIR=constraints/1g6 \
-    GRADE_SETTINGS=$(G16_SETTINGS)
+    GRADE_SETTINGS=$(G16_SETTINGS) GRADE_INPUTS=$(G16_PINS)
 
 # The 1.6 GHz block to GDS, or to a stage: make g16 G16_STAGE=place
 G16_STAGE ?= gds

@@ -53,6 +53,10 @@ foreach inst [[fae_block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# A grade that closes setup only on extracted wires repairs setup here first
+if {[info exists fae(eco_setup_margin)]} {
+    repair_timing -setup -setup_margin $fae(eco_setup_margin) {*}[fae_options repair_timing_setup]
+}
 repair_timing -hold -hold_margin $fae(hold_margin) -setup_margin $fae(setup_margin) \
     {*}[fae_options repair_timing]
 

@@ -262,6 +262,10 @@ proc fae_port_channel {name channels} {
 # and a second call in one session replaces them.
 proc fae_place_pins {} {
     global fae
+    if {[info exists fae(pin_file)]} {
+        fae_copy_pins $fae(pin_file)
+        return
+    }
     clear_io_pin_constraints
     lassign [fae_core] core_left core_bottom core_right core_top
     set middle [expr {($core_bottom + $core_top) / 2}]
@@ -329,6 +333,141 @@ proc fae_place_pins {} {
     }
     if {[llength $unplaced]} {
         error "fae: pins left unplaced: $unplaced"
+    }
+}
+
+# A drop-in layout takes its signal pins from a pin file of the layout that
+# it replaces: every pin keeps its layer, shape and place.
+proc fae_copy_pins {file} {
+    set block [fae_block]
+    set scale [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+    set channel [open $file]
+    set count 0
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line \t] name direction layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "fae: pin file names $name, which the design has not"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $scale)}}]
+        $bpin setPlacementStatus PLACED
+        incr count
+    }
+    close $channel
+
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![llength [$bterm getBPins]]} {
+            lappend missing [$bterm getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "fae: the pin file places no pin for $missing"
+    }
+    puts "fae: $count pins placed from $file"
+}
+
+# -----------------------------------------------------------------------------
+# Placement guides
+# -----------------------------------------------------------------------------
+# Register that drives an output port through at most three single-load
+# buffers or inverters, with the cells between them
+proc fae_port_register {bterm} {
+    set net [$bterm getNet]
+    set cells {}
+    for {set level 0} {$level < 4} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^S?DF} $master]} {
+            return [list $driver $cells]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master] || [llength [$net getITerms]] > 2} {
+            return {}
+        }
+        lappend cells $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+# Registers of the output ports that match a pattern are moved beside their
+# pins with the cells between, and fixed there for the timing-driven global
+# placement, which then draws their fan-in towards them
+proc fae_place_port_registers {pattern distance} {
+    set block [fae_block]
+    lassign [fae_core] left bottom right top
+    set moved {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![regexp -- $pattern [$bterm getName]]} {
+            continue
+        }
+        set found [fae_port_register $bterm]
+        if {![llength $found]} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [fae_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [fae_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {min(max($x, $left + $distance), $right - $distance)}]
+        set y [expr {min(max($y, $bottom + $distance), $top - $distance)}]
+        foreach inst [concat [lindex $found 0] [lindex $found 1]] {
+            $inst setLocation [fae_um $x] [fae_um $y]
+            $inst setPlacementStatus FIRM
+            lappend moved $inst
+        }
+    }
+    puts "fae: [llength $moved] port registers and buffers placed beside their pins"
+    return $moved
+}
+
+# Units of each lane held in its band from the first to the last channel
+# that the settings name, as inclusive regions
+proc fae_lane_regions {units} {
+    set block [fae_block]
+    set channels [fae_channels]
+    foreach {unit indexes} $units {
+        set lane 0
+        foreach band [fae_bands] {
+            lassign $band low high
+            set region [odb::dbRegion_create $block "${unit}_lane$lane"]
+            $region setRegionType INCLUSIVE
+            set x1 [lindex $channels [lindex $indexes 0] 0]
+            set x2 [lindex $channels [lindex $indexes end] 1]
+            odb::dbBox_create $region [fae_um $x1] [fae_um $low] [fae_um $x2] [fae_um $high]
+            set group [odb::dbGroup_create $region "${unit}_lane$lane"]
+            set count 0
+            set prefix "g_lane\[$lane\].u_lane.$unit."
+            foreach inst [$block getInsts] {
+                if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+                    $group addInst $inst
+                    incr count
+                }
+            }
+            if {!$count} {
+                error "fae: no cell of $unit in lane $lane"
+            }
+            puts "fae: region ${unit}_lane$lane holds $count cells"
+            incr lane
+        }
     }
 }
 

@@ -204,14 +204,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr start $main_count
     incr other_start $other_count
 
-    # One group a domain, main domain first, each in local order
+    # One group a domain, main domain first, each in local order. With
+    # fae(scan_main_ends) the other clocks' groups stand between two halves
+    # of the main group, so that a chain starts and ends on core_clk flops:
+    # a scan port timed to a TAP or APB flop takes the crossing bound of one
+    # core_clk period, which a TAP flop at a chain's end missed by 47.5 ps
+    # at 625 ps (run 10a).
     set groups {}
     foreach member $members {
         dict lappend groups $domain_of([lindex $member 0]) $member
     }
+    set split_main 0
+    if {[info exists fae(scan_main_ends)] && $fae(scan_main_ends) && [dict exists $groups $main_domain]
+        && [dict size $groups] > 1} {
+        set split_main 1
+    }
     set order {}
-    dict for {domain group} $groups {
-        lappend order [end_clear_of_sync [local_order $group]]
+    if {$split_main} {
+        set main_group [local_order [dict get $groups $main_domain]]
+        set half [expr {[llength $main_group] / 2}]
+        lappend order [end_clear_of_sync [lrange $main_group 0 [expr {$half - 1}]]]
+        dict for {domain group} [dict remove $groups $main_domain] {
+            lappend order [end_clear_of_sync [local_order $group]]
+        }
+        lappend order [end_clear_of_sync [lrange $main_group $half end]]
+    } else {
+        dict for {domain group} $groups {
+            lappend order [end_clear_of_sync [local_order $group]]
+        }
     }
     set chain_groups($chain) $order
 }
