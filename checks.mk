@@ -20,6 +20,9 @@ function:
 # -----------------------------------------------------------------------------
 FLOW_STAGE ?= route
 
+# core_clk period of the grade in ns, for the netlist simulations
+CORE_PERIOD_NS = $(shell python3 -c 'print($(CORE_PERIOD) / 1000)')
+
 check-flow: $(BUILD)/$(FLOW_STAGE)/$(TOP).odb
 	python3 scripts/check_flow.py --build $(BUILD) --stage $(FLOW_STAGE)
 
@@ -35,13 +38,13 @@ scan-sim: $(BUILD)/final/$(TOP).odb
 	python3 scripts/scan_shift_sim.py --build $(BUILD)
 
 check-reset-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py reset --build $(BUILD)
+	python3 scripts/gate_sim.py reset --build $(BUILD) --core-period $(CORE_PERIOD_NS)
 
 check-mbist-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py mbist --build $(BUILD)
+	python3 scripts/gate_sim.py mbist --build $(BUILD) --core-period $(CORE_PERIOD_NS)
 
 check-tap-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py tap --build $(BUILD)
+	python3 scripts/gate_sim.py tap --build $(BUILD) --core-period $(CORE_PERIOD_NS)
 
 formal:
 	cd tests/formal && for proof in fae_tap_start fae_apb_request; do \
@@ -97,7 +100,7 @@ check-abstract: $(HANDOFF)/$(TOP).lef $(BUILD)/final/$(TOP).def $(BUILD)/final/$
 # -----------------------------------------------------------------------------
 # Hand-off SDC against sign-off's timing
 # -----------------------------------------------------------------------------
-.PHONY: check-handoff-sdc check-handoff
+.PHONY: check-handoff-sdc check-handoff-views
 
 check-handoff-sdc: $(MODES:%=$(HANDOFF_SDC)/$(TOP)_%.sdc)
 	FAE_LIBS_SS='$(call signoff_libs,SS)' FAE_LIBS_TT='$(call signoff_libs,TT)' FAE_LIBS_FF='$(call signoff_libs,FF)' \
@@ -105,7 +108,7 @@ check-handoff-sdc: $(MODES:%=$(HANDOFF_SDC)/$(TOP)_%.sdc)
 	    --sdc $(HANDOFF_SDC) --jobs 4
 
 # Every hand-off view against the final layout
-check-handoff: check-views check-handoff-sdc
+check-handoff-views: check-views check-handoff-sdc
 
 # -----------------------------------------------------------------------------
 # Worst paths by class

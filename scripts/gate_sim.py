@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--netlist", help="netlist (default BUILD/final/fae.v)")
     parser.add_argument("--out", help="work folder (default BUILD/gate_sim/TEST)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--core-period", type=float, default=0.666, help="core_clk period in ns")
     parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/gate_sim.sh"),
                         help="command that takes a file list, a top, a seed and plusargs")
     args = parser.parse_args()
@@ -61,10 +62,11 @@ def main():
     # -------------------------------------------------------------------------
     # Run
     # -------------------------------------------------------------------------
-    print(f"gate_sim: {args.test} on {netlist}, {cells} cell types")
+    print(f"gate_sim: {args.test} on {netlist}, {cells} cell types, core_clk {args.core_period:g} ns")
     start = time.time()
     log_path = os.path.join(out, "sim.log")
-    command = [args.simulator, file_list, BENCHES[args.test], str(args.seed), f"+test={args.test}"]
+    command = [args.simulator, file_list, BENCHES[args.test], str(args.seed), f"+test={args.test}",
+               f"+core_period_ns={args.core_period:g}"]
     with open(log_path, "w") as log:
         run = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         try:

@@ -7,7 +7,9 @@ module fae_gate_tb;
 
   import fae_sram_fault_pkg::*;
 
-  localparam realtime CORE_HALF    = 0.333;
+  // core_clk half period of the grade under test, 0.333 ns unless
+  // +core_period_ns gives the full period
+  realtime             CORE_HALF    = 0.333;
   localparam realtime APB_HALF     = 2.5;
   localparam realtime TCK_HALF     = 10.0;
   localparam realtime RESET_LENGTH = 40.0;
@@ -102,6 +104,12 @@ module fae_gate_tb;
     .tap_tdi        (tap_tdi),
     .tap_tdo        (tap_tdo)
   );
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("core_period_ns=%f", period_ns))
+      CORE_HALF = period_ns / 2.0;
+  end
 
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(APB_HALF)  apb_clk  = ~apb_clk;
