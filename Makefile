@@ -98,7 +98,9 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth g16 g16-rtl eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing handoff pictures pin-table early check-floorplan bump-sources clean FORCE
+.PHONY: all synth g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 handoff-fae check-handoff-fae \
+        eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing \
+        handoff handoff-views check-handoff pictures pin-table early check-floorplan bump-sources clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -197,7 +199,7 @@ VIEWS            := $(BUILD)/views
 VIEW_MODELS      := $(VIEWS)/models
 STUCK_AT         := $(HANDOFF)/$(TOP)_stuck_at
 
-handoff: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib) $(HANDOFF)/$(TOP).lef \
+handoff-views: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib) $(HANDOFF)/$(TOP).lef \
     $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds $(MODES:%=$(HANDOFF_SDC)/$(TOP)_%.sdc) \
     $(HANDOFF)/$(TOP)_scan_chains.rst $(STUCK_AT).stil $(STUCK_AT).rst
 	@ls -l $(HANDOFF) $(HANDOFF)/sdc
@@ -367,7 +369,7 @@ own-checks-eco:
 	    pattern-sim check-bypass
 
 handoff-eco check-handoff-eco: %-eco:
-	$(ECO_MAKE) $*
+	$(ECO_MAKE) $*-views
 
 # -----------------------------------------------------------------------------
 # Release 1.3: the 1.6 GHz speed grade
@@ -406,6 +408,31 @@ G16_STAGE ?= gds
 g16:
 	$(G16_MAKE) g16-rtl
 	$(G16_MAKE) $(G16_STAGE)
+
+# Sign-off of the 1.6 GHz block, then its own checks. Its frozen check
+# reads release 1.2's final DEF in $(ECO_BUILD).
+G16_SIGNOFF_OUT := $(G16_BUILD)/signoff
+
+signoff-1g6:
+	$(MAKE) --no-print-directory g16
+	signoff run signoff/fae_1g6.toml -j $(THREADS) --out $(G16_SIGNOFF_OUT) -D build=$(G16_BUILD) \
+	    -D start=$(ECO_BUILD) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks-1g6
+
+own-checks-1g6:
+	$(G16_MAKE) check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim \
+	    formal clock-report pattern-sim
+	$(G16_MAKE) check-bypass BYPASS_RTL_DIR=$(G16_RTL)
+
+# make handoff and make check-handoff serve the newest release, the 1.6 GHz
+# block; release 1.2's are the -eco targets and release 1.1's the -fae ones
+handoff check-handoff: %: %-1g6
+
+handoff-1g6 check-handoff-1g6: %-1g6:
+	$(G16_MAKE) $*-views
+
+handoff-fae check-handoff-fae: %-fae:
+	$(MAKE) --no-print-directory $*-views
 
 # -----------------------------------------------------------------------------
 # Views and checks

@@ -8,6 +8,9 @@ BYPASS_THREADS := 4
 BYPASS_SIM     := tools/bypass_sim.sh
 BYPASS_SIGNOFF := signoff/fae_sram_bypass.toml
 
+# Wrappers under test: release 1.2's patched copy unless a grade names its own
+BYPASS_RTL_DIR ?= $(ECO_RTL)
+
 .PHONY: check-bypass bypass-mutants
 
 # -----------------------------------------------------------------------------
@@ -20,21 +23,21 @@ bad_kind    = $(word 1,$(subst :, ,$(BYPASS_BAD)))
 bad_bit     = $(word 2,$(subst :, ,$(BYPASS_BAD)))
 bad_copy    = $(BYPASS_OUT)/bad/fae_sram_$(bad_kind).sv
 bad_limit   = $(if $(filter 2048x39,$(bad_kind)),11,8)
-bypass_rtl  = $(if $(filter $(1),$(bad_kind)),$(bad_copy),$(ECO_RTL)/fae_sram_$(1).sv)
+bypass_rtl  = $(if $(filter $(1),$(bad_kind)),$(bad_copy),$(BYPASS_RTL_DIR)/fae_sram_$(1).sv)
 
 BYPASS_FILES = model/sram/fae_sram_fault_pkg.sv model/sram/fae_sram_model.sv $(MACROS:%=model/sram/%.sv) \
     $(foreach kind,$(BYPASS_KINDS),$(call bypass_rtl,$(kind))) \
     tests/bypass/fae_sram_bypass_check.sv tests/bypass/fae_sram_bypass_tb.sv
 
-check-bypass: $(ECO_RTL)/patched
+check-bypass: $(BYPASS_RTL_DIR)/patched
 	@mkdir -p $(BYPASS_OUT)
 ifneq ($(BYPASS_BAD),)
 	@test -n "$(filter $(bad_kind),$(BYPASS_KINDS))" && test "$(bad_bit)" -ge 0 -a "$(bad_bit)" -lt $(bad_limit) \
 	    || { echo "check-bypass: BYPASS_BAD takes KIND:BIT, KIND one of $(BYPASS_KINDS), BIT an address bit"; exit 1; }
 	@mkdir -p $(dir $(bad_copy))
 	sed "s/\([0-9]*\)'({macro_addr, macro_we, macro_ce})/& ^ (\1'(macro_addr[$(bad_bit)]) << $(bad_bit) + 2)/" \
-	    $(ECO_RTL)/fae_sram_$(bad_kind).sv > $(bad_copy)
-	@! cmp -s $(bad_copy) $(ECO_RTL)/fae_sram_$(bad_kind).sv \
+	    $(BYPASS_RTL_DIR)/fae_sram_$(bad_kind).sv > $(bad_copy)
+	@! cmp -s $(bad_copy) $(BYPASS_RTL_DIR)/fae_sram_$(bad_kind).sv \
 	    || { echo "check-bypass: the bypass line of fae_sram_$(bad_kind) was not found"; exit 1; }
 endif
 	@printf '%s\n' $(BYPASS_FILES) > $(BYPASS_OUT)/files.f
