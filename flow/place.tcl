@@ -14,9 +14,6 @@ set_dont_use $::env(FAE_DONT_USE)
 # -----------------------------------------------------------------------------
 # A quick placement without the pins gives the order of the pins along their
 # edges and the order of the scan chains.
-if {[info exists fae(lane_regions)]} {
-    fae_lane_regions $fae(lane_regions)
-}
 global_placement -skip_io -density $fae(place_density)
 fae_place_pins
 
@@ -32,14 +29,7 @@ buffer_ports -inputs -outputs
 # -----------------------------------------------------------------------------
 # Timing-driven global placement
 # -----------------------------------------------------------------------------
-set port_registers {}
-if {[info exists fae(port_registers)]} {
-    set port_registers [fae_place_port_registers {*}$fae(port_registers)]
-}
 global_placement -timing_driven -routability_driven -density $fae(place_density)
-foreach inst $port_registers {
-    $inst setPlacementStatus PLACED
-}
 
 # -----------------------------------------------------------------------------
 # Repair and detailed placement
