@@ -13,7 +13,7 @@ The engine compares the read data of four NAND sites with one expected stream
 and keeps the fail analysis of each site. Each site is x8 NAND at 3.0 GT/s,
 which the adjacent PHY deserializes to 16 bits, so the core runs at 1.5 GHz
 and takes one 16-bit beat per site in every cycle. A tester channel ASIC holds
-eight engines.
+eight engines. A 1.6 GHz grade for sites at 3.2 GT/s is given in Section 11.
 
 The block is one flat ASAP7 layout named ``fae``. Every register runs on
 ``core_clk`` except the APB bridge (``apb_clk``) and the TAP (``tck``). Each
@@ -41,12 +41,14 @@ verification.
 ==================
 
 The clocks are listed in the table below. All three are mutually asynchronous
-in the functional, capture and MBIST modes.
+in the functional, capture and MBIST modes. The 1.6 GHz grade differs only in
+the ``core_clk`` period.
 
 ========== ========== ========= ==========================================
 Clock      Port       Period    Domain
 ========== ========== ========= ==========================================
 core_clk   core_clk   0.666 ns  lanes, MBIST, registers, record stream
+core_clk   core_clk   0.625 ns  the same in the 1.6 GHz grade (Section 11)
 apb_clk    apb_clk    5.0 ns    APB bridge
 tck        tck        20.0 ns   TAP controller and its data registers
 ========== ========== ========= ==========================================
@@ -397,3 +399,172 @@ input hold would otherwise call for thousands of hold buffers. core_clk
 enters on the north edge, and its tree starts from a root buffer in the
 middle of the core, so that the tree reaches every band in the same number
 of levels.
+
+11 Speed Grade 1.6 GHz
+======================
+
+The 1.6 GHz grade serves sites of x8 NAND at 3.2 GT/s, so ``core_clk`` runs at
+0.625 ns. It is a drop-in for the 1.5 GHz block of release 1.2, with the same
+function, ports, pin positions and pin order, and the same outline (die
+342.36 x 178.20 um). Its figures are listed in the table below. All but the
+``core_clk`` period, the reset length counted in its cycles and the SRAM
+power for IR are those of the 1.5 GHz block.
+
+======================== ===================================================
+Item                     1.6 GHz grade
+======================== ===================================================
+core_clk                 0.625 ns
+apb_clk, tck             5.0 ns, 20.0 ns, asynchronous to ``core_clk``
+port budgets             240 ps west, 330 ps east, 2.0 ns APB, 8 ns TAP
+modes                    func, shift, capture and mbist, as in Section 2
+corners, uncertainty     as in Section 2 (20 ps setup, 8 ps hold)
+fail mask latency        4 cycles (limit 5)
+verdict latency          6 cycles (limit 7)
+throughput               one codeword of 2,304 beats every 2,304 cycles
+MBIST                    at core speed, under 30,000 cycles
+minimum reset            40 ns (64 ``core_clk`` cycles)
+SRAM power for IR        3.74, 1.92 and 1.28 mW per 2048x39, 256x64, 256x32
+======================== ===================================================
+
+The port budgets are kept in absolute time. The SRAM powers are the 1.5 GHz
+figures scaled by the clock ratio, because a macro's power is mostly per
+access.
+
+11.1 RTL Changes
+----------------
+
+The grade's RTL is release 1.2's RTL, test-mode bypass included, with a
+second patch (``rtl/1g6/speed.patch``) applied to a copy of it by the build.
+The changes are kept in a patch so that ``rtl/`` and the 1.5 GHz synthesis
+stay unchanged, and the synthesized netlists of releases 1.1 and 1.2 rebuild
+byte-identical. No change moves a cycle at the ports. The latencies, the
+register map and the behaviour of every port are those of release 1.2, and no
+define tells the grades apart, in the RTL or in the reference model. Each
+added register is a copy of a release 1.2 register, or takes a decode or a
+compare of release 1.2's registers one cycle early, so it holds the value
+that release 1.2 forms in every cycle.
+
+A path keeps its delay and its derate at the shorter period, so every setup
+slack and every crossing bound tied to the period is 41 ps lower than at
+0.666 ns. Release 1.2's RTL placed at 0.625 ns (run 10a) reached the clock
+tree with a worst setup slack of -51.4 ps and about 110 failing endpoints.
+The changes are listed below with the path group that called for each, its
+worst slack in run 10a and its worst slack at the clock tree with the final
+patch (run 10r3, worst setup +3.5 ps). Slacks are in ps and are the flow's
+own figures at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Change
+     - Path group at 0.625 ns
+     - Run 10a
+     - Run 10r3
+   * - ``fae_compare``, ``fae_lane``, ``fae``
+     - each lane registers its own copy of the expected stream (valid, page
+       start, data, ``exp_seed[31:16]``) and of the randomizer's next word
+       (``state_high_next``), and forms the expected word beside its compare
+     - ``page_start_q`` and ``beat_valid`` to the beat rise, fall and error
+       counts
+     - -52.2
+     - +19.8
+   * - ``fae_randomizer``, ``fae_pkg``
+     - LFSR step written as one balanced parity per state bit, with the page
+       select after the step and the zero seed ORed in after it, in place of a
+       chain of 10 XORs; ``data_q`` and the broadcast expected word removed
+     - ``beat_valid``, ``seed_q`` to ``state_q``
+     - -44.1, -17.4
+     - +38.6
+   * - ``fae_column_tally``
+     - the SEC-DED encoder takes its own copy of the write data
+       (``w_code_data_q``)
+     - ``w_data_q`` to ``wd_in``
+     - -38.9
+     - +13.4
+   * - ``fae_column_tally``, ``fae_retry_hist``
+     - a register copy of the write-due state (``write_due_q``) drives the
+       issue logic and the macro pins
+     - ``w_writes_q``, ``w_valid_q`` to ``addr_in``
+     - -25.0, -27.5
+     - +37.5
+   * - ``fae_retry_hist``
+     - the empty flag of the update queue is a register (``queue_empty_q``)
+       set from the next count
+     - ``queue_count_q`` to ``ce_in``, ``queue_head`` to ``addr_in``
+     - -14.5, -6.1
+     - +0.6, +17.1
+   * - ``fae_retry_hist``, ``fae_error_hist``, ``fae_column_tally``,
+       ``fae_pkg``
+     - an update adds a narrow count, so the accumulate stage takes a narrow
+       saturating add whose top half only increments (``a_reads_q`` selects
+       it), and the error histogram a saturating increment
+     - retry and error histogram ``w_data_q``
+     - -29.5, -18.0
+     - +5.7, +30.9
+   * - ``fae_column_tally``
+     - the forwarding address compares are made one stage earlier into
+       registers (``d_match_a_q``, ``d_match_w_q``, ``d_match_p1_q``)
+     - ``d_addr_q`` to ``a_select_read_q``
+     - -8.5
+     - +141.6
+   * - ``fae_record_arbiter``
+     - ``rec_ready`` is the last select of the next ``rec_valid``,
+       ``rec_data``, prefetch valid and prefetch record
+     - ``rec_ready`` to ``rec_data``, ``rec_valid``
+     - -20.0, -6.1
+     - +6.6, +17.2
+   * - ``fae_fail_log``
+     - a flag of its own for a non-empty log (``stored_any_q``) enables the
+       drain, and a copy of the full flag (``write_full_q``) drives the 64
+       write-data gates
+     - ``stored_q`` to ``addr_in``, to ``rdata`` through the bypass (capture)
+     - -0.5, -8.3
+     - +6.2, met
+   * - ``fae_regs``
+     - one-hot read selects of the global words, decoded from the request
+       beside ``word_q``
+     - ``word_q``, ``sram_rdata_q`` to ``global_data_q``
+     - -25.4, -10.8
+     - +22.4, +30.1
+   * - ``fae_lane``, ``fae_flip_tally``
+     - one-hot flip-tally select (``flip_select_q``) in place of the 5-bit
+       index, which drove a mux of 512 bits
+     - ``read_index_q`` to ``read_data``
+     - -20.5
+     - +23.9
+   * - ``fae_mbist``, ``fae_lane``, ``fae_retry_hist``, ``fae``
+     - one copy of ``mbist_active_q`` per macro (``macro_active[19:0]``) and
+       one copy of the March polarity per 16-bit compare group
+     - ``mbist_active_q`` to ``wd_in``, ``addr_in``, ``invert_q`` to
+       ``index_q``
+     - -1.6, -3.7, -2.9
+     - +10.1, +6.2, +26.0
+
+The loops of the column tally, the retry histogram and the error histogram
+into their macro input pins are closed in logic, by local copies of
+high-fanout selects such as ``mbist_active_q`` and the write-due state, and
+not by a later macro clock. A later macro clock would add as much to the
+macros' 50 ps input hold, and the hold buffers would sit between the bypass
+taps and the macro pins, where stuck-at faults are not observed. The macro
+clock pins stay on the register tree (Section 10).
+
+Two internal interfaces change. The randomizer sends the top half of its
+next state (``state_high_next``) in place of ``beat_valid``,
+``beat_page_start`` and ``beat_expected``, and keeps its own port registers
+for the LFSR alone. The MBIST controller's ``mbist_active`` output becomes
+``macro_active[19:0]``, one bit per macro, of which each lane takes its five.
+
+11.2 Layout
+-----------
+
+The grade is placed and routed anew in release 1.2's outline, with release
+1.2's pins. The TAP data register's path to ``scan_out`` (-47.5 ps in run 10a,
+against the crossing bound of one ``core_clk`` period) is closed in the
+layout and not in the RTL. Every scan chain starts and ends on ``core_clk``
+flops, and the TAP and APB flops of a chain lie between its two halves.
+
+The flip tallies get no placement region. Inclusive regions for them broke
+global placement (worst setup -408 ps at placement in runs 10c and 10e), and
+with the one-hot select each lane's flip tallies are placed in the lane's own
+band without one (run 10h).
