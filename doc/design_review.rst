@@ -335,3 +335,47 @@ raised, are listed below with the test or run that covers each.
      - Minor
      - the cones are traced to registers, ports, macro pins and to nets whose logic the release builds by the same gates (matched by structure), and copied from there
      - sign-off equivalence of the ECO'd netlist with the changed RTL's synthesis
+
+1.7 Review of the 1.6 GHz grade
+-------------------------------
+
+The 1.6 GHz grade of the specification, Section 11, was reviewed against its
+budgets by a reviewer who had the requirements, the plan, the locked limits
+and the records of run 09. The review (FAE Architecture: Design Review
+Findings, section Speed grade 1.6 GHz) numbers its findings S1 to S5. They
+are listed below as G1 to G5, because S1 to S5 already name the cases of the
+second review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - the plan took 36 ps off every slack at 0.625 ns, but the derate scales path delays and not the period, so each setup slack and each crossing bound tied to the period loses the full 41 ps; the column-tally address loop (+38.0 ps at 0.666 ns) would have looked closed at +2 ps and is at -3.0 ps
+     - Serious
+     - every class and crossing bound is taken 41 ps lower at 0.625 ns, and the RTL changes of the specification, Section 11.1, were made against the failing paths of the first placed run at 0.625 ns (worst setup -51.4 ps at the clock tree, about 110 endpoints)
+     - worst paths by class of run 10a, the first placed run at 0.625 ns (``runs/10_speed_1g6/record.rst``, Section 2)
+   * - G2
+     - a macro clock 40 ps later adds 40 ps of hold at SS and about 22 ps at FF on 1,284 macro inputs that already carry 2,482 repair cells; about 2,600 more cells would sit between the bypass taps and the macro pins, taking about 1.9 points of stuck-at coverage
+     - Serious
+     - no later macro clock; the loops into the macro pins are closed in logic, with a copy of ``mbist_active_q`` per macro, register copies of the write-due state and of the column tally's write data, and a registered empty flag of the retry queue, and the macro clock pins stay on the register tree
+     - clock-tree record of run 11 with the skew at the macros and the hold margin at their pins at SS and FF, the hold-buffer share and the coverage table (``runs/11_release_1g6/record.rst``)
+   * - G3
+     - the capture bypass had no budget: the worst capture path (+14.4 ps at 0.666 ns) is the chip-enable path plus about 55 ps of bypass logic, so it is at -26.6 ps at 0.625 ns
+     - Serious
+     - the bypass into the read-data registers is a path class of its own; the fail log's chip enable takes a non-empty flag of its own (``stored_any_q``) and its write-data gates a copy of the full flag (``write_full_q``), which closes the bypass path in capture at the clock tree (run 10r3) with no timing exception
+     - capture-mode worst paths by class of run 11 and the coverage table in the FAE Production Test Notes
+   * - G4
+     - an extra compare stage would change the latencies of 4 and 6 that the locked testbench takes from the model package, which every grade compiles, and the testbench cannot override parameters
+     - Serious
+     - no stage added and no define used; each lane keeps its own copies of the expected stream registers and of the randomizer's next word, so the compare path closes at the same latencies
+     - no stage added; per-lane copies of the expected stream registers; the locked testbench on the 1.6 GHz RTL (bench, coverage and mutants) and the 1.5 GHz releases rebuilt with their records equal in the release run
+   * - G5
+     - the 1.5 GHz configurations' mode tables read SDC files that set the period and the crossing bounds, and included files cannot override one another, so the grade would be timed at 0.666 ns; editing those files would change the 1.5 GHz synthesis
+     - Serious
+     - the grade has its own mode files, which set the ``core_clk`` period to 625 ps and then read the shared constraints; the shared constraints take the period, and the crossing bounds with it, from that setting, which is 666 ps when no mode file gives it, so the 1.5 GHz constraints as read are unchanged and their synthesized netlists stay byte-identical
+     - ``constraints/1g6`` mode files that set the ``core_clk`` period before the shared constraints; the sdc and slack checks of the ``fae_1g6`` sign-off at 0.625 ns; the 1.5 GHz record checks
