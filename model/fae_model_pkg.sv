@@ -2,6 +2,12 @@
 // fae_model_pkg.sv: reference model of the FAE engine
 // ============================================================================
 
+// Speed grades
+// 1.5 GHz (0.666 ns) and 1.6 GHz (0.625 ns)
+// The 1.6 GHz RTL changes (per-lane expected-stream copies, the LFSR written
+// as parities, register copies and one-hot selects) keep every cycle at the
+// ports, so this model serves both grades unchanged and defines no grade.
+
 package fae_model_pkg;
 
   import fae_sram_fault_pkg::*;
