@@ -625,3 +625,60 @@ writes and reads through the inverted bit still pair up. The gate-level
 simulation of the wrappers (the command's gatesim check) was not run on
 these configurations, and the bypass at the block's ports is left to the
 block's own checks.
+
+11 Speed Grade 1.6 GHz
+======================
+
+The 1.6 GHz grade (specification, Section 11) is verified with the same
+testbench, reference model and figures as the 1.5 GHz block. Its RTL is
+release 1.2's RTL with the speed patch, copied into the grade's build folder
+(``make g16-rtl``), and neither the bench nor the model knows the grade. The
+sign-off command's bench check of the ``fae_1g6`` configuration runs the
+twelve runs of Section 4 on that RTL with a core period of 0.625 ns, and its
+coverage and mutant checks run on the same RTL. The results are listed
+below.
+
+============================== ============ ===================================
+Figure or check                1.6 GHz RTL  Limit or 1.5 GHz value
+============================== ============ ===================================
+bench runs passed              12 of 12
+bench_codeword_cycles          2,304        limit 2,304
+bench_fail_latency_cycles      4            limit 5
+bench_verdict_latency_cycles   6            limit 7
+bench_mbist_cycles             22,596       limit 29,999
+line coverage                  99.82%
+branch coverage                98.18%
+mutants caught, all drawn      90.0%        93.3% (28 of 30, Section 8)
+mutants caught, control logic  80.0%        80.0% (16 of 20, Section 8)
+============================== ============ ===================================
+
+The MBIST figure depends on the bench period, because the APB transfer and
+the polling of STATUS are counted in core cycles. Release 1.2's RTL gives the
+same 22,596 cycles at 0.625 ns, and the 1.6 GHz RTL gives the 22,621 cycles of
+Section 5 at 0.666 ns.
+
+The netlist checks of Section 9 run on the 1.6 GHz build as well. The reset,
+MBIST and TAP-only MBIST simulations take the ``core_clk`` period from the
+design file's clock and pass it to the netlist testbench as
+``+core_period_ns``, so the 1.6 GHz netlist is clocked at 0.625 ns. The scan
+shift simulation and the pattern simulation run on the grade's final netlist,
+and the bypass testbench of Section 10 on the grade's own RTL copy. The
+checks are listed below. No figure of these runs on the 1.6 GHz netlist is
+given in this plan.
+
+============================== ============================= ====================================
+Check                          Make target                   1.6 GHz build
+============================== ============================= ====================================
+``scripts/gate_sim.py reset``  ``check-reset-sim``           final netlist, ``core_clk`` 0.625 ns
+``scripts/gate_sim.py mbist``  ``check-mbist-sim``           final netlist, ``core_clk`` 0.625 ns
+``scripts/gate_sim.py tap``    ``check-tap-sim``             final netlist, ``core_clk`` 0.625 ns
+``scripts/scan_shift_sim.py``  ``scan-sim``                  final netlist, all 32 chains
+``scripts/pattern_sim.py``     ``pattern-sim``               final netlist, the grade's patterns
+bypass testbench               ``check-bypass``              ``build/fae_1g6/rtl``
+============================== ============================= ====================================
+
+``make own-checks-1g6`` runs these with the flow, scan, target, formal and
+clock-tree checks of Section 9 on ``build/fae_1g6``. ``make signoff-1g6``
+builds the grade to GDS, runs the sign-off command on the ``fae_1g6``
+configuration and then ``make own-checks-1g6``. The hand-off checks of the
+grade run with ``make check-handoff-1g6`` after ``make handoff-1g6``.
