@@ -472,7 +472,8 @@ own figures at SS.
    * - ``fae_randomizer``, ``fae_pkg``
      - LFSR step written as one balanced parity per state bit, with the page
        select after the step and the zero seed ORed in after it, in place of a
-       chain of 10 XORs; ``data_q`` and the broadcast expected word removed
+       chain of 10 XORs, and ``data_q`` and the broadcast expected word are
+       removed
      - ``beat_valid``, ``seed_q`` to ``state_q``
      - -44.1, -17.4
      - +38.6
