@@ -98,7 +98,8 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 handoff-fae check-handoff-fae \
+.PHONY: all synth g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
+        handoff-fae check-handoff-fae \
         eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing \
         handoff handoff-views check-handoff pictures pin-table early check-floorplan bump-sources clean FORCE
 .DELETE_ON_ERROR:
@@ -428,8 +429,20 @@ own-checks-1g6:
 # block; release 1.2's are the -eco targets and release 1.1's the -fae ones
 handoff check-handoff: %: %-1g6
 
-handoff-1g6 check-handoff-1g6: %-1g6:
-	$(G16_MAKE) $*-views
+handoff-1g6:
+	$(G16_MAKE) handoff-views
+
+check-handoff-1g6:
+	$(G16_MAKE) check-handoff-views
+	$(MAKE) --no-print-directory check-lef-pins
+
+# The drop-in's abstract against release 1.2's: size and every pin's layer,
+# shape, direction and use
+check-lef-pins:
+	$(G16_MAKE) $(G16_BUILD)/handoff/$(TOP).lef
+	$(ECO_MAKE) $(ECO_BUILD)/handoff/$(TOP).lef
+	python3 scripts/compare_lef_pins.py --lef $(G16_BUILD)/handoff/$(TOP).lef \
+	    --reference $(ECO_BUILD)/handoff/$(TOP).lef
 
 handoff-fae check-handoff-fae: %-fae:
 	$(MAKE) --no-print-directory $*-views

@@ -6,7 +6,7 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_FLAGS  ?=
 CI_OUT         ?= $(BUILD)/ci
 
-.PHONY: function ci-function ci-early ci-layout ci signoff own-checks formal \
+.PHONY: function ci-function ci-early ci-layout ci ci-1g6 signoff own-checks formal \
         check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim
 
 # -----------------------------------------------------------------------------
@@ -162,14 +162,25 @@ ci-layout: $(BUILD)/route/$(TOP).def
 
 # The ECO of release 1.2 follows on the layout that CI builds: its layout
 # to the final stage with the eco stage's flow check, its equivalence with
-# release 1.1 at test_mode 0, and the bypass testbench with its mutants
+# release 1.1 at test_mode 0, and the bypass testbench with its mutants.
+# The 1.6 GHz grade follows: the locked testbench on its RTL, and its
+# layout to placement with the frozen check against release 1.2's final
+# layout, which proves the drop-in boundary.
 ci: function route
 	$(MAKE) --no-print-directory check-flow check-floorplan CHECK_DEF=$(BUILD)/route/$(TOP).def
 	$(MAKE) --no-print-directory check-scan ci-layout equiv ci-early
 	$(MAKE) --no-print-directory eco-final
 	$(ECO_MAKE) FLOW_STAGE=eco check-flow
 	$(MAKE) --no-print-directory equiv-eco check-bypass bypass-mutants
-	@echo "ci: 12 passed, 0 failed"
+	$(MAKE) --no-print-directory ci-1g6
+	@echo "ci: 14 passed, 0 failed"
+
+ci-1g6:
+	$(MAKE) --no-print-directory g16-rtl
+	signoff run signoff/fae_1g6.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/function-1g6
+	$(MAKE) --no-print-directory g16 G16_STAGE=place
+	signoff run signoff/fae_1g6.toml -j $(THREADS) --only frozen --out $(CI_OUT)/frozen-1g6 \
+	    -D build=$(G16_BUILD) -D stage=place -D start=$(ECO_BUILD)
 
 # -----------------------------------------------------------------------------
 # Sign-off: every level from a clean checkout to GDS, then the own checks
