@@ -9,7 +9,9 @@ import os
 import re
 import sys
 
-SHIFT_CYCLES = 590
+# Shift cycles of a load or unload: the longest chain's flops, read from the
+# capture model's map before any cycle is counted
+SHIFT_CYCLES = None
 PERIOD_NS = 10
 CLOCKS = ("core_clk", "apb_clk", "tck")
 
@@ -174,11 +176,23 @@ def grade_result(path):
     return tuple(int(group) for group in match.groups())
 
 
+def set_shift_cycles(model):
+    global SHIFT_CYCLES
+    lengths = [len(chain["flops"]) for chain in model["chains"]]
+    if not lengths or min(lengths) == 0:
+        fail("the capture model's map holds no scan chain")
+    SHIFT_CYCLES = max(lengths)
+
+
 def tester_cycles(patterns):
+    if SHIFT_CYCLES is None:
+        fail("tester cycles counted before the chain lengths were read")
     return 1 + (SHIFT_CYCLES + 1) * 2 + patterns * (SHIFT_CYCLES + 2)
 
 
 def report(options):
+    with open(os.path.join(options.atpg, "fae_atpg_map.json")) as source:
+        set_shift_cycles(json.load(source))
     rows = {}
     for name in ("full", "tap_observed", "connected", "clocks_free", "macros_free", "capture"):
         rows[name] = fault_count(f"{options.atpg}/count_{name}.log")[0]
@@ -319,6 +333,7 @@ def chain_maps(model):
 def stil(options):
     with open(options.map) as source:
         model = json.load(source)
+    set_shift_cycles(model)
     sets = [("capture", "PPP", options.patterns, options.expected, model["observed_states"])]
     for single in options.single:
         port, pattern_path, expected_path = single.split(",")

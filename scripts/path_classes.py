@@ -248,6 +248,35 @@ for mode in modes:
             out.append("")
 
 # -----------------------------------------------------------------------------
+# Macro input pins
+# -----------------------------------------------------------------------------
+# The worst setup and hold of the paths that end on an SRAM's data, address
+# or enable pin, whose hold margin bounds any skew given to the macro clocks
+def macro_pin(path):
+    return "u_macro/" in path[4] and not path[4].endswith("/clk")
+
+
+pin_rows = []
+for name, session in sessions.items():
+    mode, corner = name.split(".")
+    for side, check in (("max", "setup"), ("min", "hold")):
+        if side == "max" and corner != "SS":
+            continue
+        chosen = [path for path in session["paths"] if path[0] == side and macro_pin(path)]
+        if not chosen:
+            judge(False, f"{name} {check}: no path ends on a macro input pin")
+            continue
+        worst = min(chosen, key=lambda path: path[2])
+        pin_rows.append([mode, corner, check, str(len(chosen)), f"{worst[2]:+.1f}", short(worst[4])])
+if pin_rows:
+    title = "Macro input pins"
+    out += [title, "-" * len(title), "",
+            f"The worst setup and hold slack of the paths that end on the SRAM input pins, {arguments.layout}, "
+            "is listed below by mode and corner.", ""]
+    out += table(["Mode", "Corner", "Check", "Pins", "Worst (ps)", "Pin"], pin_rows)
+    out.append("")
+
+# -----------------------------------------------------------------------------
 # SRAM derate estimate
 # -----------------------------------------------------------------------------
 percent = arguments.sram_percent
