@@ -16,6 +16,13 @@ test. The 20 SRAM macros are tested by a March C- BIST at core speed, started
 and read back over the 1149.1 TAP or over APB (block specification "FAE:
 Four-Site NAND Compare and Fail-Analysis Engine", Section 9).
 
+Release 1.3 is the 1.6 GHz speed grade of release 1.2 (``core_clk`` at
+0.625 ns). It has release 1.2's function, outline and pins in a new layout,
+and these notes give its figures from the run 11 build, whose netlist and
+layout are those of run 10h. The figures of release 1.2 (run 09 build, the
+ECO'd netlist) and, where the notes gave them before, of release 1.1 (run 07
+layout, run 08 build) are kept beside them.
+
 The test ports are listed below (FAE Interface Specification, Section 2).
 
 =========== ===== ===== =====================================================
@@ -33,19 +40,24 @@ tap_rst_n   in    1     TAP reset (TRST), active low, asynchronous
 =========== ===== ===== =====================================================
 
 The test modes are set by ``test_mode`` and ``scan_en`` as listed below
-(block specification, Section 2). Each was signed off on the run 07 layout at
-the slow and fast corners, and the setup slack is that of the run 07
-sign-off.
+(block specification, Section 2). Each was signed off at the slow and fast
+corners. The setup slack at SS is taken from the run 07 sign-off for release
+1.1, the run 09 sign-off for release 1.2 and the run 10h sign-off for
+release 1.3.
 
-========= ========= ======= ================================= ===================
-Mode      test_mode scan_en Clocks                            Setup slack at SS
-========= ========= ======= ================================= ===================
-shift     1         1       every clock port at 10 ns         +1,579 ps
-capture   1         0       functional periods                +24.7 ps
-mbist     0         0       functional periods                +24.7 ps
-========= ========= ======= ================================= ===================
+========= ========= ======= ========================== ========== ========== ==========
+Mode      test_mode scan_en Clocks                     Setup 1.1  Setup 1.2  Setup 1.3
+                                                       (ps)       (ps)       (ps)
+========= ========= ======= ========================== ========== ========== ==========
+shift     1         1       every clock port at 10 ns  +1,579     +1,574.6   +1,749.4
+capture   1         0       functional periods         +24.7      +14.4      +21.5
+mbist     0         0       functional periods         +24.7      +20.7      +21.5
+========= ========= ======= ========================== ========== ========== ==========
 
-Hold slack is +5.9 ps at FF in every mode (run 07 sign-off).
+In releases 1.1 and 1.2 the hold slack is +5.9 ps at FF in every mode (run 07
+and run 09 sign-off). In release 1.3 it is +12.6 ps at SS, +11.1 ps at TT and
++6.3 ps at FF in every mode, and the func mode's setup slack is +21.5 ps as
+well (run 10h sign-off).
 
 2 Scan
 ======
@@ -57,7 +69,22 @@ The chains were stitched in placement order and balanced within one flop.
 Each is traced in the final layout from its ``scan_in`` port through the SI
 pins to its ``scan_out`` port by ``make handoff``, which writes the chain
 table of the hand-off views with every flop and lockup latch in chain order.
-The chains of the run 07 layout are summarized below.
+The chains of release 1.3 (run 11 build) are summarized below.
+
+=============== ====== ================================= ========= ===========
+Chains          Flops  Segments (clock, edge, flops)     Lockups   Polarity
+=============== ====== ================================= ========= ===========
+0 to 3          607    core_clk rise 607                 none      inverted
+4 to 13         606    core_clk rise 606                 none      true
+14              606    core_clk rise 69,                 3         true
+                       apb_clk rise 96, tck rise 371,
+                       core_clk rise 70
+15 to 31        606    core_clk rise 606                 none      true
+=============== ====== ================================= ========= ===========
+
+The chains hold 19,396 scan flops, which is every scan flop of the layout.
+Releases 1.1 and 1.2 share the run 07 layout's chains, which are listed
+below for comparison. The ECO of release 1.2 left them unchanged.
 
 =============== ====== ================================= ========= ===========
 Chains          Flops  Segments (clock, edge, flops)     Lockups   Polarity
@@ -69,26 +96,34 @@ Chains          Flops  Segments (clock, edge, flops)     Lockups   Polarity
 18 to 31        589    core_clk rise 589                 none      inverted
 =============== ====== ================================= ========= ===========
 
-The chains hold 18,866 scan flops, which is every scan flop of the layout.
-Chain 14 changes clock twice and carries a lockup latch at each change, as
-listed below.
+Those chains hold 18,866 scan flops. In release 1.2 chain 14 ends on its
+``tck`` flops, and the path from the last TAP flop to ``scan_out[14]`` is a
+crossing bounded by one ``core_clk`` period. At 0.625 ns it missed that
+bound by 47.5 ps in the first layout of the speed grade (run 10a). In
+release 1.3 a chain that holds flops of other clocks therefore carries them
+between two groups of its ``core_clk`` flops, so every chain starts and ends
+on a ``core_clk`` flop. Chain 14 changes clock three times and carries a
+lockup latch at each change, as listed below (run 11 build).
 
 ================ ============ ========================== =========== =============
 Latch            After flop   Between                    Clock       Transparent
 ================ ============ ========================== =========== =============
-scan_lockup_14_0 123          core_clk and apb_clk       core_clk    while low
-scan_lockup_14_1 219          apb_clk and tck            apb_clk     while low
+scan_lockup_14_0 69           core_clk and apb_clk       core_clk    while low
+scan_lockup_14_1 165          apb_clk and tck            apb_clk     while low
+scan_lockup_14_2 536          tck and core_clk           tck         while low
 ================ ============ ========================== =========== =============
 
-Each latch is clocked by the launching segment's clock and is closed while
-that clock is high, so it holds the bit for half a period after the launching
-edge. The hop into the next segment then does not depend on the skew between
-the two clock trees.
+In release 1.2 the two latches followed flops 123 (``core_clk`` to
+``apb_clk``) and 219 (``apb_clk`` to ``tck``). Each latch is clocked by the
+launching segment's clock and is closed while that clock is high, so it
+holds the bit for half a period after the launching edge. The hop into the
+next segment then does not depend on the skew between the two clock trees.
 
 The kit's scan flop (SDFH) has only a QN output, and each flop's QN drives the
-next SI. A bit is therefore inverted once for every flop that it passes. On
-the 590-flop chains it leaves ``scan_out`` with the polarity that it entered
-at ``scan_in``, and on the 589-flop chains it leaves inverted. A test pattern
+next SI. A bit is therefore inverted once for every flop that it passes. A
+chain of even length (606 flops in release 1.3, 590 in release 1.2) returns
+the bit at ``scan_out`` with the polarity that it entered at ``scan_in``, and
+a chain of odd length (607 and 589 flops) returns it inverted. A test pattern
 tool must take the inversion of each flop into account when it maps a
 load value to a flop.
 
@@ -105,8 +140,8 @@ chain 14 were timed that way. The clock gates take their test enable from
 The chains shift on the rising edge. The shift mode's constraints, with which
 it was signed off, let ``scan_in`` and the resets arrive up to 3 ns after the
 rising edge of the tester clock and require ``scan_out`` 3 ns before the next
-rising edge. A full load takes 590 shift cycles (5.9 us at 100 MHz), and each
-unload overlaps the next load.
+rising edge. A full load takes 607 shift cycles in release 1.3 (6.07 us at
+100 MHz) and 590 in release 1.2, and each unload overlaps the next load.
 
 ``tap_tdo`` is not strobed during shift. The TAP is held in Test-Logic-Reset
 while ``test_mode`` is 1, so ``tap_tdo`` stays 0 and ``tap_tms`` and
@@ -122,7 +157,8 @@ and are controlled by the pattern (block specification, Section 3). The
 resets enter through the functional D inputs, which ``scan_en`` deselects, so
 a reset does not disturb a shift. The pattern simulation shows it: the
 inputs keep each capture's values through the next load, and ``core_rst_n``
-is low in 18% and ``apb_rst_n`` in 87% of the patterns (Section 2.6.6).
+is low in 18% and ``apb_rst_n`` in 87% of the patterns of the release 1.2
+set (Section 2.6.6).
 
 In capture, ``core_rst_n`` and ``apb_rst_n`` act as ordinary inputs of the
 registers that they reset. They are timed as asynchronous inputs in this
@@ -134,8 +170,10 @@ is 1.
 -----------
 
 In capture ``test_mode`` is 1 and ``scan_en`` is 0. The capture mode was
-signed off at the functional periods (core_clk 666 ps, apb_clk 5 ns,
-tck 20 ns), so at-speed capture pulses may be one functional period apart.
+signed off at the functional periods (core_clk 625 ps in release 1.3 and
+666 ps in release 1.2, apb_clk 5 ns, tck 20 ns), so at-speed capture pulses
+may be one functional period apart. In release 1.3 capture closes at
+0.625 ns without a timing exception (run 10h sign-off).
 ``scan_en`` is held at 0 in this mode's timing and is not timed at speed, so
 it must settle before the first capture pulse, which makes at-speed patterns
 launch-off-capture.
@@ -156,15 +194,18 @@ data in test mode, and the macros' inputs are observed at those registers.
 The scan shift simulation runs the final netlist at zero delay with
 ``test_mode`` and ``scan_en`` at 1, one 100 MHz tester clock on all three
 clock ports and the resets held high. It shifts random data into every chain
-for 654 cycles (the longest chain and 64 more) and checks that every bit
+for the longest chain's length and 64 more cycles and checks that every bit
 leaves each chain after exactly its length, with the chain's polarity. On the
-run 07 layout's netlist all 32 chains pass, and again on the ECO'd netlist
-of release 1.2 (run 09):
+final netlist of release 1.3 (run 11 build) all 32 chains pass in 671
+cycles:
 
 ::
 
-    scan_shift: 654 cycles, 589 to 590 flops a chain
+    scan_shift: 671 cycles, 606 to 607 flops a chain
     scan_shift: 32 passed, 0 failed
+
+All 32 chains passed in 654 cycles on the run 07 layout's netlist and again
+on the ECO'd netlist of release 1.2 (run 09).
 
 2.6 Stuck-At Patterns
 ---------------------
@@ -190,28 +231,30 @@ Time in period   Event
 
 ``test_mode`` is 1 throughout. A pattern is one ``load_unload`` and one
 capture. The ``load_unload`` procedure holds ``scan_en`` at 1 for one period
-without a clock pulse and then shifts 590 times with all three clocks. The
-589-flop chains take one pad bit first. The unload of each pattern's capture
-overlaps the next pattern's load. The load and unload strings are the values
-at ``scan_in`` and ``scan_out`` in shift order, so the inversion of each
-flop's QN is already taken into account.
+without a clock pulse and then shifts with all three clocks as many times as
+the longest chain has flops (607 in release 1.3, 590 in release 1.2). The
+shorter chains (606 and 589 flops) take one pad bit first. The unload of each
+pattern's capture overlaps the next pattern's load. The load and unload
+strings are the values at ``scan_in`` and ``scan_out`` in shift order, so the
+inversion of each flop's QN is already taken into account.
 
 A capture procedure sets ``scan_en`` to 0, forces every input other than the
 clocks, ``test_mode`` and ``scan_en`` to the pattern's values, strobes every
 output and pulses its clocks once. The forced values stay on the inputs
 through the next load. The four capture procedures are listed below with
-their patterns in the release 1.2 set. The single-clock patterns follow the
-others in the file (Section 2.6.3).
+their patterns in the release 1.2 set (run 09 build) and the release 1.3 set
+(run 11 build). The single-clock patterns follow the others in the file
+(Section 2.6.3).
 
-==================== ============================= ==========
-Procedure            Clocks pulsed                 Patterns
-==================== ============================= ==========
-``capture``          ``core_clk``, ``apb_clk``,    12,631
+==================== ============================= ============ ============
+Procedure            Clocks pulsed                 Release 1.2  Release 1.3
+==================== ============================= ============ ============
+``capture``          ``core_clk``, ``apb_clk``,    12,631       15,486
                      ``tck``
-``capture_core_clk`` ``core_clk``                  18
-``capture_apb_clk``  ``apb_clk``                   23
-``capture_tck``      ``tck``                       2
-==================== ============================= ==========
+``capture_core_clk`` ``core_clk``                  18           17
+``capture_apb_clk``  ``apb_clk``                   23           32
+``capture_tck``      ``tck``                       2            2
+==================== ============================= ============ ============
 
 A clock that a capture does not pulse stays low, so its flops keep their
 loaded values, and the unload compares those values as well.
@@ -245,8 +288,8 @@ with the rules listed below.
   folded into the gates. The TAP's state, instruction and update registers
   are held in reset by ``test_mode``, so their outputs are constants. The
   reset bypass thus gives ``core_rst_n`` and ``apb_rst_n`` to the registers
-  as ordinary inputs. In release 1.2 the same folding selects the bypass
-  word at every read-data register of the SRAM wrappers (block
+  as ordinary inputs. From release 1.2 on the same folding selects the
+  bypass word at every read-data register of the SRAM wrappers (block
   specification, Section 6.1).
 * A flop behind a clock gate captures its D pin when the gate's enable is 1
   and keeps its state otherwise. The gates' test enable is ``scan_en``.
@@ -262,18 +305,20 @@ ordinary cells of the kit (AO32 multiplexers in front of the read-data
 registers, copies of the wrappers' input multiplexers in OA332 and OA331
 cells, XOR2 and XNOR2 gates and tap buffers), and with ``test_mode`` folded
 to 1 the macros' read data reaches no observed pin, so it is left unobserved
-instead of masking the read-data registers. The scan flops are observed as
-listed below.
+instead of masking the read-data registers. Release 1.3 carries the same
+bypass in the wrappers' RTL, which synthesis maps to ordinary cells of the
+kit, and its netlist needed no change to the rules either. The scan flops
+are observed as listed below (run 08, run 09 and run 11 builds).
 
-======================================== ============ ============
-Scan flops                               Release 1.1  Release 1.2
-======================================== ============ ============
-observed in a capture of all clocks      17,724       18,776
-masked by the macros' read data          1,052        0
-masked across clocks                     90           90
-observed by a single-clock capture       0            90
-all scan flops                           18,866       18,866
-======================================== ============ ============
+======================================== ============ ============ ============
+Scan flops                               Release 1.1  Release 1.2  Release 1.3
+======================================== ============ ============ ============
+observed in a capture of all clocks      17,724       18,776       19,306
+masked by the macros' read data          1,052        0            0
+masked across clocks                     90           90           90
+observed by a single-clock capture       0            90           90
+all scan flops                           18,866       18,866       19,396
+======================================== ============ ============ ============
 
 All 330 outputs are observed. The network is split into 32 partitions, one
 per chain (the outputs go with chain 0), each the fan-in cone of its
@@ -320,7 +365,9 @@ set on a capture network that also observes the 90 flops, detected 288,971
 faults against 288,107 for the capture set alone. They recover exactly the
 864 faults that release 1.1 lists as masked across clocks, for 0.4% more
 patterns (0.25 ms of tester time), so release 1.2 carries them. On the
-release 1.2 netlist the same 43 patterns recover 864 faults again.
+release 1.2 netlist the same 43 patterns recover 864 faults again. On the
+release 1.3 netlist the 51 single-clock patterns (17 of ``core_clk``, 32 of
+``apb_clk`` and 2 of ``tck``) recover 839 faults (run 11 build).
 
 2.6.4 Coverage
 ~~~~~~~~~~~~~~
@@ -330,26 +377,27 @@ and outputs of every gate of the whole network, before any constant is
 folded or any logic left out. It holds every cell pin of the final netlist
 outside the clock trees, the D and QN pins of every scan flop and the enable
 of every clock gate, with the inner nodes of the AO, OA and full-adder cells.
-The faults of release 1.1 (run 08 build) and release 1.2 (run 09 build, the
-ECO'd final netlist) are listed below by class.
+The faults of release 1.1 (run 08 build), release 1.2 (run 09 build, the
+ECO'd final netlist) and release 1.3 (run 11 build) are listed below by
+class.
 
-====================================== ================== ==================
-Class                                  Release 1.1        Release 1.2
-====================================== ================== ==================
-Detected by the capture patterns       288,107 (84.71%)   302,345 (85.12%)
-Detected by the single-clock patterns  none               864 (0.24%)
-Detected by the chain test (scan path) 7,358 (2.16%)      7,384 (2.08%)
-Blocked by the macros                  13,948 (4.10%)     6,357 (1.79%)
-Masked across clocks                   864 (0.25%)        0
-Redundant                              24,220 (7.12%)     24,935 (7.02%)
-Held by test mode                      5,475 (1.61%)      13,154 (3.70%)
-Not observed by scan (TAP registers)   155 (0.05%)        155 (0.04%)
-Aborted                                0                  0
-Not run                                0                  0
-All faults                             340,127            355,194
-Fault coverage                         86.87%             87.44%
-Test coverage                          95.18%             97.95%
-====================================== ================== ==================
+====================================== ================== ================== ==================
+Class                                  Release 1.1        Release 1.2        Release 1.3
+====================================== ================== ================== ==================
+Detected by the capture patterns       288,107 (84.71%)   302,345 (85.12%)   291,582 (85.56%)
+Detected by the single-clock patterns  none               864 (0.24%)        839 (0.25%)
+Detected by the chain test (scan path) 7,358 (2.16%)      7,384 (2.08%)      6,786 (1.99%)
+Blocked by the macros                  13,948 (4.10%)     6,357 (1.79%)      4,988 (1.46%)
+Masked across clocks                   864 (0.25%)        0                  0
+Redundant                              24,220 (7.12%)     24,935 (7.02%)     23,251 (6.82%)
+Held by test mode                      5,475 (1.61%)      13,154 (3.70%)     13,191 (3.87%)
+Not observed by scan (TAP registers)   155 (0.05%)        155 (0.04%)        148 (0.04%)
+Aborted                                0                  0                  0
+Not run                                0                  0                  0
+All faults                             340,127            355,194            340,785
+Fault coverage                         86.87%             87.44%             87.80%
+Test coverage                          95.18%             97.95%             98.31%
+====================================== ================== ================== ==================
 
 The classes are counted as follows.
 
@@ -381,20 +429,21 @@ counted as detected:
 * fault coverage = detected / all faults
 * test coverage = detected / (all faults - redundant - held by test mode)
 
-With the bypass the class blocked by the macros shrinks from 13,948 to 6,357
-faults. The class held by test mode grows by 7,679 faults, because the macro
-side of the bypass multiplexers in front of the 1,052 read-data registers and
-the ``test_mode`` tree that selects the bypass are constant with
-``test_mode`` at 1. MBIST reads through that side with ``test_mode`` at 0.
+With the bypass the class blocked by the macros shrinks from 13,948 faults in
+release 1.1 to 6,357 in release 1.2 and 4,988 in release 1.3. The class held
+by test mode grows by 7,679 faults in release 1.2, because the macro side of
+the bypass multiplexers in front of the 1,052 read-data registers and the
+``test_mode`` tree that selects the bypass are constant with ``test_mode``
+at 1. MBIST reads through that side with ``test_mode`` at 0.
 
 Most redundant faults lie on cell inputs that share a net with another input
 of the same cell. Synthesis left 10,313 cells with two pins on one net
 (5,362 AO32, 2,416 OA332 and 1,341 OA331 among them), and a stuck-at at the
 non-controlling value on one of the two changes nothing. The bypass
-multiplexers of release 1.2 are such AO32 cells. The tool's equivalence check
-confirmed this on a sample of release 1.1: of 80 output faults and 90 input
-faults drawn at random from the widest network, the four redundant ones were
-inputs of AND and OR groups inside such AO and OA cells.
+multiplexers of releases 1.2 and 1.3 are such AO32 cells. The tool's
+equivalence check confirmed this on a sample of release 1.1: of 80 output
+faults and 90 input faults drawn at random from the widest network, the four
+redundant ones were inputs of AND and OR groups inside such AO and OA cells.
 
 The scan path class holds the faults of the scan-enable tree and of the
 buffers between chain flops. The chain test detects all of them but the
@@ -405,31 +454,42 @@ pattern simulation shows it for one net of the tree (Section 2.6.6). The
 flops' own SI and SE pins are not in the list, since the tool's network
 models a flop by its D and QN pins.
 
-The test coverage of release 1.2 is 97.95%, short of the 98% that a chip
-team expects by 0.05 points (170 faults). The macros limit it: 6,357
-detectable faults are observed only at the macros' input pins. They lie in
-the 2,482 cells between the points where the ECO takes the bypass word and
-the macro pins, listed below by kind. The bypass word is taken at the outputs
-of the wrappers' input multiplexers, while the macro pins are reached
-through the hold buffers and rebuffering that layout placed in release 1.1.
-A stuck-at on these cells changes what the macro sees, so MBIST's March test
-exercises them, but no simulation has shown that, and they are not counted
-as detected.
+The test coverage of release 1.3 is 98.31%, above the 98% that a chip team
+expects. Release 1.2 fell short of it by 0.05 points (170 faults). In both
+releases the macros limit it, since the faults blocked by the macros (4,988 in
+release 1.3 and 6,357 in release 1.2) are observed only at the macros' input
+pins. They lie in the cells between the points where the bypass word is
+taken and the macro pins. These cells are listed below by kind, counted on
+each release's final netlist as the cells whose whole fanout ends at macro
+input pins.
 
-========================== ====== =========================================
-Cells after the bypass     Count  Macro pins that they drive
-========================== ====== =========================================
-hold buffers (HB1 to HB4)  1,951  write data 1,566, address 342, write
-                                  enable 26, chip enable 19, on all 20
-                                  macros
-buffers and inverters      391    write data 211, address 167, write enable
-                                  8, chip enable 6
-logic cells (AO and OA)    140    address 135, write enable 6, chip enable 1
-========================== ====== =========================================
+========================== ======== ======== ==================================
+Cells after the bypass     1.2      1.3      Macro pins driven in release 1.2
+========================== ======== ======== ==================================
+hold buffers (HB1 to HB4)  1,951    1,390    write data 1,566, address 342,
+                                             write enable 26, chip enable 19,
+                                             on all 20 macros
+buffers and inverters      391      417      write data 211, address 167,
+                                             write enable 8, chip enable 6
+logic cells                140      17       address 135, write enable 6,
+                                             chip enable 1
+all                        2,482    1,824
+========================== ======== ======== ==================================
+
+The ECO of release 1.2 takes the bypass word at the outputs of the wrappers'
+input multiplexers, while the macro pins are reached through the hold
+buffers, rebuffering and AO and OA logic that layout placed in release 1.1.
+In release 1.3 the bypass taps are in the wrappers' RTL, and the layout was
+built anew rather than by ECO, so its hold buffers and rebuffering were
+placed with the taps already in the netlist, and fewer cells stand between
+the taps and the macro pins. A stuck-at on these cells changes what the
+macro sees, so MBIST's March test exercises them, but no simulation has
+shown that, and they are not counted as detected.
 
 Taking the bypass word at the macro pins themselves would observe these
-cells and lift the test coverage to about 99.9%. This is an estimate, since
-the bypass word folds the address and enables into the write data bits.
+cells and lift the test coverage of either release to about 99.9%. This is
+an estimate, since the bypass word folds the address and enables into the
+write data bits.
 
 2.6.5 Pattern Count and Tester Time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,8 +517,9 @@ on that fault, and the coverage takes it as detected, since the grading
 found a pattern for it.
 
 The pattern counts and tester times are listed below at 100 MHz shift. Each
-pattern takes 592 tester cycles (590 shifts, one period with ``scan_en`` set
-and the capture), and the chain test and the last unload add about 1,180.
+pattern takes 609 tester cycles in release 1.3 (607 shifts, one period with
+``scan_en`` set and the capture) and 592 in release 1.2 (590 shifts). The
+chain test and the last unload add about 1,220 and 1,180 cycles.
 
 ================================= ========== ================ ===========
 Set                               Patterns   Tester cycles    Time
@@ -466,21 +527,27 @@ Set                               Patterns   Tester cycles    Time
 release 1.1                       25,816     15,284,255       152.8 ms
 release 1.2 before merging        26,105     15,455,343       154.6 ms
 release 1.2 after merging         12,674     7,504,191        75.0 ms
+release 1.3 before merging        28,369     17,277,938       172.8 ms
+release 1.3 after merging         15,537     9,463,250        94.6 ms
 ================================= ========== ================ ===========
 
-The release 1.2 set is 12,631 merged capture patterns and the 43
-single-clock patterns, which are not merged, since they pulse other clocks.
-MBIST takes 22,590 core cycles (15.1 us), so scan test still dominates the
-block's test time. ``make atpg`` took 40 minutes on the run 09 build with six
-ATPG runs and three gradings at a time. A grading of a merged set on the
+The release 1.3 set is 15,486 merged capture patterns and 51 single-clock
+patterns (run 11 build), and the release 1.2 set 12,631 and 43 (run 09
+build). The single-clock patterns are not merged, since they pulse other
+clocks. MBIST takes 22,588 core cycles in release 1.3 (14.1 us at 1.6 GHz)
+and 22,590 in release 1.2 (15.1 us at 1.5 GHz), so scan test still dominates
+the block's test time. ``make atpg`` took 40 minutes on the run 09 build and
+53 minutes on the run 10h build, whose netlist the run 11 build shares, with
+six ATPG runs and three gradings at a time. A grading of a merged set on the
 whole network takes about 5 minutes and 4.5 GB.
 
-Merging stops where partitions read common inputs. Nineteen partitions (0 to
-5, 10 to 15, 18 to 21 and 27 to 29) share between 20 and 539 inputs pairwise
-(121 in the median pair), and their patterns clash on those inputs in 99% or
-more of the pairs compared (the first 60 patterns of each). Those
-partitions hold 12,449 patterns, a count that no merge of these patterns can
-go below, and the merged set has 12,631. A shorter set needs patterns that
+Merging stops where partitions read common inputs. In release 1.2 nineteen
+partitions (0 to 5, 10 to 15, 18 to 21 and 27 to 29) share between 20 and
+539 inputs pairwise (121 in the median pair), and their patterns clash on
+those inputs in 99% or more of the pairs compared (the first 60 patterns of
+each). Those partitions hold 12,449 patterns, a count that no merge of these
+patterns can go below, and the merged set has 12,631. The partitions of
+release 1.3 were not analysed in this way. A shorter set needs patterns that
 leave the inputs that a fault does not need open, which the tool does not
 write, or a generator that packs several faults into one pattern. The tool
 reports a grading as totals only, so patterns cannot be dropped one by one by
@@ -503,19 +570,42 @@ the next one selected, since a load does not depend on the chains' earlier
 content. The inputs keep their capture values through the next load, so many
 shifts run with a reset asserted and with the TAP pins at pattern values.
 
-The whole set takes 12 minutes, so ``make own-checks`` simulates 2,000
-patterns spread evenly over it (every 6th or 7th, seven single-clock patterns
-among them). The runs on the run 09 build are listed below.
+The whole set of release 1.2 takes 12 minutes, so the own checks simulate
+2,000 patterns spread evenly over the set (``make own-checks`` for release
+1.2, ``make own-checks-1g6`` for release 1.3). In the release 1.3 set that is
+every 7th or 8th pattern, with seven single-clock patterns among them. The
+runs are listed below. The release 1.3 runs are on the run 11 build, and the
+release 1.2 runs on the run 09 build.
 
-========================================= ============ ================= ==========
-Run                                       Patterns     Bits compared     Mismatches
-========================================= ============ ================= ==========
-every pattern (once, 677 s)               12,674       242,172,180       0
-own checks, spread selection (100 s)      2,000        38,231,496        0
-========================================= ============ ================= ==========
+========================================= ======= ============ ================= ==========
+Run                                       Release Patterns     Bits compared     Mismatches
+========================================= ======= ============ ================= ==========
+every pattern (once, 677 s)               1.2     12,674       242,172,180       0
+own checks, spread selection (100 s)      1.2     2,000        38,231,496        0
+own checks, spread selection (120 s)      1.3     2,000        39,292,026        0
+========================================= ======= ============ ================= ==========
+
+The whole set of release 1.3 was not simulated for these notes. Its run had
+not reported a result when they were written.
 
 The comparison was seen to fail on three bad inputs, all on the spread
-selection, as listed below.
+selection. The release 1.3 runs are listed below (run 11 build).
+
+================================ ============ ======== =================================
+Bad input                        Mismatches   Time     Check
+================================ ============ ======== =================================
+net ``_072468_`` held at 0       18           103 s    the same 18 bits that the tool's
+                                                       simulation predicts, in 18
+                                                       patterns
+expected bit 300 of chain 14 in  1            121 s    that bit and no other
+the unload of pattern 7,772
+turned from H to L
+net ``scan_en_0_0`` held at 1    63,474       134 s    at the 32 unload bits of the
+                                                       flops behind the net, so in at
+                                                       least 1,984 of the 2,000 patterns
+================================ ============ ======== =================================
+
+The same checks on the release 1.2 set (run 09 build) are listed below.
 
 ================================ ============ =================================
 Bad input                        Mismatches   Check
@@ -528,16 +618,34 @@ turned from H to L
 net ``scan_en_0_0`` held at 1    61,564       in 1,996 of the 2,000 patterns
 ================================ ============ =================================
 
-Net ``eco_bypass_net245`` is the XNOR2 output that forms bit 5 of the bypass
-word in lane 0's fail-log wrapper. ``make pattern-sim-fault-check`` simulates
-the capture network with that net stuck in the tool, on the same selection,
-and compares the two lists of mismatches bit for bit. Net ``scan_en_0_0`` is
-driven by ``scan_en_buffer_0_0`` of the scan-enable tree and reaches the SE
-pins of 32 scan flops of chain 31, the most of any net of the tree (``make
-pattern-sim-scan-enable`` picks it from the netlist). Held at 1, it makes
+The forced net is a gate output inside the bypass word, which reaches a
+read-data register's D pin through the test-mode multiplexer. In release 1.2
+net ``eco_bypass_net245`` is the XNOR2 output that forms bit 5 of the bypass
+word in lane 0's fail-log wrapper. In release 1.3 the same bit is formed by
+the XOR2 cell ``_124935_`` (write data bit 5 with address bit 3), whose
+output ``_072468_`` enters the AO32 multiplexer in front of
+``g_lane[0].u_lane.u_fail_log.u_sram.rdata[5]``. That register is flop 53 of
+chain 9, and every mismatch of the forced run lies at its unload bit (bit
+553). The value 0 is the one forced in release 1.2, and 18 of the selected
+patterns detect it, each by a 1 expected at that bit.
+``make pattern-sim-fault-check`` simulates the capture network with the net
+stuck in the tool, on the same selection, and compares the two lists of
+mismatches bit for bit. The flipped bit of release 1.3 is the unload bit of
+the TAP data register flop ``u_tap.data_shift_q[55]`` (flop 306 of chain 14,
+on ``tck``).
+
+Net ``scan_en_0_0`` is driven by ``scan_en_buffer_0_0`` of the scan-enable
+tree and reaches the SE pins of 32 scan flops of chain 31, the most of any
+net of the tree, in both releases (``make pattern-sim-scan-enable`` picks it
+from the netlist, 702 nets in the tree of release 1.3). Held at 1, it makes
 those flops shift in every capture, and every mismatch lies at one of their
 32 unload bits. This shows by simulation the stuck-at-1 detection on the
 scan-enable tree that Section 2.6.4 credits to the scan path.
+
+On the 1.6 GHz build these targets run through ``make g16 G16_STAGE=TARGET``
+(for example ``make g16 G16_STAGE=pattern-sim-scan-enable``), with the forced
+net and the flipped bit given as ``PATTERN_FORCE='_072468_=0'`` and
+``PATTERN_FLIP='7772:chain14:300'``.
 
 3 Memory BIST
 =============
@@ -573,11 +681,12 @@ Kind  Content          Instance in the lane                    Macro            
 ===== ================ ======================================= ================ ============
 
 MBIST runs in the mbist mode: ``test_mode`` and ``scan_en`` at 0 and
-``core_clk`` at 1.5 GHz. While it runs, the lanes are held, SRAM accesses and
-CLEAR writes over APB end with an error, and every other register stays
-readable (FAE Interface Specification, Sections 6.2 and 6.3). A request to
-start while MBIST is busy is ignored, and requests from APB and the TAP
-together start one run (FAE Interface Specification, Section 6.4).
+``core_clk`` at 1.6 GHz in release 1.3 (1.5 GHz in releases 1.1 and 1.2).
+While it runs, the lanes are held, SRAM accesses and CLEAR writes over APB
+end with an error, and every other register stays readable (FAE Interface
+Specification, Sections 6.2 and 6.3). A request to start while MBIST is
+busy is ignored, and requests from APB and the TAP together start one run
+(FAE Interface Specification, Section 6.4).
 
 3.2 TAP Instructions
 --------------------
@@ -659,7 +768,7 @@ start. The instruction load of step 4 already takes longer than that.
 
 Instead of polling, the tester can wait in Run-Test/Idle for 1,000 ``tck``
 periods (20 us, which covers the 30,000-cycle limit with ``core_clk`` at
-1.5 GHz) and then read once with steps 4 and 6.
+1.5 GHz or 1.6 GHz) and then read once with steps 4 and 6.
 
 3.5 Procedure over APB
 ----------------------
@@ -691,8 +800,9 @@ in march order and the lowest failing bit of that read. The results hold
 until the next start or a core reset, and the lanes arm at the next page
 start after MBIST is done (FAE Interface Specification, Section 6.3).
 
-Two results of the final-netlist simulation of the run 07 layout are listed
-below, each for one stuck-at cell loaded into the SRAM model.
+Two results of the final-netlist simulation are listed below, each for one
+stuck-at cell loaded into the SRAM model. The run 07 layout and the run 11
+build gave the same results.
 
 ======================= ================ ============== ======================================
 Fault                   Macro            MBIST_FAIL     MBIST_RESULT[m]
@@ -709,7 +819,8 @@ stuck-at 0, address     5 (lane 1        0x0000_0020    0x8025_04D2: fail, bit 3
 The march takes 10 operations per word, 20,480 cycles on the 2048-word
 macros, and the closing zero pass 2,048 more, about 22,600 core cycles in
 all against a limit of 30,000 (block specification, Section 9). The measured
-figures are listed below, all in core cycles at 1.5 GHz.
+figures are listed below in core cycles, at 1.5 GHz for the run 07 layout
+and at 1.6 GHz (``core_clk`` at 0.625 ns) for release 1.3.
 
 ========================================== ============ ===========================================
 Measurement                                Core cycles  Source
@@ -717,39 +828,50 @@ Measurement                                Core cycles  Source
 APB start to the STATUS read showing done  22,621       testbench on the RTL, ``mbist`` run (run 07
                                                         sign-off)
 APB start to the STATUS read showing done  22,590       final netlist, run 07 layout
+APB start to the STATUS read showing done  22,588       final netlist, run 11 build
 TAP Update-DR to the MBIST_STATUS capture  22,612       final netlist, run 07 layout (752 ``tck``
+showing done                                            periods, polled every 8 periods)
+TAP Update-DR to the MBIST_STATUS capture  22,779       final netlist, run 11 build (711 ``tck``
 showing done                                            periods, polled every 8 periods)
 TAP instruction load to the STATUS read    23,078       final netlist, run 07 layout (includes the
 showing done                                            16 ``tck`` periods of the start)
+TAP instruction load to the STATUS read    23,115       final netlist, run 11 build (includes the
+showing done                                            16 ``tck`` periods of the start)
 ========================================== ============ ===========================================
 
-MBIST thus takes about 15.1 us with ``core_clk`` at 1.5 GHz. The netlist
-figures are taken at the resolution of one poll (one APB read, or 8 ``tck``
-periods on the TAP).
+MBIST thus takes about 15.1 us with ``core_clk`` at 1.5 GHz and about
+14.1 us at 1.6 GHz. The netlist figures are taken at the resolution of one
+poll (one APB read, or 8 ``tck`` periods on the TAP). A start over the TAP
+adds more core cycles at 1.6 GHz, because its 16 ``tck`` periods last 512
+core cycles there against 480 at 1.5 GHz.
 
 3.8 Final-Netlist Simulation
 ----------------------------
 
-Two MBIST simulations run on the final netlist at zero delay, with the
-project's own SRAM models loaded with faults. The first starts MBIST over APB
-and then over the TAP, polls STATUS over APB and reads the results over both
-APB and the TAP. The second uses the TAP alone with the procedure of Section
-3.4. Their checks on the run 07 layout's netlist are listed below.
+A reset simulation and two MBIST simulations run on the final netlist at
+zero delay, with the project's own SRAM models loaded with faults. The reset
+simulation checks the outputs and the first register reads after a 40 ns
+reset. The first MBIST simulation starts MBIST over APB and then over the
+TAP, polls STATUS over APB and reads the results over both APB and the TAP.
+The second uses the TAP alone with the procedure of Section 3.4. In release
+1.3 they run with ``core_clk`` at 0.625 ns and pass 13 of 13, 23 of 23 and
+10 of 10 checks on the netlist of the run 11 build. Their main checks on the
+run 07 layout's netlist and on the run 11 build's netlist are listed below.
 
-=========================================================== ============ ===========
-Check                                                       Start        Outcome
-=========================================================== ============ ===========
-STATUS.ready 2,112 core cycles after a 40 ns reset          none         pass
-MBIST_CTRL write ends without an error, busy seen           APB          pass
-STATUS 0x0000_0019, MBIST_FAIL, MBIST_RESULT[13] as loaded  APB          pass
-MBIST_STATUS over the TAP matches the APB results           APB, TAP     pass
-STATUS, MBIST_FAIL and MBIST_RESULT[5] as loaded            TAP          pass
-instruction register captures 0001, MBIST_CTRL captures 0   TAP          pass
-two faulty macros (1 at address 7 bit 0, 19 at address      TAP, during  pass
+=========================================================== ============ ========== ==========
+Check                                                       Start        Run 07     Run 11
+=========================================================== ============ ========== ==========
+STATUS.ready after a 40 ns reset (core cycles)              none         2,112      2,119
+MBIST_CTRL write ends without an error, busy seen           APB          pass       pass
+STATUS 0x0000_0019, MBIST_FAIL, MBIST_RESULT[13] as loaded  APB          pass       pass
+MBIST_STATUS over the TAP matches the APB results           APB, TAP     pass       pass
+STATUS, MBIST_FAIL and MBIST_RESULT[5] as loaded            TAP          pass       pass
+instruction register captures 0001, MBIST_CTRL captures 0   TAP          pass       pass
+two faulty macros (1 at address 7 bit 0, 19 at address      TAP, during  pass       pass
 255 bit 63) read over MBIST_STATUS alone                    the clear
-second run without faults: done, not failed, results 0      TAP          pass
-control outputs known, data outputs 0 over 72,503 cycles    none         pass
-=========================================================== ============ ===========
+second run without faults: done, not failed, results 0      TAP          pass       pass
+control outputs known and data outputs 0 (cycles)           none         72,503     74,101
+=========================================================== ============ ========== ==========
 
 4 Not Simulated
 ===============
@@ -767,6 +889,9 @@ The following were not simulated on the final netlist:
   core reset. These are covered by the testbench on the RTL only.
 - BYPASS and unlisted instruction codes, which the testbench covers on the
   RTL. IDCODE and the instruction register capture were read on the netlist.
+- The whole stuck-at set of release 1.3 on the run 11 build. Its spread
+  selection of 2,000 patterns and the three bad inputs were simulated
+  (Section 2.6.6).
 - The macros themselves. The kit's SRAM views are abstracts with
   typical-only timing, so the simulations use the project's own behavioural
   models, and every SRAM timing figure is an estimate.
