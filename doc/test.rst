@@ -460,8 +460,10 @@ releases the macros limit it, since the faults blocked by the macros (4,988 in
 release 1.3 and 6,357 in release 1.2) are observed only at the macros' input
 pins. They lie in the cells between the points where the bypass word is
 taken and the macro pins. These cells are listed below by kind, counted on
-each release's final netlist as the cells whose whole fanout ends at macro
-input pins.
+each release's final netlist by ``scripts/macro_pin_cells.py`` as the cells
+whose whole fanout ends at macro input pins. Release 1.2's count by that
+script is 1,949 hold buffers, two fewer than its earlier count that the
+table keeps.
 
 ========================== ======== ======== ==================================
 Cells after the bypass     1.2      1.3      Macro pins driven in release 1.2
