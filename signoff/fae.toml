@@ -24,3 +24,13 @@ sdc_dir  = "constraints"
 synth = "$build/synth/fae.v"
 def   = "$build/$stage/fae.def"
 gds   = "$build/final/fae.gds"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings of this layout
+# -----------------------------------------------------------------------------
+# Chain 14 ends on a TAP flop in the 1.5 GHz layouts
+[[crossing]]
+scheme = "other"
+from   = ["u_tap.*"]
+to     = ["scan_out"]
+reason = "a scan output carries its chain only in shift, where every clock port takes the one tester clock"

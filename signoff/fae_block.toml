@@ -196,9 +196,3 @@ scheme = "qualified"
 from   = ["u_mbist.failed_q", "u_mbist.g_macro[*].result_fail_q", "u_mbist.g_macro[*].result_address_q", "u_mbist.g_macro[*].result_bit_q"]
 to     = ["u_tap.data_shift_q"]
 reason = "the results hold while MBIST is done and not busy, and Capture-DR takes them only when the synchronized done is 1 and busy 0"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_tap.*"]
-to     = ["scan_out"]
-reason = "a scan output carries its chain only in shift, where every clock port takes the one tester clock"

@@ -38,3 +38,13 @@ gds   = "$build/final/fae.gds"
 start  = "$start/final/fae.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 is a functional ECO on release 1.1's routed database"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings of this layout
+# -----------------------------------------------------------------------------
+# Chain 14 ends on a TAP flop in the 1.5 GHz layouts
+[[crossing]]
+scheme = "other"
+from   = ["u_tap.*"]
+to     = ["scan_out"]
+reason = "a scan output carries its chain only in shift, where every clock port takes the one tester clock"
