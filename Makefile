@@ -421,7 +421,8 @@ signoff-1g6:
 	$(MAKE) --no-print-directory own-checks-1g6
 
 own-checks-1g6:
-	$(G16_MAKE) check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim \
+	$(G16_MAKE) FLOW_STAGE=eco check-flow check-scan
+	$(G16_MAKE) check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim \
 	    formal clock-report pattern-sim
 	$(G16_MAKE) check-bypass BYPASS_RTL_DIR=$(G16_RTL)
 

@@ -16,7 +16,9 @@ and M8 and M9 carry the supply down from the bumps. Its outline is fixed and
 is given below. Release 1.2 (run 09 layout) holds 94,110 placed cells and 20
 SRAM macros at 63.1% utilization. It is release 1.1's layout (run 07, 89,537
 cells at 62.4%) with the test-mode bypass added as an ECO, so its outline,
-pins, placement and clock tree are release 1.1's (Section 10).
+pins, placement and clock tree are release 1.1's (Section 10). Release 1.3
+is the 1.6 GHz grade, a new layout in the same outline with the same pins
+(Section 11).
 
 =============== ===================================================
 Item            Value
@@ -504,3 +506,86 @@ power and drop     parallel MBIST is the heavier load, 168.6 mW at TT, with
 GDS, netlist, SPEF the ECO'd layout: 4,573 cells added, none moved, resized or
                    removed, 63.1% utilization
 ================== ===========================================================
+
+11 Release 1.3, the 1.6 GHz Grade
+=================================
+
+Release 1.3 runs core_clk at 1.6 GHz (625 ps) and drops into the 1.5 GHz
+block's slot. It keeps release 1.2's function, ports, pins with their
+order, layers and shapes, outline, port budgets in absolute time (240 ps
+west, 330 ps east, 2.0 ns APB, 8 ns TAP), apb_clk and tck, modes and cycle
+latencies. ``make check-handoff`` compares its LEF abstract with release
+1.2's, size and every pin, and the sign-off frozen check holds its ports,
+pins, pin order and outline to release 1.2's final layout. Its placement
+and clock tree are new (run 11 layout, 88,302 placed cells at 63.1%
+utilization). The chip sees the changes listed below.
+
+================== ===========================================================
+Item               Change
+================== ===========================================================
+core_clk           625 ps; the hand-off SDC of every mode times it so, and
+                   the crossing bounds and reset bounds follow the period
+clock insertion    new tree, listed below; apb_clk and tck move most
+                   (apb_clk 175.0 ps at SS against 111.3 ps, tck 151.5 ps
+                   against 208.3 ps), so the chip balances all three again
+Liberty views      new characterization at SS, TT and FF, with port arcs and
+                   clock tree arcs margined to the flat layout
+power and drop     parallel MBIST 181.45 mW at TT, 1.75% (VDD) and 1.62%
+                   (VSS) of static drop with the SRAM powers scaled to
+                   1.6 GHz; the workload 181.35 mW, 1.73% and 1.61%
+stuck-at patterns  15,537 patterns, 94.6 ms of tester time, test coverage
+                   98.31%; 32 chains of 606 to 607 flops
+function           none; every cycle at the ports is release 1.2's
+GDS, netlist, SPEF the run 11 layout
+================== ===========================================================
+
+The delays from each clock port to the register clock pins of the run 11
+layout are listed below in ps (sign-off parasitics, func mode, the same in
+every mode).
+
+========== ====== ========= ========= ========= =========
+Clock      Corner Least     Mean      Most      Skew
+========== ====== ========= ========= ========= =========
+core_clk   SS     337.0     358.7     388.4     51.4
+core_clk   TT     245.4     263.1     289.7     44.2
+core_clk   FF     192.2     207.7     233.4     41.1
+apb_clk    SS     168.2     175.0     189.2     21.0
+apb_clk    TT     119.8     125.1     135.6     15.8
+apb_clk    FF     92.3      96.7      105.0     12.7
+tck        SS     149.9     151.5     162.8     12.8
+tck        TT     110.5     112.5     116.3     5.8
+tck        FF     87.6      89.8      91.1      3.5
+========== ====== ========= ========= ========= =========
+
+core_clk reaches the macro clock pins 377.6 ps after its port at SS on
+average, 276.0 ps at TT and 217.5 ps at FF, 9.8 to 18.9 ps after its
+registers' mean. The tree is balanced and has no planned skew, and the
+SRAM input pins keep +78.4 ps of hold at SS and +15.2 ps at FF. The port
+registers of core_clk lie within 29.7 ps of the mean at the worst corner
+(sign-off of the run 11 layout).
+
+The clock tree arcs of the 1.6 GHz views carry the margins listed below
+(rise to rise, ps), taken as in Section 8.3. Every view reads each port
+check and clock insertion within 0.5 ps of the flat layout or later, in
+func mode at every corner and in shift mode at the scan ports (``make
+check-handoff``).
+
+====== ========= ========== ==========
+Corner Clock     Min (ps)   Max (ps)
+====== ========= ========== ==========
+SS     core_clk  -16.47     +19.54
+SS     apb_clk   -9.21      +8.55
+SS     tck       -7.14      +7.63
+TT     core_clk  -12.18     +14.46
+TT     apb_clk   -6.84      +5.87
+TT     tck       -5.36      +5.66
+FF     core_clk  -9.56      +11.72
+FF     apb_clk   -5.34      +4.48
+FF     tck       -4.29      +4.49
+====== ========= ========== ==========
+
+The hand-off of the 1.6 GHz block is ``make handoff`` in
+``build/fae_1g6/handoff``; release 1.2's is ``make handoff-eco`` and release
+1.1's ``make handoff-fae``. The known limits of Section 9 hold for release
+1.3 as well.
+

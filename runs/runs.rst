@@ -156,3 +156,53 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 37,803
      - ``09_eco_bypass/record.rst``
+   * - 10a
+     - d8cc3db
+     - 1.6 GHz grade: release 1.2's RTL at 0.625 ns, clock tree, worst paths by class at the tree
+     - -51.4 (flow, tree)
+     - -1,758.9
+     - +5.1 (flow)
+     - not routed
+     -
+     - 37,056
+     - ``10_speed_1g6/record.rst``
+   * - 10b to 10f
+     - 65183aa
+     - pins from release 1.2, chain order, placement guides (port registers, lane regions), RTL patch runs 10r1 to 10r3, each judged at the tree
+     - -252.4 to +3.5 (flow, tree)
+     - 
+     - 
+     - not routed
+     -
+     - 37,094 to 38,261
+     - ``10_speed_1g6/record.rst``
+   * - 10g
+     - 65183aa
+     - RTL patch, release 1.2 pins, chains ending on core_clk flops; routed at -36.5 ps at the tree, outside the 31 ps gate
+     - -11.1 (flow, extracted)
+     - -87.8
+     - +5.8 (flow)
+     - not kept
+     - 0
+     - 37,401
+     - ``10_speed_1g6/record.rst``
+   * - 10h
+     - 65183aa
+     - as 10g with setup repair at high effort and setup repair in the ECO stage; frozen, electrical and slack checks of sign-off (PASS)
+     - +21.5 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 11,854 edges, 15,962 tracks over the adjusted capacity after repair, 0 edges without a free track
+     - 0
+     - 37,777
+     - ``10_speed_1g6/record.rst``
+   * - 11
+     - 9bcfdf7
+     - 1.6 GHz layout of release 1.3 (identical to 10h), whole sign-off with --record (28 passed, crossings failed on an entry that matched nothing, then passed alone once the entry moved to the 1.5 GHz configurations), own checks, stuck-at patterns, hand-off views and checks
+     - +21.5 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - as run 10h
+     - 0
+     - 37,777
+     - ``11_release_1g6/record.rst``

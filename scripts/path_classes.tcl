@@ -379,9 +379,18 @@ proc path_details {path_end} {
         capture_latency_ps [ps [$path_end target_clk_delay]] \
         margin_ps [ps [$path_end margin]] \
         arrival_ps [ps [$path_end data_arrival_time]] required_ps [ps [$path_end data_required_time]] \
-        start_clock [get_full_name [get_property $path_end startpoint_clock]] \
-        end_clock [get_full_name [get_property $path_end endpoint_clock]] \
+        start_clock [clock_name [get_property $path_end startpoint_clock]] \
+        end_clock [clock_name [get_property $path_end endpoint_clock]] \
         path_delay [$path_end is_path_delay]]
+}
+
+# A path from an unclocked input, such as a reset port under its bound,
+# has no start clock
+proc clock_name {clock} {
+    if {$clock eq "NULL" || $clock eq ""} {
+        return none
+    }
+    return [get_full_name $clock]
 }
 
 # Clock arrival at the launching register or macro, in ps
