@@ -339,9 +339,8 @@ raised, are listed below with the test or run that covers each.
 1.7 Review of the 1.6 GHz grade
 -------------------------------
 
-The 1.6 GHz grade of the specification, Section 11, was reviewed against its
-budgets by a reviewer who had the requirements, the plan, the locked limits
-and the records of run 09. The review (FAE Architecture: Design Review
+The plan of the 1.6 GHz grade (specification, Section 11) was reviewed
+before its design work. The review (FAE Architecture: Design Review
 Findings, section Speed grade 1.6 GHz) numbers its findings S1 to S5. They
 are listed below as G1 to G5, because S1 to S5 already name the cases of the
 second review.
