@@ -177,10 +177,11 @@ the views are listed in the FAE Integration Notes, Section 11.
 
 The view-writing session at FF, which reads the constraints without the
 clock ports' driving cells, reported -0.4 ps of hold on ``scan_in[8]`` into
-a flip-tally flop. Without the driver the clock's mean arrival, from which
-the scan port's zero minimum delay counts, moves earlier by more than the
-tree does at that flop. Sign-off, which keeps the driver, reads +6.3 ps at
-FF, and the FF view passes its check against the flat layout.
+a flip-tally flop, where the capture clock arrives 30 ps after the mean
+arrival that the port's zero minimum delay counts from. Sign-off, which
+keeps the driver, reads +6.3 ps at FF for the block, and the FF view passes
+its check against the flat layout. How much of the 6.7 ps comes from the
+missing driver was not traced.
 
 8 Release Run
 =============
