@@ -652,6 +652,24 @@ mutants caught, all drawn      90.0%        93.3% (28 of 30, Section 8)
 mutants caught, control logic  80.0%        80.0% (16 of 20, Section 8)
 ============================== ============ ===================================
 
+The mutant check on the 1.6 GHz RTL (run 11 sign-off) left three of the 30
+mutants drawn over all modules and four of the 20 in control logic. Five are
+the kinds of Section 8: the saturating increment of ``fae_pkg``, the
+column-tally queue push and ``group_fall_q``, the deep sequencer address
+through a core reset and ``beat_accepted`` through a core reset. The other
+two are listed below. The testbench is locked for the grade, so no run was
+added for them, and both stay open.
+
+=========================== ================================== ==============================================
+Place                       Change                             Reason
+=========================== ================================== ==============================================
+``fae_error_hist``,         lane 1's update takes the issue    not analysed; the update's increment depends
+issue_data                  data of an APB access              on bit 0 of the issue data, and the bench
+                                                               checks bins 0 and 255 of each lane
+``fae_fail_log``,           bit 13 of the 16-bit drop count    needs 8,192 dropped records, far more than a
+drop_count_q                inverted on a drop                 run makes
+=========================== ================================== ==============================================
+
 The MBIST figure depends on the bench period, because the APB transfer and
 the polling of STATUS are counted in core cycles. Release 1.2's RTL gives the
 same 22,596 cycles at 0.625 ns, and the 1.6 GHz RTL gives the 22,621 cycles of
