@@ -115,8 +115,10 @@ apb_clk has 21.0 ps of skew and tck 12.8 ps at SS.
 4 Area, Thresholds and Hold Buffers
 ===================================
 
-The own target check (``make g16 G16_STAGE=check-targets``) gave a
-utilization of 63.1% of the core, SLVT cells at 22.2% of cells (limit 35%)
+Utilization in the fixed outline rises from 61% after placement (36,766
+um2 with the macros, flow report) to 62% after the clock tree (37,153 um2)
+and 63% after routing and repair (37,777 um2). The own target check (``make
+g16 G16_STAGE=check-targets``) gave a utilization of 63.1% of the core, SLVT cells at 22.2% of cells (limit 35%)
 and 3,771 hold buffers at 1.66% of cell area (limit 7%). Release 1.2 had
 18.0% SLVT and 2.48% hold buffers. The higher SLVT share is the setup
 repair's threshold swaps at high effort, and the lower hold-buffer share
