@@ -129,7 +129,8 @@ ECO kept release 1.1's tree and buffered the new taps.
 =================================
 
 The sign-off figures of both layouts are listed in ``compare.rst``
-(``scripts/compare_releases.py``). Setup at SS is about the same at the
+(``scripts/compare_releases.py`` on the two sign-off reports of the release
+run, Section 8, whose figures equal runs 09 and 11). Setup at SS is about the same at the
 shorter period (+21.5 ps against +20.7 ps in func mode), while TT and FF lose
 25 and 40 ps, as the period and the paths' slower cells both take their
 share. The 1.6 GHz layout has 5,808 fewer placed cells, because it carries
@@ -188,7 +189,40 @@ missing driver was not traced.
 8 Release Run
 =============
 
-RELEASE_RUN_SECTION
+Release 1.3 was run from a clean clone beside the project folder, with an
+empty build folder and 8 threads for every layout. The clone started at
+commit 9bcfdf7 and moved to d2cae0a before the 1.6 GHz sign-off. The two
+differ in ``make own-checks-1g6`` (its flow check now judges the ECO
+stage), ``scripts/path_classes.tcl`` and documents, none of which the
+builds or release 1.1's sign-off read. The steps are listed below.
+
+=============================================== ========== ====================================
+Step                                            Took       Result
+=============================================== ========== ====================================
+``make gds`` (release 1.1)                      4 min      final DEF equal to release 1.2's
+                                                           release run's
+``make eco`` (release 1.2)                      3 min      final DEF equal to run 09's
+``make g16`` (release 1.3)                      14 min     final DEF and netlist equal to run 11's
+synthesized netlists of 1.1 and 1.2             -          byte-identical to release 1.2's own
+                                                           release build
+``signoff run signoff/fae.toml``                43 min     SIGNOFF PASS, 29 checks, record 19
+                                                           of 19 equal to run 07
+``signoff run signoff/fae_1g6.toml --release``  32 min     SIGNOFF PASS, 30 checks, lock,
+                                                           frozen and record 19 of 19
+``make g16 G16_STAGE=atpg``                     46 min     test coverage 98.31%, STIL equal to
+                                                           the run 11 build's
+``make own-checks-1g6``                         7 min      every check passed (Section 6)
+``signoff run signoff/fae_eco.toml``            37 min     SIGNOFF PASS, 30 checks, record 19
+                                                           of 19 equal to run 09
+``make handoff-1g6``                            23 min     views built; Liberty SS, TT and FF
+                                                           and LEF equal to the run 11 build's
+``make check-handoff-1g6``                      14 min     views 6 of 6, abstract, hand-off
+                                                           SDC 12 of 12, LEF pins 0 differences
+=============================================== ========== ====================================
+
+The sign-off runs shared the machine with the other steps, so their times
+are longer than alone. Excerpts of the sign-off reports are in
+``signoff_release.txt``.
 
 9 Not Checked
 =============
