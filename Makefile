@@ -98,7 +98,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
+.PHONY: all synth lp lp-rtl g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
         handoff-fae check-handoff-fae \
         eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing \
         handoff handoff-views check-handoff pictures pin-table early check-floorplan bump-sources clean FORCE
@@ -447,6 +447,41 @@ check-lef-pins:
 
 handoff-fae check-handoff-fae: %-fae:
 	$(MAKE) --no-print-directory $*-views
+
+# -----------------------------------------------------------------------------
+# Release 1.4: the low-power 1.5 GHz block
+# -----------------------------------------------------------------------------
+# Release 1.2's function with clock gates at the units that idle, laid out
+# anew in release 1.2's outline with its pins. The power patch goes on a
+# copy of release 1.2's RTL, so rtl/ and the releases built from it stay as
+# they are. Constraints are the 1.5 GHz ones.
+LP_BUILD    ?= build/fae_lp
+LP_DESIGN   := design_lp.json
+LP_PATCH    := rtl/lp/power.patch
+LP_RTL      := $(LP_BUILD)/rtl
+LP_SETTINGS := flow/settings_lp.tcl
+
+$(LP_RTL)/patched: $(wildcard rtl/*.sv) $(ECO_PATCH) $(LP_PATCH)
+	rm -rf $(LP_RTL)
+	mkdir -p $(LP_RTL)
+	cp rtl/*.sv $(LP_RTL)/
+	patch -s -d $(LP_RTL) -p1 < $(ECO_PATCH)
+	patch -s -d $(LP_RTL) -p1 < $(LP_PATCH)
+	touch $@
+
+$(filter $(LP_RTL)/%,$(RTL)): $(LP_RTL)/patched
+
+lp-rtl: $(LP_RTL)/patched
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN=$(LP_DESIGN) \
+    GRADE_SETTINGS=$(LP_SETTINGS) GRADE_INPUTS=$(G16_PINS)
+
+# The low-power block to GDS, or to a stage: make lp LP_STAGE=place
+LP_STAGE ?= gds
+
+lp:
+	$(LP_MAKE) lp-rtl
+	$(LP_MAKE) $(LP_STAGE)
 
 # -----------------------------------------------------------------------------
 # Views and checks
