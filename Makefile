@@ -453,19 +453,21 @@ handoff-fae check-handoff-fae: %-fae:
 # -----------------------------------------------------------------------------
 # Release 1.2's function with clock gates at the units that idle, laid out
 # anew in release 1.2's outline with its pins. The power patch goes on a
-# copy of release 1.2's RTL, so rtl/ and the releases built from it stay as
-# they are. Constraints are the 1.5 GHz ones.
+# copy of the 1.6 GHz grade's RTL, whose register copies cost 0.4 mW and
+# give the 1.5 GHz paths the slack that the layout needs, so rtl/ and the
+# releases built from it stay as they are. Constraints are the 1.5 GHz ones.
 LP_BUILD    ?= build/fae_lp
 LP_DESIGN   := design_lp.json
 LP_PATCH    := rtl/lp/power.patch
 LP_RTL      := $(LP_BUILD)/rtl
 LP_SETTINGS := flow/settings_lp.tcl
 
-$(LP_RTL)/patched: $(wildcard rtl/*.sv) $(ECO_PATCH) $(LP_PATCH)
+$(LP_RTL)/patched: $(wildcard rtl/*.sv) $(ECO_PATCH) $(G16_PATCH) $(LP_PATCH)
 	rm -rf $(LP_RTL)
 	mkdir -p $(LP_RTL)
 	cp rtl/*.sv $(LP_RTL)/
 	patch -s -d $(LP_RTL) -p1 < $(ECO_PATCH)
+	patch -s -d $(LP_RTL) -p1 < $(G16_PATCH)
 	patch -s -d $(LP_RTL) -p1 < $(LP_PATCH)
 	touch $@
 
@@ -539,3 +541,5 @@ clean:
 include checks.mk
 include atpg.mk
 include bypass.mk
+include power.mk
+include units.mk

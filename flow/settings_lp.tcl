@@ -8,3 +8,14 @@
 # -----------------------------------------------------------------------------
 # Signal pins of release 1.2, the table that the 1.6 GHz grade reads too
 set fae(pin_file) flow/pins_1g6.tsv
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+# The gated units leave the shared tree to their gates, and the compare
+# counts were then launched 76 ps late from the randomizer: -44.3 ps after
+# routing with the shared repair (run 12a). High-effort setup repair and an
+# ECO-stage setup repair on the extracted wires close them, as for the 1.6
+# GHz grade.
+set fae(setup_effort)     high
+set fae(eco_setup_margin) 5
