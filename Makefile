@@ -98,7 +98,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth lp lp-rtl g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
+.PHONY: all synth lp lp-rtl signoff-lp own-checks-lp handoff-lp check-handoff-lp g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
         handoff-fae check-handoff-fae \
         eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing \
         handoff handoff-views check-handoff pictures pin-table early check-floorplan bump-sources clean FORCE
@@ -426,9 +426,10 @@ own-checks-1g6:
 	    formal clock-report pattern-sim
 	$(G16_MAKE) check-bypass BYPASS_RTL_DIR=$(G16_RTL)
 
-# make handoff and make check-handoff serve the newest release, the 1.6 GHz
-# block; release 1.2's are the -eco targets and release 1.1's the -fae ones
-handoff check-handoff: %: %-1g6
+# make handoff and make check-handoff serve the newest release, the
+# low-power block; the 1.6 GHz block's are the -1g6 targets, release 1.2's
+# the -eco targets and release 1.1's the -fae ones
+handoff check-handoff: %: %-lp
 
 handoff-1g6:
 	$(G16_MAKE) handoff-views
@@ -439,10 +440,13 @@ check-handoff-1g6:
 
 # The drop-in's abstract against release 1.2's: size and every pin's layer,
 # shape, direction and use
+LEF_PINS_BUILD ?= $(G16_BUILD)
+LEF_PINS_MAKE  ?= $(G16_MAKE)
+
 check-lef-pins:
-	$(G16_MAKE) $(G16_BUILD)/handoff/$(TOP).lef
+	$(LEF_PINS_MAKE) $(LEF_PINS_BUILD)/handoff/$(TOP).lef
 	$(ECO_MAKE) $(ECO_BUILD)/handoff/$(TOP).lef
-	python3 scripts/compare_lef_pins.py --lef $(G16_BUILD)/handoff/$(TOP).lef \
+	python3 scripts/compare_lef_pins.py --lef $(LEF_PINS_BUILD)/handoff/$(TOP).lef \
 	    --reference $(ECO_BUILD)/handoff/$(TOP).lef
 
 handoff-fae check-handoff-fae: %-fae:
@@ -484,6 +488,32 @@ LP_STAGE ?= gds
 lp:
 	$(LP_MAKE) lp-rtl
 	$(LP_MAKE) $(LP_STAGE)
+
+# Sign-off of the low-power block, then its own checks. Its frozen check
+# reads release 1.2's final DEF in $(ECO_BUILD).
+LP_SIGNOFF_OUT := $(LP_BUILD)/signoff
+
+signoff-lp:
+	$(MAKE) --no-print-directory lp
+	signoff run signoff/fae_lp.toml -j $(THREADS) --out $(LP_SIGNOFF_OUT) -D build=$(LP_BUILD) \
+	    -D start=$(ECO_BUILD) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks-lp
+
+# The gate checks and unit testbenches run on the RTL copy; the rest on the
+# final layout and netlist
+own-checks-lp:
+	$(LP_MAKE) FLOW_STAGE=eco check-flow check-scan
+	$(LP_MAKE) check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim \
+	    formal clock-report pattern-sim
+	$(LP_MAKE) check-bypass BYPASS_RTL_DIR=$(LP_RTL)
+	$(MAKE) --no-print-directory check-gates check-gates-bad check-units unit-mutants
+
+handoff-lp:
+	$(LP_MAKE) handoff-views
+
+check-handoff-lp:
+	$(LP_MAKE) check-handoff-views
+	$(MAKE) --no-print-directory check-lef-pins LEF_PINS_BUILD=$(LP_BUILD) LEF_PINS_MAKE='$(LP_MAKE)'
 
 # -----------------------------------------------------------------------------
 # Views and checks
