@@ -150,14 +150,16 @@ $(STAGES:%=$(BUILD)/%/$(TOP).odb): $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%
 $(STAGES:%=$(BUILD)/%/$(TOP).def): $(BUILD)/%/$(TOP).def: $(BUILD)/%/$(TOP).odb
 	@test -f $@
 
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/gds_clear_dates.py
 	$(call merge_gds,$(BUILD)/final/$(TOP).def,$@)
 
 # -----------------------------------------------------------------------------
 # GDS merge
 # -----------------------------------------------------------------------------
 # KLayout streams the final DEF with the cells' GDS. The SRAM views are
-# abstracts without layout, so their cells stay empty by intent.
+# abstracts without layout, so their cells stay empty by intent. The merge
+# dates the library and every cell, so the stream is written once more with
+# zero dates, and two merges of one DEF are equal byte for byte.
 KLAYOUT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 define merge_gds
@@ -169,6 +171,7 @@ define merge_gds
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(2) \
 	    -rd tech_file=$(dir $(2))klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@python3 scripts/gds_clear_dates.py $(2) >> $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 endef
 
 # -----------------------------------------------------------------------------
