@@ -1,0 +1,44 @@
+# =============================================================================
+# release.mk: release manifest and sign-off of every release
+# =============================================================================
+RELEASE_MANIFEST ?= runs/release_manifest.tsv
+
+# Release, sign-off configuration and build folder of each released build
+MANIFEST_RELEASES = --release 1.1 signoff/fae.toml     $(BUILD) \
+                    --release 1.2 signoff/fae_eco.toml $(ECO_BUILD) \
+                    --release 1.3 signoff/fae_1g6.toml $(G16_BUILD)
+
+MANIFEST_CHECK = python3 scripts/release_manifest.py check --manifest $(RELEASE_MANIFEST) $(MANIFEST_RELEASES)
+
+.PHONY: release-manifest check-manifest compare-manifest signoff-all
+
+# -----------------------------------------------------------------------------
+# Manifest
+# -----------------------------------------------------------------------------
+# Netlist, final DEF and GDS of releases 1.1, 1.2 and 1.3, read from the
+# build folders as they stand
+release-manifest:
+	python3 scripts/release_manifest.py write --manifest $(RELEASE_MANIFEST) $(MANIFEST_RELEASES)
+
+# Every release rebuilt through its own target, then compared
+check-manifest:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory g16
+	$(MANIFEST_CHECK)
+
+# The comparison alone, on build folders that are already built
+compare-manifest:
+	$(MANIFEST_CHECK)
+
+# -----------------------------------------------------------------------------
+# Sign-off of every released configuration
+# -----------------------------------------------------------------------------
+# One sign-off at a time, each into its own output folder, so that no two
+# runs share the machine
+signoff-all:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-1g6
+	$(MAKE) --no-print-directory signoff-lp
+	$(MAKE) --no-print-directory check-manifest
