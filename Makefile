@@ -576,3 +576,4 @@ include atpg.mk
 include bypass.mk
 include power.mk
 include units.mk
+include release.mk

@@ -7,7 +7,7 @@ SIGNOFF_FLAGS  ?=
 CI_OUT         ?= $(BUILD)/ci
 
 .PHONY: function ci-function ci-early ci-layout ci ci-1g6 signoff own-checks formal \
-        check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim
+        check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim signoff-fae
 
 # -----------------------------------------------------------------------------
 # Function: bench, coverage and mutants on the RTL
@@ -186,9 +186,12 @@ ci-1g6:
 # Sign-off: every level from a clean checkout to GDS, then the own checks
 # -----------------------------------------------------------------------------
 # SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, and --release
-signoff: gds
+signoff-fae: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
+
+# make signoff takes every released configuration, one sign-off at a time
+signoff: signoff-all
 
 # -----------------------------------------------------------------------------
 # Scan patterns of the hand-off on the final netlist

@@ -37,7 +37,7 @@ compare-manifest:
 # One sign-off at a time, each into its own output folder, so that no two
 # runs share the machine
 signoff-all:
-	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory signoff-fae
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-1g6
 	$(MAKE) --no-print-directory signoff-lp
