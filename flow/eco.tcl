@@ -57,6 +57,18 @@ global_route -start_incremental
 if {[info exists fae(eco_setup_margin)]} {
     repair_timing -setup -setup_margin $fae(eco_setup_margin) {*}[fae_options repair_timing_setup]
 }
+# A layout whose extracted wires put a few pins over the slew limit
+# repairs slew and capacitance here, ahead of hold. The scan_en tree, kept
+# from repair in the earlier stages, is open to it now, so that a leaf over
+# the limit can be split.
+if {[info exists fae(eco_repair_design)]} {
+    foreach net [[fae_block] getNets] {
+        if {[string match scan_en_* [$net getName]]} {
+            $net setDoNotTouch 0
+        }
+    }
+    repair_design
+}
 repair_timing -hold -hold_margin $fae(hold_margin) -setup_margin $fae(setup_margin) \
     {*}[fae_options repair_timing]
 

@@ -19,3 +19,11 @@ set fae(pin_file) flow/pins_1g6.tsv
 # GHz grade.
 set fae(setup_effort)     high
 set fae(eco_setup_margin) 5
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# The scan enable reached two register SE pins at 331.5 and 320.2 ps of slew
+# at SS on the extracted wires of run 12d, against the 320 ps limit, from a
+# BUFx24 that drives 32 pins
+set fae(eco_repair_design) 1
