@@ -6,7 +6,7 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_FLAGS  ?=
 CI_OUT         ?= $(BUILD)/ci
 
-.PHONY: function ci-function ci-early ci-layout ci ci-1g6 signoff own-checks formal \
+.PHONY: function ci-function ci-early ci-layout ci ci-1g6 ci-lp signoff own-checks formal \
         check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim signoff-fae
 
 # -----------------------------------------------------------------------------
@@ -173,7 +173,16 @@ ci: function route
 	$(ECO_MAKE) FLOW_STAGE=eco check-flow
 	$(MAKE) --no-print-directory equiv-eco check-bypass bypass-mutants
 	$(MAKE) --no-print-directory ci-1g6
-	@echo "ci: 14 passed, 0 failed"
+	$(MAKE) --no-print-directory ci-lp
+	@echo "ci: 15 passed, 0 failed"
+
+# The low-power block follows with its RTL checks: the locked testbench on
+# its RTL, the gate checkers with their bad-input run, and the unit
+# testbenches with their mutants. Its layout is left to make signoff-lp.
+ci-lp:
+	$(MAKE) --no-print-directory lp-rtl
+	signoff run signoff/fae_lp.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/function-lp
+	$(MAKE) --no-print-directory check-gates check-gates-bad check-units unit-mutants
 
 ci-1g6:
 	$(MAKE) --no-print-directory g16-rtl
