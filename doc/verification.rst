@@ -658,7 +658,8 @@ the kinds of Section 8: the saturating increment of ``fae_pkg``, the
 column-tally queue push and ``group_fall_q``, the deep sequencer address
 through a core reset and ``beat_accepted`` through a core reset. The other
 two are listed below. The testbench is locked for the grade, so no run was
-added for them, and both stay open.
+added to it. Both are caught by unit testbenches of their own (Section
+12.3).
 
 =========================== ================================== ==============================================
 Place                       Change                             Reason
@@ -666,8 +667,10 @@ Place                       Change                             Reason
 ``fae_error_hist``,         lane 1's update takes the issue    not analysed; the update's increment depends
 issue_data                  data of an APB access              on bit 0 of the issue data, and the bench
                                                                checks bins 0 and 255 of each lane
-``fae_fail_log``,           bit 13 of the 16-bit drop count    needs 8,192 dropped records, far more than a
-drop_count_q                inverted on a drop                 run makes
+``fae_fail_log``,           bit 13 of the 16-bit drop count    the bit toggles from reset on, and no read of
+drop_count_q                inverted on its hold path, so it   LOG_DROP in the twelve runs sees it set; the
+                            toggles in every cycle without a   phase of the reads against the toggle was not
+                            drop                               traced cycle by cycle
 =========================== ================================== ==============================================
 
 The MBIST figure depends on the bench period, because the APB transfer and
@@ -700,3 +703,99 @@ clock-tree checks of Section 9 on ``build/fae_1g6``. ``make signoff-1g6``
 builds the grade to GDS, runs the sign-off command on the ``fae_1g6``
 configuration and then ``make own-checks-1g6``. The hand-off checks of the
 grade run with ``make check-handoff-1g6`` after ``make handoff-1g6``.
+
+12 Low-Power Block
+==================
+
+The low-power block (specification, Section 12) is verified with the same
+testbench, reference model and figures as release 1.2. Its RTL is the
+1.6 GHz grade's RTL with the power patch, copied into ``build/fae_lp/rtl``
+(``make lp-rtl``). The clock gates move no cycle at the ports, so the bench
+and the model do not know the block. The sign-off command's bench, coverage
+and mutant checks of the ``fae_lp`` configuration run on that RTL at
+0.666 ns.
+
+12.1 Gate Occupancy
+-------------------
+
+Each gated unit kind has a checker in ``tests/power/``, bound into every
+instance of it, that fails when its gate is closed at a rising edge of
+``core_clk`` with ``scan_en`` low while the unit still has work. Work is
+taken from the unit's function, not from the gate's enable. It is a reset,
+a hold or MBIST, an event, request, clear, flush or counter clear at the
+inputs, a queued event, a valid stage, a pending or returning register
+access, a drain read, a record in the lane, or a macro read or write, and
+for the MBIST controller a start, busy, a running march or a read still in
+its compare pipeline. The checker reads whether the gate is closed from the
+gated clock itself, and an unknown gate or work bit counts as a failure.
+
+``make check-gates`` runs all twelve testbench runs with the checkers in
+the simulator (about 18 s) and passes only when every run ends with the
+bench's pass line and no checker fires. It reports the closed edges judged
+per unit kind, so that a checker that never sees its gate closed is
+noticed. The figures over the twelve runs are listed below.
+
+================ ===== ============= ==============
+Unit kind        Units Closed edges  Share of edges
+================ ===== ============= ==============
+retry histogram  4     2,527,858     82%
+error histogram  4     2,542,688     82%
+fail log         4     2,522,320     82%
+MBIST controller 1     666,705       86%
+================ ===== ============= ==============
+
+``make check-gates-bad`` applies ``tests/power/bad_gate.patch``, which drops
+the write-stage valid from the error histogram's gate, and passes only when
+the checker fires. It fired in 12 of 12 runs, first at 261.5 ns in the
+memory clear after reset (``gate closed ... with a valid write stage``). In
+4 of these runs the testbench itself still passed.
+
+12.2 Resets
+-----------
+
+Every gate is open while its domain's synchronized reset is asserted. The
+four-state reset simulation and the reset, MBIST and TAP-only MBIST
+simulations of Section 9 run on the low-power block's final netlist in
+``make own-checks-lp``, and MBIST_STATUS reads clean after reset there.
+
+12.3 Unit Testbenches
+---------------------
+
+The two mutants that survive the locked testbench on the 1.6 GHz RTL
+(Section 11) are caught by unit testbenches of the error histogram and the
+fail log (``tests/units/``), written from the units' ports with a small model
+of each. ``make check-units`` runs both on the 1.6 GHz and the low-power RTL
+copies (about 2 s), and ``make unit-mutants`` applies each mutant as a patch
+and passes only when its testbench fails on it.
+
+The error-histogram mutant changes only the data that an update carries. An
+update takes the data of the last register access to the unit in place of
+one: the write data after a write, and zero after a read. In the 1.6 GHz
+RTL, and so in the low-power block's, the accumulate stage then adds one
+after a write of an odd value and nothing otherwise, and in release 1.2's
+RTL it would add the written value. The access registers have no reset, and the
+sign-off command starts its mutant runs from all ones, so lane 1's unit
+holds a write of ``0xFFFF_FFFF`` and adds one, as the design does, until its
+first register access. In the runs that read the histogram, lane 1 sees no
+access before the updates whose bins are read back, or its later updates
+land in bins that are not read. From a start of zeros the same mutant fails
+the workload, mbist, mbist_fence, limits and clear runs. The unit testbench
+writes an even value and an odd value other than one, reads a bin, and
+sends updates whose bins are read back.
+
+The fail-log mutant inverts bit 13 of the drop count on the register's hold
+path, so the bit toggles in every cycle without a drop. The unit testbench
+compares LOG_COUNT and LOG_DROP after every record, pop and counter clear and
+in the quiet cycles between, and also drives 65,835 drops, past 8,192 and up
+to the count's saturation at 65,535 with the overflow flag set.
+
+============================= ============== ========== ======================================
+Test                          RTL copy       Result     Mutant run
+============================= ============== ========== ======================================
+``fae_error_hist_tb``         1.6 GHz, lp    1,121      756 mismatches on each copy (first:
+                                             checks, 0  bin 10 reads 0x100, model 0x105)
+                                             mismatches
+``fae_fail_log_tb``           1.6 GHz, lp    240,041    192,140 and 192,146 mismatches (first:
+                                             checks, 0  log_drop 00002000, model 00000000)
+                                             mismatches
+============================= ============== ========== ======================================

@@ -50,3 +50,20 @@ fae_eco,setup_slack_ns,0.014403
 fae_eco,synth_cells,73688
 fae_eco,timed_endpoints,157912
 fae_eco,wire_length_um,1.13174e+06
+fae_lp,bench_codeword_cycles,2304
+fae_lp,bench_fail_latency_cycles,4
+fae_lp,bench_mbist_cycles,22621
+fae_lp,bench_verdict_latency_cycles,6
+fae_lp,cell_area_um2,14386.9
+fae_lp,core_area_um2,59888.8
+fae_lp,die_area_um2,61008.6
+fae_lp,excepted_endpoints,21819
+fae_lp,exceptions,11
+fae_lp,hold_slack_ns,0.003301
+fae_lp,max_delays_ns,0.666
+fae_lp,period_ns,0.666
+fae_lp,power_mw,127.288
+fae_lp,setup_slack_ns,0.002823
+fae_lp,synth_cells,72550
+fae_lp,timed_endpoints,162204
+fae_lp,wire_length_um,1.01814e+06
