@@ -378,3 +378,44 @@ second review.
      - Serious
      - the grade has its own mode files, which set the ``core_clk`` period to 625 ps and then read the shared constraints; the shared constraints take the period, and the crossing bounds with it, from that setting, which is 666 ps when no mode file gives it, so the 1.5 GHz constraints as read are unchanged and their synthesized netlists stay byte-identical
      - ``constraints/1g6`` mode files that set the ``core_clk`` period before the shared constraints; the sdc and slack checks of the ``fae_1g6`` sign-off at 0.625 ns; the 1.5 GHz record checks
+
+1.8 Review of the low-power block
+---------------------------------
+
+The plan of the low-power block (specification, Section 12) was reviewed
+before its design work. The review (FAE Architecture: Design Review
+Findings, section Low-power block at 1.5 GHz) numbers its findings P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - a gate that follows ``mbist_active_q`` closes at the edge at which the lanes drop their valids, so the fail mask stays frozen through MBIST and a column-tally write lands after the clear; a record-arbiter gate that follows "no record waits" closes while the last drained word is between the fail-log read and the prefetch register
+     - Serious
+     - every gate is open while hold, ``mbist_active`` or reset is asserted and while any stage of its unit holds an operation, so it closes one cycle after the hold has been applied; the fail log's gate stays open while a record is stored, in a drain read or in the head register; the compare, column tally and record arbiter are not gated
+     - the locked testbench on the low-power RTL (MBIST starts over APB and TAP during traffic, drain runs); ``make check-gates``: a gate-occupancy checker bound into each of the 13 gated units in all twelve testbench runs, seen to fire on a gate that closes a cycle early (``make check-gates-bad``)
+   * - P2
+     - the MBIST controller behind a gate gets no edge during ``core_rst_n``, so its results keep their power-up values and a start-toggle receiver behind the gate brings back a false start
+     - Serious
+     - each gate's enable is ORed with its domain's synchronized reset; the MBIST controller's run control and the APB and TAP toggle receivers stay on the free clock
+     - the four-state reset simulation and the reset and MBIST simulations of the final netlist (``make own-checks-lp``); the gate checkers fail on a closed gate during reset
+   * - P3
+     - release 1.2 sits at 97.95% stuck-at test coverage, the gates add enable and test-enable faults, and the hold cells between the bypass taps and the macro pins decide the figure
+     - Serious
+     - the gates' faults are in the fault list, the hold cells at the macro pins are counted in every run, and the RTL base was chosen on measured power among layouts that close timing
+     - the coverage table by class and the macro-pin cell count of run 13
+   * - P4
+     - a coarse MBIST gate near the root splits a macro's clock pin from its launching registers about 300 ps above the pins, costing about 25 ps of hold at SS on 1,284 macro inputs and about 1,600 repair cells
+     - Serious
+     - no mode gate ahead of a macro; a histogram's or the fail log's gate clocks its macros and every register of the unit that launches into them, so they share one gated branch, and the layout hangs each macro's clock pin on a leaf of its own unit's tree
+     - clock-tree record of run 13 with the macros' arrival and the hold margin and repair cells at the macro pins at SS and FF
+   * - P5
+     - the capture bypass (+14.4 ps in release 1.2) is timed only with ``test_mode`` at 1, so a power recovery that reads the functional constraints alone downsizes it
+     - Serious
+     - the layout's repair and recovery read the functional constraints with ``test_mode`` and ``scan_en`` left free, which time the bypass, together with shift as a second mode
+     - capture-mode worst paths by class of run 13, and the slack check of the sign-off in every mode
