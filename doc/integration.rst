@@ -589,3 +589,74 @@ The hand-off of the 1.6 GHz block is ``make handoff`` in
 1.1's ``make handoff-fae``. The known limits of Section 9 hold for release
 1.3 as well.
 
+
+12 Release 1.4, the Low-Power Block
+===================================
+
+Release 1.4 is the 1.5 GHz block with clock gates at the units that idle
+(specification, Section 12). It keeps release 1.2's function, ports, pins
+with their order, layers and shapes, outline, port budgets, clocks, modes
+and cycle latencies, and drops into release 1.2's slot. ``make
+check-handoff`` compares its LEF abstract with release 1.2's, and the
+sign-off frozen check holds its ports, pins, pin order and outline to
+release 1.2's final layout. Its placement and clock tree are new (run 13
+layout, 92,145 placed cells at 63.5% utilization). The chip sees the
+changes listed below.
+
+================== ===========================================================
+Item               Change
+================== ===========================================================
+power              85.68 mW at TT on the functional workload (release 1.2:
+                   168.13 mW), 127.29 mW in parallel MBIST (168.62 mW)
+power by class     on the workload: macros 60.56 mW (Liberty 20.16, SRAM
+                   powers of the limits 40.40), registers 13.75, clock tree
+                   and gates 8.62, combinational 2.75, leakage 2.86 (in the
+                   classes above)
+static drop        1.02% (VDD) and 0.94% (VSS) at parallel MBIST, the heavier
+                   load; 0.61% and 0.63% at the workload
+clock insertion    new tree, listed below; at SS core_clk 11.3 ps later on
+                   average, apb_clk 43.8 ps later and tck 39.1 ps earlier
+                   than in release 1.2, so the chip balances all three again
+Liberty views      new characterization at SS, TT and FF, with port and
+                   clock tree arcs checked against the flat layout
+stuck-at patterns  COV_LP_NOTE
+function           none; every cycle at the ports is release 1.2's
+GDS, netlist, SPEF the run 13 layout
+================== ===========================================================
+
+The power of a mode follows its activity. In the functional mode the
+histogram and fail-log units of a lane, with their four macros, clock only
+while an event, a register access or a clear is in flight, so a workload
+with more register traffic or more failing codewords draws more, up to the
+MBIST figure with every macro clocked. The SRAM powers of the limits stay in
+the IR analysis as constant loads.
+
+The delays from each clock port to the register clock pins of the run 13
+layout are listed below in ps (sign-off parasitics, func mode, the same in
+every mode).
+
+========== ====== ========= ========= ========= =========
+Clock      Corner Least     Mean      Most      Skew
+========== ====== ========= ========= ========= =========
+core_clk   SS     337.1     364.3     394.2     57.0
+core_clk   TT     241.8     265.4     290.7     48.8
+core_clk   FF     187.4     208.6     232.8     45.4
+apb_clk    SS     152.1     155.1     169.4     17.3
+apb_clk    TT     114.6     117.6     125.7     11.1
+apb_clk    FF     92.1      95.0      100.4     8.3
+tck        SS     167.7     169.2     179.0     11.3
+tck        TT     125.7     126.9     130.8     5.1
+tck        FF     100.5     101.9     103.7     3.2
+========== ====== ========= ========= ========= =========
+
+core_clk reaches the macro clock pins 384.7 ps after its port at SS on
+average, 280.2 ps at TT and 220.5 ps at FF, 20.4, 14.8 and 11.9 ps after
+its registers' mean. Each gated macro hangs on a leaf of its own unit's
+gated tree. The tree is balanced and has no planned skew. The port
+registers of core_clk lie within 27.5 ps of the mean at the worst corner
+(sign-off of the run 13 layout).
+
+The hand-off of the low-power block is ``make handoff`` in
+``build/fae_lp/handoff``; release 1.3's is ``make handoff-1g6``, release
+1.2's ``make handoff-eco`` and release 1.1's ``make handoff-fae``. The known
+limits of Section 9 hold for release 1.4 as well.
