@@ -206,3 +206,63 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 37,777
      - ``11_release_1g6/record.rst``
+   * - 12a
+     - 38bf7e6
+     - release 1.2's RTL with the clock gates, shared 1.5 GHz settings, to GDS; power check on the workload (83.08 mW)
+     - -44.3 (flow)
+     - -438.5
+     - +5.7 (flow)
+     - not kept
+     - 0
+     - 37,519
+     - ``12_power_lp/record.rst``
+   * - 12b
+     - 38bf7e6
+     - as 12a with setup repair at high effort and setup repair in the ECO stage
+     - -44.9 (flow)
+     - -651.1
+     - +4.4 (flow)
+     - not kept
+     - 0
+     - 37,874
+     - ``12_power_lp/record.rst``
+   * - 12c
+     - 38bf7e6
+     - 1.6 GHz RTL without gates at 1.5 GHz, shared settings, to GDS; power check on the workload (168.52 mW)
+     - -30.7 (flow)
+     - -978.0
+     - +7.7 (flow)
+     - not kept
+     - 0
+     - 37,331
+     - ``12_power_lp/record.rst``
+   * - 12d
+     - 30cb0d6
+     - 1.6 GHz RTL with the clock gates, settings of 12b, to GDS; whole sign-off FAIL on electrical (two scan-enable pins over the slew limit), 28 passed
+     - +2.8 (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 150 edges, 150 tracks over the adjusted capacity, 123 and 123 after repair, 0 edges without a free track
+     - 0
+     - 38,004
+     - ``12_power_lp/record.rst``, ``13_release_lp/record.rst``
+   * - 12e
+     - 30cb0d6
+     - ECO stage of 12d again with the router's power recovery by slack; no cell changed
+     - +5.8 (flow)
+     - 0
+     - +5.0 (flow)
+     - as 12d
+     - 0
+     - 38,004
+     - ``12_power_lp/record.rst``
+   * - 13
+     - 33c8675
+     - layout of release 1.4: 12d with the ECO stage's slew repair; whole sign-off with --record PASS (29), workload power and drop, own checks, stuck-at patterns, hand-off views and checks
+     - +2.8 (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - as run 12d
+     - 0
+     - 38,004
+     - ``13_release_lp/record.rst``
