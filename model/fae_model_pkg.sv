@@ -7,6 +7,9 @@
 // The 1.6 GHz RTL changes (per-lane expected-stream copies, the LFSR written
 // as parities, register copies and one-hot selects) keep every cycle at the
 // ports, so this model serves both grades unchanged and defines no grade.
+// The low-power block's clock gates (histograms, fail log, MBIST controller)
+// open for every operation, reset, hold and MBIST, so they move no cycle at
+// the ports either, and the model serves that block as it is.
 
 package fae_model_pkg;
 
