@@ -619,7 +619,8 @@ clock insertion    new tree, listed below; at SS core_clk 11.3 ps later on
                    than in release 1.2, so the chip balances all three again
 Liberty views      new characterization at SS, TT and FF, with port and
                    clock tree arcs checked against the flat layout
-stuck-at patterns  COV_LP_NOTE
+stuck-at patterns  16,864 patterns, 102.7 ms of tester time, test coverage
+                   98.58%; 32 chains of 606 to 607 flops, 2 lockups
 function           none; every cycle at the ports is release 1.2's
 GDS, netlist, SPEF the run 13 layout
 ================== ===========================================================

@@ -23,6 +23,10 @@ layout are those of run 10h. The figures of release 1.2 (run 09 build, the
 ECO'd netlist) and, where the notes gave them before, of release 1.1 (run 07
 layout, run 08 build) are kept beside them.
 
+Release 1.4 is the low-power 1.5 GHz block, with clock gates at the units
+that idle. Its test figures, from the release run's build of run 13, are
+given in Section 5.
+
 The test ports are listed below (FAE Interface Specification, Section 2).
 
 =========== ===== ===== =====================================================
@@ -897,3 +901,43 @@ The following were not simulated on the final netlist:
 - The macros themselves. The kit's SRAM views are abstracts with
   typical-only timing, so the simulations use the project's own behavioural
   models, and every SRAM timing figure is an estimate.
+
+5 Release 1.4
+=============
+
+Release 1.4 adds 13 clock gates (FAE block specification, Section 12.2),
+each with its test enable on ``scan_en``. In shift every flop is clocked. In
+capture a gated flop captures when its gate's enable is 1 and holds its
+shifted value otherwise, and the capture model gives every gated flop a
+hold multiplexer on that enable, so the enable and test-enable nets of each
+gate are in the fault list. The patterns were made for the final netlist of
+the release run (the run 13 layout, byte-identical netlist) with the bypass
+in the capture model, merged, and with single-clock captures, as in release
+1.3. The coverage table is listed below.
+
+====================================== ========= =======
+Class                                  Faults    Share
+====================================== ========= =======
+Detected by the capture patterns         340,340  85.44%
+Detected by the single-clock patterns        815   0.20%
+Detected by the chain test (scan path)    10,780   2.71%
+Blocked by the macros                      4,928   1.24%
+Masked across clocks                           0   0.00%
+Redundant                                 28,046   7.04%
+Held by test mode                         13,266   3.33%
+Not observed by scan (TAP registers)         152   0.04%
+Aborted                                        0   0.00%
+All faults                               398,327 100.00%
+====================================== ========= =======
+
+Test coverage is 98.58% and fault coverage 88.35% (release 1.3: 98.31% and
+87.80%). The fault list has 57,542 more faults than release 1.3's. By count,
+most of them are the faults of the model's hold multiplexers in front of
+the 8,478 gated flops, about seven each (not traced fault by fault). The set holds 16,864
+patterns (16,821 of all clocks, 19 of core_clk alone, 22 of apb_clk alone
+and 2 of tck alone), 102.7 ms of tester time at 100 MHz shift. Between the
+bypass taps and the SRAM input pins stand 1,890 cells (release 1.2: 2,480;
+release 1.3: 1,824), whose faults no register observes.
+
+PATTERN_SIMS_LP
+

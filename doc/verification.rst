@@ -713,7 +713,16 @@ testbench, reference model and figures as release 1.2. Its RTL is the
 (``make lp-rtl``). The clock gates move no cycle at the ports, so the bench
 and the model do not know the block. The sign-off command's bench, coverage
 and mutant checks of the ``fae_lp`` configuration run on that RTL at
-0.666 ns.
+0.666 ns. In run 13's sign-off the bench passed 12 of 12 runs with the
+figures of release 1.2 (latencies 4 and 6, 2,304 cycles a codeword, MBIST
+22,621 cycles), coverage reached 99.82% of lines and 98.18% of branches,
+and the mutant check caught 90% of the mutants drawn over all modules and
+85% of those in control logic. The six survivors are the kinds of Sections 8
+and 11: the saturating increment, the column-tally queue push and
+``group_fall_q``, the sequencer address through a core reset, and the two
+that the unit testbenches of Section 12.3 catch. One of the 50 mutants
+drawn fell in a gate's enable (the fail log's clear request held at 0 in
+its busy term), and the memory_clear run caught it.
 
 12.1 Gate Occupancy
 -------------------
