@@ -257,9 +257,20 @@ $(VIEWS)/margins.%.tsv: $(VIEWS)/flat.func.%.tsv $(VIEW_MODELS)/$(TOP).%.lib $(H
 	    > $(BUILD)/logs/views_model_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_model_$*.log; exit 1; }
 	@grep -h "^compare_views:" $(BUILD)/logs/views_model_$*.log
 
+# The same in shift mode at the scan ports, which the functional view also
+# serves: a scan output's minimum read 0.7 ps better than the flat layout at
+# SS in the low-power block with the functional margins alone
+$(VIEWS)/margins.shift.%.tsv: $(VIEWS)/flat.shift.%.tsv $(VIEW_MODELS)/$(TOP).%.lib $(HANDOFF)/$(TOP).lef
+	@FAE_VIEW_STEP=wrapper FAE_VIEW_MODE=shift FAE_CORNER=$* FAE_CORNER_LIBS='$(LIBS_$*)' FAE_HANDOFF=$(HANDOFF) \
+	    FAE_VIEW_LIB=$(VIEW_MODELS)/$(TOP).$*.lib FAE_VIEW_REPORT=$(VIEWS)/model.shift.$*.rpt FAE_VIEW_MARGINS=$@ \
+	    FAE_VIEW_OUT=$(VIEWS) openroad -exit -no_splash scripts/compare_views.tcl \
+	    > $(BUILD)/logs/views_model_shift_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_model_shift_$*.log; exit 1; }
+	@grep -h "^compare_views:" $(BUILD)/logs/views_model_shift_$*.log
+
 $(HANDOFF_CORNERS:%=$(HANDOFF)/$(TOP).%.lib): $(HANDOFF)/$(TOP).%.lib: \
-    $(VIEW_MODELS)/$(TOP).%.lib $(VIEWS)/margins.%.tsv scripts/margin_view.py
-	python3 scripts/margin_view.py --model $< --margins $(VIEWS)/margins.$*.tsv --output $@
+    $(VIEW_MODELS)/$(TOP).%.lib $(VIEWS)/margins.%.tsv $(VIEWS)/margins.shift.%.tsv scripts/margin_view.py
+	python3 scripts/margin_view.py --model $< --margins $(VIEWS)/margins.$*.tsv \
+	    --margins $(VIEWS)/margins.shift.$*.tsv --output $@
 
 $(HANDOFF)/$(TOP).v: $(BUILD)/final/$(TOP).odb
 	cp $(BUILD)/final/$(TOP).v $@

@@ -24,7 +24,8 @@ INSERTION = re.compile(r"^(min|max)_insertion_(rise|fall)_(rise|fall)$")
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--model", required=True, help="timing model from the layout tool")
-    parser.add_argument("--margins", required=True, help="pin, check and margin (ps) by line")
+    parser.add_argument("--margins", required=True, action="append",
+                        help="pin, check and margin (ps) by line; repeated for each mode")
     parser.add_argument("--output", required=True)
     return parser.parse_args()
 
@@ -75,7 +76,12 @@ def shift_values(text, margin):
 
 def main():
     options = arguments()
-    margins = read_margins(options.margins)
+    # A port measured in several modes takes the largest margin of any
+    margins = {}
+    for path in options.margins:
+        for key, value in read_margins(path).items():
+            if key not in margins or abs(value) > abs(margins[key]):
+                margins[key] = value
     lines = open(options.model).read().split("\n")
     if not any(EARLY_NOTE in line for line in lines[:5]):
         sys.exit(f"margin_view: {options.model} does not mark its early groups by sdf_cond")
