@@ -939,5 +939,40 @@ and 2 of tck alone), 102.7 ms of tester time at 100 MHz shift. Between the
 bypass taps and the SRAM input pins stand 1,890 cells (release 1.2: 2,480;
 release 1.3: 1,824), whose faults no register observes.
 
-PATTERN_SIMS_LP
+The set was simulated on the final netlist by ``scripts/pattern_sim.py``
+as in Section 2.6.6. The runs are listed below (release run build, whose
+netlist is run 13's).
+
+========================================= ============ ================= ==========
+Selection                                 Patterns     Bits compared     Mismatches
+========================================= ============ ================= ==========
+own checks, spread selection (85 s)       2,000        39,291,936        0
+every pattern (once, 998 s)               16,864       331,164,770       0
+========================================= ============ ================= ==========
+
+The comparison was seen to fail on three bad inputs, all on the spread
+selection. The forced net is the enable of lane 0's error-histogram clock
+gate (``_059393_`` at the gate's ENA pin), so the run also shows a gate's
+enable fault detected by the patterns.
+
+================================ ============ ======== =================================
+Bad input                        Mismatches   Time     Check
+================================ ============ ======== =================================
+net ``_059393_`` held at 0       9,960        96 s     the same 9,960 bits that the
+                                                       tool's simulation predicts, in
+                                                       855 patterns
+expected bit 300 of chain 14 in  1            131 s    that bit and no other
+the unload of pattern 0 turned
+from H to L
+net ``scan_en_0_0`` held at 1    29,022       104 s    the scan-enable net with the most
+                                                       loads, picked from the netlist
+================================ ============ ======== =================================
+
+On the low-power build these targets run through ``make lp
+LP_STAGE=TARGET``, with ``PATTERN_FORCE='_059393_=0'`` and
+``PATTERN_FLIP='0:chain14:300'``. The netlist simulations of Section 3.8
+passed on the same netlist at 0.666 ns: reset 13 of 13, MBIST over APB and
+TAP 23 of 23 (done 22,590 cycles after the APB start, 23,078 after the TAP
+start), and TAP-only MBIST 10 of 10, where MBIST_CTRL captures busy 0 after
+reset before the first start.
 

@@ -151,7 +151,89 @@ falls from +14.4 to +2.8 ps, on the TAP crossing bound above, while every
 functional class keeps more than +13 ps. The block has 1,965 fewer placed
 cells and 114 mm less wire.
 
-7 Not Checked
+7 Own Checks and Test
+=====================
+
+The own checks of the release run's build (``make own-checks-lp``) are
+listed below. The build's netlist and DEF equal run 13's byte for byte.
+
+============================= ==============================================================
+Check                         Result
+============================= ==============================================================
+flow (ECO stage)              setup +5.8 ps, hold +5.0 ps, 0 router violations
+scan                          32 chains of 606 to 607 flops, 19,396 scan flops, 2 lockups
+targets                       utilization 63.5%, SLVT 18.2%, hold buffers 3.41%, chains
+scan shift simulation         32 of 32 chains, 671 cycles
+reset simulation              13 of 13, every control output known after reset
+MBIST simulation              23 of 23, done 22,590 cycles after the APB start
+TAP-only MBIST simulation     10 of 10, MBIST_CTRL captures busy 0 after reset
+formal proofs                 TAP start and APB request, pass
+clock tree                    3 corners, pass
+pattern simulation            2,000 spread patterns, 39,291,936 bits, 0 mismatches
+bypass testbench              three wrappers, 23,884 checks, 0 mismatches
+gate checks                   12 of 12 runs; the bad gate fires in 12 of 12
+unit testbenches              4 of 4; both mutants caught on both RTL copies
+============================= ==============================================================
+
+The stuck-at patterns of the final netlist reach 98.58% test coverage
+(fault coverage 88.35%) over 398,327 faults with every clock gate's enable
+and test enable in the list: 16,864 patterns, 102.7 ms at 100 MHz shift
+(coverage table in the FAE Production Test Notes, Section 5). Every pattern
+was simulated once on the final netlist (331,164,770 bits, 0 mismatches,
+998 s). Holding the enable of lane 0's error-histogram gate at 0 gave the
+9,960 mismatches in 855 patterns that the tool's simulation predicts, one
+flipped expected bit gave exactly one, and a scan-enable net held at 1 gave
+29,022.
+
+8 Release Run
+=============
+
+The release run used a clean clone (``/work/rel14``, empty build folder,
+6 threads for the builds, 8 for sign-off). Its steps are listed below.
+
+=============================================== ========= ====================================
+Step                                            Commit    Result
+=============================================== ========= ====================================
+``make gds``, ``eco``, ``g16``, ``lp``          33c8675   built
+``make compare-manifest``                       9b25264   9 of 9 files equal
+``signoff run signoff/fae_lp.toml --release``   9b25264   SIGNOFF PASS, 30 checks, record 19
+                                                          of 19
+``make lp LP_STAGE=atpg``                       9b25264   98.58%, 16,864 patterns
+``make own-checks-lp``                          9b25264   passed
+``signoff run signoff/fae_eco.toml --release``  9b25264   SIGNOFF PASS, 30 checks, record 19
+                                                          of 19
+``make handoff-lp``                             9b25264   built
+``make check-handoff-lp``                       9b25264   FAIL: view at SS in shift mode,
+                                                          ``scan_out`` minimum 0.7 ps better
+                                                          than the flat layout
+pattern simulation, three bad inputs            9b25264   as Section 7
+``signoff run signoff/fae_1g6.toml --release``  9b25264   SIGNOFF PASS, 30 checks, record 19
+                                                          of 19
+``make check-handoff-lp``                       a792d38   views 6 of 6 and abstract pass;
+                                                          hand-off SDC 8 of 12, FAIL
+``make check-lef-pins`` for the low-power LEF   a792d38   550 pins, 0 differences
+every pattern simulated once                    9b25264   0 mismatches
+``signoff run signoff/fae.toml --release``      9b25264   REL11_ROW
+=============================================== ========= ====================================
+
+The hand-off SDC check failed on ``apb_prdata``, timed 2.025 ps later by the
+hand-off SDC than by sign-off at SS in every mode, against its 2.0 ps
+endpoint bound:
+
+.. code-block:: text
+
+   compare: func SS: 91 endpoints differ by more than 2.0 ps, first: apb_prdata[0] (max) +2.025 ps
+   compare: 8 passed, 4 failed
+
+The hand-off SDC counts apb_clk's port budgets from the mean arrival of its
+97 registers, and sign-off from one register near that mean. The bound of
+2.0 ps was set for a reference up to 1.5 ps off the mean, and this layout's
+apb_clk tree has 17.3 ps of skew at SS. The item is open in
+``signoff/pending``. The own checks of releases 1.1 to 1.3 were not run
+again, since each needs about 50 minutes of pattern generation; their
+builds equal the manifest.
+
+9 Not Checked
 =============
 
 The power and drop figures rest on the kit's typical-only SRAM views and
