@@ -213,7 +213,8 @@ pattern simulation, three bad inputs            9b25264   as Section 7
                                                           hand-off SDC 8 of 12, FAIL
 ``make check-lef-pins`` for the low-power LEF   a792d38   550 pins, 0 differences
 every pattern simulated once                    9b25264   0 mismatches
-``signoff run signoff/fae.toml --release``      9b25264   REL11_ROW
+``signoff run signoff/fae.toml --release``      9b25264   SIGNOFF PASS, 29 checks, record 19
+                                                          of 19
 =============================================== ========= ====================================
 
 The hand-off SDC check failed on ``apb_prdata``, timed 2.025 ps later by the
