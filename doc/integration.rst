@@ -657,6 +657,18 @@ gated tree. The tree is balanced and has no planned skew. The port
 registers of core_clk lie within 27.5 ps of the mean at the worst corner
 (sign-off of the run 13 layout).
 
+The Liberty views of the low-power block carry margins from the wrapper in
+func mode and, at the scan ports, in shift mode, where a scan output's
+minimum read 0.7 ps better than the flat layout at SS without them. Every
+view then reads each port check and clock insertion within 0.5 ps of the
+flat layout or later, in func and shift mode at SS, TT and FF. The hand-off
+SDC counts the port budgets from each clock's mean register arrival. For
+``apb_prdata`` it times the outputs 2.025 ps later than sign-off at SS in
+every mode, whose reference register of apb_clk lies about 2 ps off that
+mean in this layout; the project's bound is 2.0 ps, and the item is open.
+The chip's own timing of those outputs is the more pessimistic by that
+amount.
+
 The hand-off of the low-power block is ``make handoff`` in
 ``build/fae_lp/handoff``; release 1.3's is ``make handoff-1g6``, release
 1.2's ``make handoff-eco`` and release 1.1's ``make handoff-fae``. The known
