@@ -217,9 +217,9 @@ every pattern simulated once                    9b25264   0 mismatches
                                                           of 19
 =============================================== ========= ====================================
 
-The hand-off SDC check failed on ``apb_prdata``, timed 2.025 ps later by the
-hand-off SDC than by sign-off at SS in every mode, against its 2.0 ps
-endpoint bound:
+The hand-off SDC check failed on ``apb_prdata``, whose outputs read 2.025 ps
+more setup slack under the hand-off SDC than at sign-off at SS in every
+mode, against its 2.0 ps endpoint bound:
 
 .. code-block:: text
 
