@@ -281,7 +281,7 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 # -----------------------------------------------------------------------------
 # Hand-off SDC: stand-alone, one file per mode
 # -----------------------------------------------------------------------------
-# Each mode's mean clock arrivals are measured at every corner on the final
+# Each mode's reference clock arrivals are measured at every corner on the final
 # netlist and sign-off's parasitics, with the Liberty files that sign-off's
 # timer reads, then written into the mode's file.
 SDC_ARRIVALS    := $(BUILD)/reports/handoff_sdc

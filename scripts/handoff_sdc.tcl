@@ -1,8 +1,8 @@
 # =============================================================================
 # handoff_sdc.tcl: stand-alone hand-off constraints, one file per mode
 # =============================================================================
-# Run in a timer with FAE_CORNER set, the script measures one corner's mean
-# clock arrivals. Run in tclsh without it, it writes the mode's file from the
+# Run in a timer with FAE_CORNER set, the script measures one corner's
+# reference clock arrivals. Run in tclsh without it, it writes the mode's file from the
 # three corners.
 
 set mode       $::env(FAE_MODE)
@@ -118,9 +118,9 @@ proc derate_text {} {
     return $text
 }
 
-# Port budgets against the clock port. Setup counts from the late mean
-# arrival and hold from the early one, at inputs and outputs alike, as the
-# timer does for a reference register at the mean.
+# Port budgets against the clock port. Setup counts from the late arrival
+# of the reference register and hold from its early one, at inputs and
+# outputs alike, as the block's own constraints do.
 proc budget_lines {clock short direction max_budget min_budget ports} {
     set early "\$${short}_early"
     set late  "\$${short}_late"
@@ -242,7 +242,7 @@ proc exception_text {} {
     }
 
     append text "\n"
-    append text "# The output budgets above include the mean clock arrival, which a bound\n"
+    append text "# The output budgets above include the clock arrival, which a bound\n"
     append text "# with -ignore_clock_latency keeps. At the output ports the crossing bound\n"
     append text "# is reduced by the same arrival.\n"
     foreach {clock short ports} $::output_groups {
@@ -316,6 +316,33 @@ proc measure_clock {clock} {
     return [list [expr {$early_sum / $count}] [expr {$late_sum / $count}] $count]
 }
 
+# Arrival at the register that the block's own constraints count the port
+# budgets from (the reference pin that at_mean_arrival names). Sign-off
+# times the ports against it, and on a clock of few registers it can lie
+# 2 ps off the mean (apb_clk of release 1.4), so the hand-off budgets count
+# from the same register.
+proc reference_clock {clock} {
+    set options [at_mean_arrival $clock]
+    set index [lsearch -exact $options -reference_pin]
+    if {$index < 0} {
+        error "handoff_sdc: no reference register of $clock in '$options'"
+    }
+    set pin [lindex $options [expr {$index + 1}]]
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} $line -> name early late] && $name eq $clock} {
+            if {[string is double -strict $early] && [string is double -strict $late]} {
+                lappend found [list $early $late]
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "handoff_sdc: no single arrival of $clock at its reference register: $text"
+    }
+    return [list {*}[lindex $found 0] [get_full_name $pin]]
+}
+
 proc measure {corner} {
     global mode clocks arrival_dir
     read_design
@@ -330,11 +357,14 @@ proc measure {corner} {
     set file [open $arrival_dir/arrival.$mode.$corner.tsv w]
     puts $file "netlist\t[file tail $::env(FAE_NETLIST)]"
     puts $file "parasitics\t[file tail $::env(FAE_SPEF)]"
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
     foreach clock $clocks {
-        lassign [measure_clock $clock] early late count
+        lassign [measure_clock $clock] mean_early mean_late count
+        lassign [reference_clock $clock] early late reference
         puts $file [format "%s\t%.3f\t%.3f\t%d" $clock $early $late $count]
-        puts [format "handoff_sdc: %s %s %-8s early %8.3f late %8.3f ps over %d registers" \
-            $mode $corner $clock $early $late $count]
+        puts [format "handoff_sdc: %s %s %-8s early %8.3f late %8.3f ps at %s, mean of %d registers %.3f and %.3f" \
+            $mode $corner $clock $early $late $reference $count $mean_early $mean_late]
     }
     close $file
 }
@@ -383,9 +413,9 @@ proc header_text {name} {
 # Every command is plain SDC and needs no other file. Units are those of the
 # ASAP7 libraries (ps and fF).
 #
-# The port budgets count from the mean clock arrival at the block's registers
-# (SRAM macros and clock gates left out), measured on the final layout with
-# these constraints. Setup counts from the late arrival and hold from the
+# The port budgets count from the clock arrival at one register of each
+# clock near its registers' mean, the reference of the block's own
+# constraints, measured on the final layout with these constraints. Setup counts from the late arrival and hold from the
 # early one, at inputs and outputs alike. The arrival differs by corner, so
 # it is given as a table, and fae_corner (SS, TT or FF) must be set before
 # this file is read. A virtual I/O clock was not used, because SDC holds one
@@ -397,12 +427,12 @@ proc header_text {name} {
 
 proc corner_text {name} {
     global corners clocks arrival
-    set text [ruled "Units, corner and mean clock arrival"]
+    set text [ruled "Units, corner and clock arrival"]
     append text "set_units -time ps -capacitance fF\n\n"
     append text "if {!\[info exists fae_corner\] || \$fae_corner ni {$corners}} {\n"
     append text "    error \"$name: set fae_corner to [join [lrange $corners 0 end-1] {, }] or [lindex $corners end] before reading\"\n"
     append text "}\n\n"
-    append text "# Mean arrival of each clock at its registers, in ps from the clock port edge\n"
+    append text "# Arrival of each clock at its reference register, in ps from the clock port edge\n"
     foreach side {early late} index {0 1} {
         append text "array set arrival_$side {\n"
         foreach corner $corners {
