@@ -662,12 +662,12 @@ func mode and, at the scan ports, in shift mode, where a scan output's
 minimum read 0.7 ps better than the flat layout at SS without them. Every
 view then reads each port check and clock insertion within 0.5 ps of the
 flat layout or later, in func and shift mode at SS, TT and FF. The hand-off
-SDC counts the port budgets from each clock's mean register arrival. For
-``apb_prdata`` it gives the outputs 2.025 ps more setup slack than sign-off
-at SS in every mode, whose reference register of apb_clk lies about 2 ps off
-that mean in this layout. The project's bound is 2.0 ps, and the item is
-open: the chip should take 2.1 ps off the ``apb_prdata`` output budget of
-the hand-off SDC at SS until it is closed.
+SDC counts each clock's port budgets from its arrival at the reference
+register of the block's own constraints, as sign-off does. It used to count
+from the registers' mean, which on apb_clk lies 2.0 ps after that register
+in this layout and made ``apb_prdata`` 2.025 ps optimistic at SS. Every mode
+and corner of the hand-off SDC now times each endpoint within 0.73 ps of
+sign-off (``make check-handoff``).
 
 The hand-off of the low-power block is ``make handoff`` in
 ``build/fae_lp/handoff``; release 1.3's is ``make handoff-1g6``, release

@@ -215,6 +215,8 @@ pattern simulation, three bad inputs            9b25264   as Section 7
 every pattern simulated once                    9b25264   0 mismatches
 ``signoff run signoff/fae.toml --release``      9b25264   SIGNOFF PASS, 29 checks, record 19
                                                           of 19
+``make check-handoff-lp``                       66675a5   views, abstract, hand-off SDC 12 of
+                                                          12, LEF pins: pass
 =============================================== ========= ====================================
 
 The hand-off SDC check failed on ``apb_prdata``, whose outputs read 2.025 ps
@@ -226,13 +228,17 @@ mode, against its 2.0 ps endpoint bound:
    compare: func SS: 91 endpoints differ by more than 2.0 ps, first: apb_prdata[0] (max) +2.025 ps
    compare: 8 passed, 4 failed
 
-The hand-off SDC counts apb_clk's port budgets from the mean arrival of its
-97 registers, and sign-off from one register near that mean. The bound of
-2.0 ps was set for a reference up to 1.5 ps off the mean, and this layout's
-apb_clk tree has 17.3 ps of skew at SS. The item is open in
-``signoff/pending``. The own checks of releases 1.1 to 1.3 were not run
-again, since each needs about 50 minutes of pattern generation; their
-builds equal the manifest.
+The hand-off SDC counted apb_clk's port budgets from the mean arrival of its
+97 registers (166.49 ps late at SS), and sign-off from the reference register
+that the block's constraints name (``u_apb_bridge.prdata_q[6]``, 164.46 ps),
+2.0 ps apart in a tree of 17.3 ps of skew. The bound of 2.0 ps was set for a
+reference up to 1.5 ps off the mean. The hand-off SDC now measures each
+clock at that same reference register (66675a5), and the hand-off check
+passed whole at that commit: every mode and corner within 0.73 ps of
+sign-off at every endpoint (``handoff_sdc_compare.rst``).
+
+The own checks of releases 1.1 to 1.3 were not run again, since each needs
+about 50 minutes of pattern generation; their builds equal the manifest.
 
 9 Not Checked
 =============
