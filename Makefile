@@ -98,7 +98,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth lp lp-rtl signoff-lp own-checks-lp handoff-lp check-handoff-lp g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
+.PHONY: all synth tl tl-rtl lp lp-rtl signoff-lp own-checks-lp handoff-lp check-handoff-lp g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
         handoff-fae check-handoff-fae \
         eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing \
         handoff handoff-views check-handoff pictures pin-table early check-floorplan bump-sources clean FORCE
@@ -528,6 +528,44 @@ handoff-lp:
 check-handoff-lp:
 	$(LP_MAKE) check-handoff-views
 	$(MAKE) --no-print-directory check-lef-pins LEF_PINS_BUILD=$(LP_BUILD) LEF_PINS_MAKE='$(LP_MAKE)'
+
+# -----------------------------------------------------------------------------
+# Two-lane derivative
+# -----------------------------------------------------------------------------
+# Release 1.4's RTL and model with LANES = 2 and its own IDCODE part number,
+# from one lanes patch on build copies of both. It is a new level with its
+# own outline and pins, laid out with the 1.5 GHz constraints.
+TL_BUILD    ?= build/fae_2l
+TL_DESIGN   := design_2l.json
+TL_PATCH    := rtl/2l/lanes.patch
+TL_RTL      := $(TL_BUILD)/rtl
+TL_MODEL    := $(TL_BUILD)/model
+TL_SETTINGS := flow/settings_2l.tcl
+
+$(TL_RTL)/patched: $(wildcard rtl/*.sv) $(wildcard model/*.sv model/sram/*.sv) $(ECO_PATCH) $(G16_PATCH) \
+    $(LP_PATCH) $(TL_PATCH)
+	rm -rf $(TL_RTL) $(TL_MODEL)
+	mkdir -p $(TL_RTL) $(TL_MODEL)
+	cp rtl/*.sv $(TL_RTL)/
+	cp -r model/. $(TL_MODEL)/
+	patch -s -d $(TL_RTL) -p1 < $(ECO_PATCH)
+	patch -s -d $(TL_RTL) -p1 < $(G16_PATCH)
+	patch -s -d $(TL_RTL) -p1 < $(LP_PATCH)
+	patch -s -d $(TL_BUILD) -p1 < $(TL_PATCH)
+	touch $@
+
+$(filter $(TL_BUILD)/%,$(RTL)): $(TL_RTL)/patched
+
+tl-rtl: $(TL_RTL)/patched
+
+TL_MAKE = $(MAKE) --no-print-directory BUILD=$(TL_BUILD) DESIGN=$(TL_DESIGN) GRADE_SETTINGS=$(TL_SETTINGS)
+
+# The derivative to a stage: make tl TL_STAGE=place
+TL_STAGE ?= place
+
+tl:
+	$(TL_MAKE) tl-rtl
+	$(TL_MAKE) $(TL_STAGE)
 
 # -----------------------------------------------------------------------------
 # Views and checks
