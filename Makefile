@@ -98,7 +98,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth tl tl-rtl lp lp-rtl signoff-lp own-checks-lp handoff-lp check-handoff-lp g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
+.PHONY: all synth groute tl tl-rtl lp lp-rtl signoff-lp own-checks-lp handoff-lp check-handoff-lp g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
         handoff-fae check-handoff-fae \
         eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing \
         handoff handoff-views check-handoff pictures pin-table early check-floorplan bump-sources clean FORCE
@@ -559,6 +559,14 @@ $(filter $(TL_BUILD)/%,$(RTL)): $(TL_RTL)/patched
 tl-rtl: $(TL_RTL)/patched
 
 TL_MAKE = $(MAKE) --no-print-directory BUILD=$(TL_BUILD) DESIGN=$(TL_DESIGN) GRADE_SETTINGS=$(TL_SETTINGS)
+
+# Trial global routing of the placed layout, before the clock tree: its
+# overflow and its timing on the routed wires
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/groute.tcl
+	$(call run_pnr,groute)
+	@grep -h -A14 "Final congestion report" $(BUILD)/logs/groute.log | sed 's/^\[INFO GRT-[0-9]*\] //'
+
+groute: $(BUILD)/groute/$(TOP).odb
 
 # The derivative to a stage: make tl TL_STAGE=place
 TL_STAGE ?= place

@@ -82,7 +82,7 @@ foreach inst [fae_macros] {
 
 set planned 0
 foreach column $fae(macro_columns) {
-    incr planned [llength [lindex $column 1]]
+    incr planned [expr {[llength [lindex $column 0]] * [llength [lindex $column 1]]}]
 }
 if {[dict size $roles] != $planned} {
     error "fae: found [dict size $roles] lane macros, the floorplan holds $planned"
@@ -92,10 +92,14 @@ if {[dict size $roles] != $planned} {
 set column_widths {}
 set macro_width 0.0
 foreach column $fae(macro_columns) {
-    lassign $column kind lanes
-    set master [[dict get $roles [list [lindex $lanes 0] $kind]] getMaster]
-    lappend column_widths [fae_microns [$master getWidth]]
-    set macro_width [expr {$macro_width + [lindex $column_widths end]}]
+    lassign $column kinds lanes
+    set width 0.0
+    foreach kind $kinds {
+        set master [[dict get $roles [list [lindex $lanes 0] $kind]] getMaster]
+        set width [expr {max($width, [fae_microns [$master getWidth]])}]
+    }
+    lappend column_widths $width
+    set macro_width [expr {$macro_width + $width}]
 }
 set free_width  [expr {$core_width - $macro_width - [llength $fae(macro_columns)] / 2 * $fae(pair_gap)}]
 set share_total [tcl::mathop::+ {*}$fae(channel_shares)]
@@ -142,15 +146,17 @@ proc place_on_tracks {inst x y orient forward} {
 }
 
 # Columns from west to east. Each pair stands back to back after its
-# channel, and a macro of a short column is centred in its lane's band. The
-# 2048x39 spans all bands from the south edge of the core. A macro moves only
-# north onto its tracks, and the second of a pair only east, so that none
-# leaves the core or overlaps its partner.
+# channel, and the short macros of a column are stacked north to south in
+# the middle of their lane's band. The 2048x39 spans all bands from the
+# south edge of the core. A macro narrower than its column stands at the
+# column's pin side. A macro moves only north onto its tracks, and the
+# second of a pair only east, so that none leaves the core or overlaps its
+# partner.
 set x          $core_left
 set pair_boxes {}
 set column     0
-foreach entry $fae(macro_columns) {
-    lassign $entry kind lanes orient
+foreach entry $fae(macro_columns) width $column_widths {
+    lassign $entry kinds lanes orient
     set second [expr {$column % 2}]
     if {$second} {
         set x [expr {$x + $fae(pair_gap)}]
@@ -162,20 +168,36 @@ foreach entry $fae(macro_columns) {
 
     set right $x
     foreach lane $lanes {
-        set inst   [dict get $roles [list $lane $kind]]
-        set height [fae_microns [[$inst getMaster] getHeight]]
-        if {$height > $band_height} {
-            set y $core_bottom
-        } else {
-            set band_top [expr {$core_top - $lane * $band_height}]
-            set y [expr {$band_top - ($band_height + $height) / 2}]
+        set stack 0.0
+        foreach kind $kinds {
+            set stack [expr {$stack + [fae_microns [[[dict get $roles [list $lane $kind]] getMaster] getHeight]]}]
         }
-        place_on_tracks $inst $x $y $orient $second
-        set box [$inst getBBox]
-        set right [expr {max($right, [fae_microns [$box xMax]])}]
-        set pair_left [expr {min($pair_left, [fae_microns [$box xMin]])}]
-        puts [format "fae: lane %d %-13s %-16s at (%7.3f, %7.3f) %s" $lane $kind \
-            [[$inst getMaster] getName] [fae_microns [$box xMin]] [fae_microns [$box yMin]] $orient]
+        set stack [expr {$stack + ([llength $kinds] - 1) * $fae(stack_gap)}]
+        set band_top [expr {$core_top - $lane * $band_height}]
+        set top [expr {$band_top - ($band_height - $stack) / 2}]
+        foreach kind $kinds {
+            set inst   [dict get $roles [list $lane $kind]]
+            set master [$inst getMaster]
+            set height [fae_microns [$master getHeight]]
+            if {$height > $band_height} {
+                set y $core_bottom
+            } elseif {[llength $kinds] == 1} {
+                set y [expr {$band_top - ($band_height + $height) / 2}]
+            } else {
+                set y [expr {$top - $height}]
+                set top [expr {$y - $fae(stack_gap)}]
+            }
+            set left $x
+            if {$second && [fae_microns [$master getWidth]] < $width} {
+                set left [expr {$x + $width - [fae_microns [$master getWidth]]}]
+            }
+            place_on_tracks $inst $left $y $orient $second
+            set box [$inst getBBox]
+            set right [expr {max($right, [fae_microns [$box xMax]])}]
+            set pair_left [expr {min($pair_left, [fae_microns [$box xMin]])}]
+            puts [format "fae: lane %d %-13s %-16s at (%7.3f, %7.3f) %s" $lane $kind \
+                [$master getName] [fae_microns [$box xMin]] [fae_microns [$box yMin]] $orient]
+        }
     }
     set x $right
 

@@ -221,14 +221,21 @@ proc fae_pin_region {side low high names} {
 }
 
 # Channel nearest to the placed cells on a port's net, or -1 before they
-# are placed
-proc fae_port_channel {name channels} {
+# are placed. With driver_only an output port goes by its driver alone: a
+# scan output's net also reaches its flop's functional loads, whose mean
+# put six south scan outputs of the two-lane trial placement one macro pair
+# away from their chains.
+proc fae_port_channel {name channels {driver_only 0}} {
     set net [[[fae_block] findBTerm $name] getNet]
     if {$net eq "NULL"} {
         return -1
     }
+    set iterms [$net getITerms]
+    if {$driver_only && [$net getFirstOutput] ne "NULL"} {
+        set iterms [list [$net getFirstOutput]]
+    }
     set xs {}
-    foreach iterm [$net getITerms] {
+    foreach iterm $iterms {
         set inst [$iterm getInst]
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
             continue
@@ -257,7 +264,8 @@ proc fae_port_channel {name channels} {
 # stream, which all lanes share, enters at the middle of the west edge, and
 # the valid flags and the record stream leave at the middle of the east
 # edge. North pins stand over the channels that the settings give them, and
-# each scan port over the outer channel nearest its chain. The constraints
+# each scan port over the outer channel nearest its chain, or over any
+# channel when the scan ports lie on the south edge. The constraints
 # hold for one session only, so each stage that places pins sets them again,
 # and a second call in one session replaces them.
 proc fae_place_pins {} {
@@ -304,11 +312,14 @@ proc fae_place_pins {} {
 
     set centre [expr {[dict size $channels] / 2}]
     set scan_channels [dict remove $channels $centre]
+    if {$fae(scan_pin_side) eq "bottom"} {
+        set scan_channels $channels
+    }
     set outer [lsort -integer [dict keys $scan_channels]]
     set groups {}
     set chains [llength [fae_port_names {^scan_in\[}]]
     foreach name [fae_port_names {^scan_(in|out)\[}] {
-        set index [fae_port_channel $name $scan_channels]
+        set index [fae_port_channel $name $scan_channels [expr {$fae(scan_pin_side) eq "bottom"}]]
         if {$index < 0} {
             regexp {\[(\d+)\]} $name -> chain
             set index [lindex $outer [expr {$chain * [llength $outer] / $chains}]]
@@ -317,7 +328,7 @@ proc fae_place_pins {} {
     }
     dict for {index names} $groups {
         lassign [dict get $channels $index] low high
-        fae_pin_region top [expr {$low + $inset}] [expr {$high - $inset}] $names
+        fae_pin_region $fae(scan_pin_side) [expr {$low + $inset}] [expr {$high - $inset}] $names
     }
 
     place_pins -hor_layers $fae(pin_layer_horizontal) -ver_layers $fae(pin_layer_vertical) \

@@ -79,6 +79,18 @@ proc bisect {items count} {
         [bisect [lrange $items $split end] [expr {$count - $left_count}]]]
 }
 
+# Items {object x y} from the port edge and back: out along the west half
+# and home along the east half, so that a chain starts and ends near its
+# ports on the south or north edge
+proc out_and_back {items side} {
+    set items [lsort -integer -index 1 $items]
+    set half  [expr {[llength $items] / 2}]
+    set away  [expr {$side eq "bottom" ? "-increasing" : "-decreasing"}]
+    set home  [expr {$side eq "bottom" ? "-decreasing" : "-increasing"}]
+    return [concat [lsort -integer $away -index 2 [lrange $items 0 [expr {$half - 1}]]] \
+        [lsort -integer $home -index 2 [lrange $items $half end]]]
+}
+
 proc sync_stage {inst} {
     return [regexp {(^|\.)stage_q\\?\[} [$inst getName]]
 }
@@ -158,12 +170,19 @@ foreach domain [lsort [dict keys $domains]] {
 # -----------------------------------------------------------------------------
 # Chains take equal shares of the flops, one more in the first few. Regions
 # follow a serpentine of four bands of equal flop count, which gives patches
-# of about 40 by 20 um in the two logic rows.
+# of about 40 by 20 um in the two logic rows. With the scan ports on the
+# south edge the regions are strips of equal flop count from west to east
+# instead, each run out and back from that edge.
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
 }
-set main_order [serpentine $main_flops 4]
+set strips [expr {$fae(scan_pin_side) eq "bottom"}]
+if {$strips} {
+    set main_order [lsort -integer -index 1 $main_flops]
+} else {
+    set main_order [serpentine $main_flops 4]
+}
 
 # The other flops go to the region nearest their centre, and on to the next
 # regions when they fill it
@@ -220,8 +239,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set split_main 1
     }
     set order {}
+    if {$strips && [dict exists $groups $main_domain]} {
+        set groups [dict replace $groups $main_domain \
+            [out_and_back [dict get $groups $main_domain] $fae(scan_pin_side)]]
+    }
     if {$split_main} {
-        set main_group [local_order [dict get $groups $main_domain]]
+        set main_group [dict get $groups $main_domain]
+        if {!$strips} {
+            set main_group [local_order $main_group]
+        }
         set half [expr {[llength $main_group] / 2}]
         lappend order [end_clear_of_sync [lrange $main_group 0 [expr {$half - 1}]]]
         dict for {domain group} [dict remove $groups $main_domain] {
@@ -230,7 +256,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend order [end_clear_of_sync [lrange $main_group $half end]]
     } else {
         dict for {domain group} $groups {
-            lappend order [end_clear_of_sync [local_order $group]]
+            if {!$strips || $domain ne $main_domain} {
+                set group [local_order $group]
+            }
+            lappend order [end_clear_of_sync $group]
         }
     }
     set chain_groups($chain) $order

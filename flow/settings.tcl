@@ -48,6 +48,9 @@ set fae(macro_columns) {
 # Shares of the free width taken by the five logic channels, west to east
 set fae(channel_shares) {1.0 1.0 1.0 1.0 1.0}
 
+# Gap between macros stacked in one band, enough for the shift onto tracks
+set fae(stack_gap)      1.08
+
 # Gap between the backs of a pair. Each macro's M4 obstruction covers its
 # whole outline and counts as wide metal, which needs 72 nm to other metal.
 set fae(pair_gap)       0.072
@@ -67,6 +70,9 @@ set fae(north_pins) {
     1 {^(tck|tap_.*|apb_paddr.*|apb_pwdata.*|apb_pstrb.*)$}
     2 {^(core_clk|apb_clk|core_rst_n|apb_rst_n|test_mode|scan_en|apb_(psel|penable|pwrite|prdata.*|pready|pslverr))$}
 }
+
+# Edge of the scan ports
+set fae(scan_pin_side) top
 
 # Pin layers
 set fae(pin_layer_horizontal) M4

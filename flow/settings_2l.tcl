@@ -1,0 +1,56 @@
+# =============================================================================
+# settings_2l.tcl: layout settings of the two-lane derivative
+# =============================================================================
+# Sourced after settings.tcl; each entry here replaces the shared one.
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Two lane bands of 326 rows (88.02 um), lane 0 at the north. The 2048x39
+# sets the core height as in the four-lane block. The width is derived from
+# the trial netlist's cell area at 62% utilization with the macros and tap
+# cells (specification, Section 13).
+set fae(lanes)      2
+set fae(band_rows)  326
+set fae(core_rows)  652
+set fae(core_sites) 3272
+
+# Macro columns in two back-to-back pairs. The short macros of a lane stack
+# in its band: both retry banks face channel 1, where the histogram's
+# one-cycle accumulate loop reaches either bank, and the error histogram
+# and the fail log face the east channel, where the records leave.
+set fae(macro_columns) {
+    {column_tally              0     R0}
+    {column_tally              1     MY}
+    {{retry_bank0 retry_bank1} {0 1} R0}
+    {{error_hist fail_log}     {0 1} MY}
+}
+
+# Shares of the free width taken by the west channel, channel 1 and the
+# east channel, from each channel's placed cell area in the trial placement
+# with equal shares (run 14a), so that the three fill alike
+set fae(channel_shares) {0.281 0.395 0.324}
+
+# North pins over channel 1, the centre one. The scan ports lie on the
+# south edge, since the north edge is half as long as the four-lane block's.
+set fae(north_pins) {
+    1 {^(tck|tap_.*|apb_.*|core_clk|apb_clk|core_rst_n|apb_rst_n|test_mode|scan_en)$}
+}
+set fae(scan_pin_side) bottom
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Chains start and end on core_clk flops near their ports, with the TAP and
+# APB flops in the middle of their chains
+set fae(scan_main_ends) 1
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+# Release 1.4's repair: high-effort setup repair, and setup and slew repair
+# in the ECO stage on the extracted wires
+set fae(setup_effort)      high
+set fae(eco_setup_margin)  5
+set fae(eco_repair_design) 1
+
