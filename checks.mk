@@ -26,8 +26,11 @@ CORE_PERIOD_NS = $(shell python3 -c 'print($(CORE_PERIOD) / 1000)')
 check-flow: $(BUILD)/$(FLOW_STAGE)/$(TOP).odb
 	python3 scripts/check_flow.py --build $(BUILD) --stage $(FLOW_STAGE)
 
+# SCAN_ENDS="core_clk rise" holds every chain's ends to core_clk flops
+SCAN_ENDS ?=
+
 check-scan: $(BUILD)/$(FLOW_STAGE)/$(TOP).def
-	FAE_DEF=$(BUILD)/$(FLOW_STAGE)/$(TOP).def FAE_CHAINS=$(BUILD)/place/$(TOP).chains \
+	FAE_DEF=$(BUILD)/$(FLOW_STAGE)/$(TOP).def FAE_CHAINS=$(BUILD)/place/$(TOP).chains FAE_SCAN_ENDS='$(SCAN_ENDS)' \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/check_scan.tcl
 
 check-targets: $(BUILD)/final/$(TOP).def
@@ -122,7 +125,9 @@ PATHS_DEF      ?= $(BUILD)/final/$(TOP).def
 PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 PATHS_SIGNOFF  ?= $(SIGNOFF_OUT)/report.json
 PATHS_LAYOUT   ?= final layout
-# A layout before sign-off: PATHS_SPEF_DIR=placement PATHS_SIGNOFF=none
+# A layout before sign-off: PATHS_SPEF_DIR=placement PATHS_SIGNOFF=none, and
+# before the clock tree also PATHS_IDEAL_CLOCKS=1
+PATHS_IDEAL_CLOCKS ?= 0
 SRAM_PERCENT   := 20
 PATHS_RUNS     := $(foreach mode,$(MODES),$(mode).SS $(mode).FF) \
                   $(foreach mode,$(filter-out shift,$(MODES)),$(mode).SS.sram$(SRAM_PERCENT))
@@ -138,7 +143,7 @@ path-classes: $(PATHS_RUNS:%=$(PATHS_OUT)/paths/%.tsv)
 $(PATHS_OUT)/paths/%.tsv: $(PATHS_DEF) $(filter-out none,$(PATHS_SIGNOFF)) $(SDC) scripts/path_classes.tcl
 	@mkdir -p $(dir $@)
 	@echo "path-classes: $*"
-	@FAE_MODE=$(call path_field,1) FAE_CORNER=$(call path_field,2) \
+	@FAE_MODE=$(call path_field,1) FAE_CORNER=$(call path_field,2) FAE_IDEAL_CLOCKS=$(PATHS_IDEAL_CLOCKS) \
 	    FAE_SRAM_LATE_PERCENT=$(patsubst sram%,%,$(call path_field,3)) \
 	    FAE_CORNER_LIBS='$(LIBS_$(call path_field,2))' FAE_DEF=$(PATHS_DEF) \
 	    FAE_SPEF_DIR=$(PATHS_SPEF_DIR) FAE_PATHS=$(dir $@) \

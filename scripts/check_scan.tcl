@@ -136,6 +136,7 @@ proc scan_sinks {net} {
 # -----------------------------------------------------------------------------
 array set on_chain {}
 set lengths {}
+set ends_checked 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -222,7 +223,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous ne "" && [sync_stage $previous]} {
         fail "chain $chain ends on synchronizer stage [$previous getName]"
     }
+
+    # With FAE_SCAN_ENDS each chain starts and ends on a flop of that clock
+    # and edge, such as "core_clk rise", so that no TAP or APB flop meets a
+    # scan port
+    if {[info exists ::env(FAE_SCAN_ENDS)] && $::env(FAE_SCAN_ENDS) ne "" && [llength $elements]} {
+        foreach {which element} [list first [lindex $elements 0] last $previous] {
+            if {[domain $element] ne $::env(FAE_SCAN_ENDS)} {
+                fail "chain $chain $which flop [$element getName] is on [join [domain $element] { }], not $::env(FAE_SCAN_ENDS)"
+            } else {
+                incr ::ends_checked
+            }
+        }
+    }
     lappend lengths $flops
+}
+if {[info exists ::env(FAE_SCAN_ENDS)] && $::env(FAE_SCAN_ENDS) ne ""} {
+    if {$::ends_checked == 2 * $chain_count} {
+        pass "every chain starts and ends on $::env(FAE_SCAN_ENDS)"
+    } else {
+        fail "[expr {$::ends_checked / 2.0}] of $chain_count chains start and end on $::env(FAE_SCAN_ENDS)"
+    }
 }
 
 # -----------------------------------------------------------------------------

@@ -24,8 +24,10 @@ set mode     [setting FAE_MODE func]
 set corner   [setting FAE_CORNER SS]
 set def      [setting FAE_DEF build/fae/final/fae.def]
 set spef_dir [setting FAE_SPEF_DIR build/fae/signoff/parasitics]
-# FAE_SPEF_DIR=placement estimates the wires of a placed layout instead
+# FAE_SPEF_DIR=placement estimates the wires of a placed layout instead,
+# and FAE_IDEAL_CLOCKS=1 times one that has no clock tree yet
 set estimate [expr {$spef_dir eq "placement"}]
+set ideal    [setting FAE_IDEAL_CLOCKS 0]
 set spef     [expr {$estimate ? "placement" : [file join $spef_dir $corner.spef]}]
 set out_dir  [setting FAE_PATHS build/fae/reports/paths]
 set sram_pct [setting FAE_SRAM_LATE_PERCENT ""]
@@ -101,7 +103,7 @@ proc load_design {} {
     }
     read_def [input_file $::def]
 
-    set ::clock_tree_built 1
+    set ::clock_tree_built [expr {!$::ideal}]
     if {$::estimate} {
         # A layout before routing: wires estimated from placement, with the
         # clock wires on the layer that the flow's tree builder assumes
