@@ -188,8 +188,8 @@ flipped expected bit gave exactly one, and a scan-enable net held at 1 gave
 8 Release Run
 =============
 
-The release run used a clean clone (``/work/rel14``, empty build folder,
-6 threads for the builds, 8 for sign-off). Its steps are listed below.
+The release run used a clean clone of the repository beside the working one,
+with an empty build folder, 6 threads for the builds and 8 for sign-off. Its steps are listed below.
 
 =============================================== ========= ====================================
 Step                                            Commit    Result
