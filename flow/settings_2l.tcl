@@ -8,12 +8,13 @@
 # -----------------------------------------------------------------------------
 # Two lane bands of 326 rows (88.02 um), lane 0 at the north. The 2048x39
 # sets the core height as in the four-lane block. The width is derived from
-# the trial netlist's cell area at 62% utilization with the macros and tap
-# cells (specification, Section 13).
+# the trial placement's cell and tap area, grown by release 1.4's growth
+# from placement to the final layout, at 62% utilization with the macros
+# (specification, Section 13.2): 3,250 sites, 175.50 um.
 set fae(lanes)      2
 set fae(band_rows)  326
 set fae(core_rows)  652
-set fae(core_sites) 3272
+set fae(core_sites) 3250
 
 # Macro columns in two back-to-back pairs. The short macros of a lane stack
 # in its band: both retry banks face channel 1, where the histogram's

@@ -397,7 +397,8 @@ proc clock_name {clock} {
 
 # Clock arrival at the launching register or macro, in ps
 proc clock_arrival {start_pin side} {
-    if {[$start_pin is_top_level_port]} {
+    # An ideal clock arrives at 0, whatever the unbuffered clock net's pins read
+    if {[$start_pin is_top_level_port] || $::ideal} {
         return 0.0
     }
     foreach pin [get_pins -of_objects [$start_pin instance]] {
