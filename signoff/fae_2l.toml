@@ -3,7 +3,7 @@
 # =============================================================================
 # Release 1.4's function with LANES = 2, a new level with its own outline
 # and pins, so it has no frozen boundary
-include = ["signoff/fae_2l.limits.toml", "signoff/fae_block.toml"]
+include = ["signoff/fae_2l.limits.toml", "signoff/fae_2l_bumps.toml", "signoff/fae_block.toml"]
 design  = "design_2l.json"
 
 patience = 3
