@@ -9,7 +9,8 @@ FAE Interface Specification
 1 Conventions
 =============
 
-All figures are given for ``LANES`` = 4, the value set in ``fae_pkg``. Lane
+All figures are given for ``LANES`` = 4, the value set in ``fae_pkg``. The
+two-lane derivative (``LANES`` = 2) differs only as Section 7 lists. Lane
 ``l`` owns bits ``[16*l+15:16*l]`` of every per-lane bus and bit ``l`` of
 ``verdict_fail``. Every port except the three clocks, the three resets,
 ``test_mode``, ``scan_en`` and the TAP pins is sampled or driven on the rising
@@ -459,3 +460,38 @@ MBIST start from APB and TAP together    one MBIST runs, the other request is ig
 MBIST start and SRAM register access     the access ends with an error and no effect
 clear request and MBIST                  the clear request ends with an error
 ======================================== =================================================
+
+7 Two-Lane Derivative
+=====================
+
+The two-lane derivative is the same engine with ``LANES`` = 2 and its own
+IDCODE part number. Every rule of Sections 1 to 6 holds for it with the
+figures below, and every figure not listed is the four-lane one. Lane 0 owns
+the low half of each per-lane bus, as in the four-lane block.
+
+================================= ====================== ======================
+Item                              Four lanes             Two lanes
+================================= ====================== ======================
+site_data, fail_rise, fail_fall,  64 bits                32 bits
+verdict_errors
+verdict_fail                      4 bits                 2 bits
+ID (0x000)                        0xFAE0_0401            0xFAE0_0201
+IDCODE                            0x1FAE_0001, part      0x1FAE_2001, part
+                                  0xFAE0                 0xFAE2
+macros, *m* = 5 * lane + kind     20, *m* = 0 to 19      10, *m* = 0 to 9
+MBIST_FAIL (0x01C)                [19:0]                 [9:0]
+MBIST_RESULT[m]                   0x020 to 0x06C         0x020 to 0x044
+lane register blocks              0x100, 0x200, 0x300,   0x100, 0x200
+                                  0x400
+SRAM_ADDR lane field [25:24]      0 to 3                 0 and 1
+MBIST_STATUS length               363 bits               183 bits
+record lane field [63:62]         0 to 3                 0 and 1 ([63] is 0)
+================================= ====================== ======================
+
+An APB transfer to a register that the two-lane block lacks (MBIST_RESULT of
+macro 10 to 19, the lane blocks at 0x300 and 0x400) addresses no register,
+so it ends with ``apb_pslverr`` and no effect. A memory access with lane 2 or
+3 in SRAM_ADDR is refused likewise (Section 4.3), and nothing is written.
+The fields of SRAM_ADDR keep their width, so a read of SRAM_ADDR returns the
+lane field as written. STATUS keeps its four clear-group bits, which stand
+for the macro groups of every lane together.
