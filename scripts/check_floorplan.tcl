@@ -3,6 +3,10 @@
 # =============================================================================
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
+# A layout with settings of its own reads them after the shared ones
+if {[info exists ::env(FAE_GRADE_SETTINGS)] && $::env(FAE_GRADE_SETTINGS) ne ""} {
+    source $::env(FAE_GRADE_SETTINGS)
+}
 
 read_lef $::env(FAE_TECH_LEF)
 foreach lef [concat $::env(FAE_CELL_LEFS) $::env(FAE_MACRO_LEFS)] {
@@ -118,9 +122,11 @@ proc box_of {inst} {
 set column_of {}
 set index 0
 foreach column $fae(macro_columns) {
-    lassign $column kind lanes orient
-    foreach lane $lanes {
-        dict set column_of [list $lane $kind] [list $index $orient]
+    lassign $column kinds lanes orient
+    foreach kind $kinds {
+        foreach lane $lanes {
+            dict set column_of [list $lane $kind] [list $index $orient]
+        }
     }
     incr index
 }
@@ -321,11 +327,12 @@ if {$intruders} {
 # -----------------------------------------------------------------------------
 # West and east pins of a lane stand in its band, the shared ones anywhere
 # on their edge. North pins stand over the logic channels.
-set pin_sides {
-    {^(site_data|exp_)}                         left
-    {^(fail_|verdict_|rec_)}                    right
-    {^(apb_|tap_|core_|tck$|test_mode|scan_)}   top
-}
+set pin_sides [list \
+    {^(site_data|exp_)}                         left \
+    {^(fail_|verdict_|rec_)}                    right \
+    {^scan_(in|out)}                            $fae(scan_pin_side) \
+    {^(apb_|tap_|core_|tck$|test_mode|scan_)}   top \
+]
 set lane_buses {site_data 16 fail_rise 16 fail_fall 16 verdict_errors 16 verdict_fail 1}
 
 set channels {}
@@ -363,13 +370,14 @@ foreach bterm [$block getBTerms] {
                 left   { set ok [expr {$x < [um [$die xMin]] + 1}] }
                 right  { set ok [expr {$x > [um [$die xMax]] - 1}] }
                 top    { set ok [expr {$y > [um [$die yMax]] - 1}] }
+                bottom { set ok [expr {$y < [um [$die yMin]] + 1}] }
                 default { set ok 0 }
             }
             if {$ok && $lane ne ""} {
                 set band_top [expr {$core_top - $lane * $band_height}]
                 set ok [expr {$y <= $band_top && $y >= $band_top - $band_height}]
             }
-            if {$ok && $side eq "top" && [llength $channels]} {
+            if {$ok && $side in {top bottom} && [llength $channels]} {
                 set ok 0
                 foreach channel $channels {
                     lassign $channel low high
@@ -393,7 +401,7 @@ foreach bterm [$block getBTerms] {
 if {$wrong_side} {
     fail "$wrong_side pins off their edge, band or channel"
 } else {
-    pass "pins on their edges, lane pins in their bands, north pins over the channels"
+    pass "pins on their edges, lane pins in their bands, north and south pins over the channels"
 }
 
 # -----------------------------------------------------------------------------
