@@ -266,3 +266,63 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 38,004
      - ``13_release_lp/record.rst``
+   * - 14a
+     - working tree after 03c1cda
+     - trial placement of the two-lane derivative, equal channel shares, outline 3,272 sites; trial global routing
+     - -22.5 (placed), -114.2 (routes)
+     - -22.5, -343.0
+     - -4.8 at FF, before repair
+     - 73 edges by 73 tracks
+     - not run
+     - 18,609
+     - ``14_trial_2l/record.rst``
+   * - 14b
+     - 3c29065
+     - scan outputs by their driver, channel shares from 14a
+     - +31.5, +29.2
+     - 0
+     - -5.9 at FF, before repair
+     - 6 edges by 6 tracks
+     - not run
+     - 18,493
+     - ``14_trial_2l/record.rst``
+   * - 14c
+     - 3c29065 with the stack gaps closed
+     - gaps between stacked macros closed to routing, taken back
+     - +31.3, +28.8
+     - 0
+     - -5.7 at FF, before repair
+     - 11 edges by 11 tracks
+     - not run
+     - 18,493
+     - ``14_trial_2l/record.rst``
+   * - 14d
+     - 3c29065 with 14b's shares
+     - channel shares from 14b's areas, taken back
+     - +15.9, +13.0
+     - 0
+     - -5.5 at FF, before repair
+     - 36 edges by 36 tracks
+     - not run
+     - 18,536
+     - ``14_trial_2l/record.rst``
+   * - 14e
+     - 3c29065 with density 0.45
+     - placement density 0.45, taken back
+     - +22.4, +9.1
+     - 0
+     - -6.1 at FF, before repair
+     - 27 edges by 27 tracks
+     - not run
+     - 18,557
+     - ``14_trial_2l/record.rst``
+   * - 14
+     - f0e4c2c
+     - 14b in the outline derived from its placement (3,250 sites); early sign-off PARTIAL, 5 passed
+     - +32.5 (placed, every mode but shift), +23.2 (routes)
+     - 0
+     - -5.2 at FF, before repair
+     - 2 edges by 2 tracks
+     - not run
+     - 18,494
+     - ``14_trial_2l/record.rst``

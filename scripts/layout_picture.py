@@ -84,6 +84,7 @@ def main():
     macros = []
     placed = 0
     marked = 0
+    lanes_seen = set()
     for name, master, status, x, y, orient in cells:
         if master not in sizes:
             missing.add(master)
@@ -97,6 +98,8 @@ def main():
         if PHYSICAL.match(name) or PHYSICAL.match(master):
             continue
         lane = LANE.match(name)
+        if lane:
+            lanes_seen.add(int(lane.group(1)))
         colour = LANE_COLOURS[int(lane.group(1)) % 4] if lane else SHARED_COLOUR
         top, bottom, left, right = box(x, y, width, depth)
         if start is not None and name not in start:
@@ -152,8 +155,9 @@ def main():
 
     # Legend strip below the die
     strip = numpy.zeros((28, args.width, 3), dtype=numpy.uint8)
-    labels = [f"lane {lane}" for lane in range(4)] + ["shared logic", "SRAM macro"]
-    colours = LANE_COLOURS + [SHARED_COLOUR, MACRO_COLOUR]
+    lanes = sorted(lanes_seen)
+    labels = [f"lane {lane}" for lane in lanes] + ["shared logic", "SRAM macro"]
+    colours = [LANE_COLOURS[lane % 4] for lane in lanes] + [SHARED_COLOUR, MACRO_COLOUR]
     if start is not None:
         labels.append(f"{marked} new cells")
         colours.append(MARK_COLOUR)
