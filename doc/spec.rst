@@ -13,7 +13,8 @@ The engine compares the read data of four NAND sites with one expected stream
 and keeps the fail analysis of each site. Each site is x8 NAND at 3.0 GT/s,
 which the adjacent PHY deserializes to 16 bits, so the core runs at 1.5 GHz
 and takes one 16-bit beat per site in every cycle. A tester channel ASIC holds
-eight engines. A 1.6 GHz grade for sites at 3.2 GT/s is given in Section 11.
+eight engines. A 1.6 GHz grade for sites at 3.2 GT/s is given in Section 11,
+and a two-lane derivative for engines that serve two sites in Section 13.
 
 The block is one flat ASAP7 layout named ``fae``. Every register runs on
 ``core_clk`` except the APB bridge (``apb_clk``) and the TAP (``tck``). Each
@@ -702,3 +703,179 @@ The gated branches add clock buffers and two levels, and skew grows by
 11.4 ps, while the tree draws 8.62 mW on the workload against 14.78 mW,
 because the branches below the gates are idle. No coarse gate was placed
 ahead of a larger subtree, and the tree was not rebuilt with fewer levels.
+
+13 Two-Lane Derivative
+======================
+
+A channel ASIC whose engines each serve two DUT sites takes the engine with
+``LANES`` = 2. The derivative is release 1.4's function and RTL (release
+1.2's function with the test-mode bypass, the 1.6 GHz grade's register
+copies and the low-power clock gates) at 1.5 GHz, with every clock, mode,
+corner, uncertainty, port budget and cycle target of Sections 2 to 10. It is
+a new level in its own outline, not a drop-in for the four-lane block, and
+one chip can hold only one of the two, since both carry the module name
+``fae``. Its sign-off configuration is ``fae_2l`` (build ``build/fae_2l``),
+with the limits of the two-lane block: a cell ceiling of 93,600 and a die of
+at most 34,000 um2. Releases 1.1 to 1.4 build from their own files as
+before.
+
+The only change is the lanes patch (``rtl/2l/lanes.patch``), applied to
+build copies of the RTL and the model after release 1.4's patches. It sets
+``LANES`` = 2 in ``fae_pkg`` and in the model, gives the TAP the IDCODE part
+number 0xFAE2 (the four-lane block keeps 0xFAE0), so that a chip's boundary
+scan tells the two apart, and derives the model's ID and IDCODE values from
+``LANES`` and the part number as the RTL does. Every other figure follows
+the parameter: 10 macros, per-lane buses of 32 bits, lane register blocks 1
+and 2, and an MBIST result register of 183 bits. The FAE Interface
+Specification, Section 7, lists the two-lane figures. The locked testbench
+does not elaborate at two lanes, so the derivative is judged by its
+successor, a testbench for any lane count from 2 to 4 (verification plan,
+Section 13).
+
+13.1 Size
+---------
+
+The trial synthesis of the patched RTL (run 14) is compared with release
+1.4 below.
+
+=================================== ================ ================
+Item                                Two lanes        Release 1.4
+=================================== ================ ================
+cells without macros                36,813           72,550
+registers                           10,199           19,406
+clock gates                         74               146
+SRAM macros                         10               20
+SLVT cells                          2,095            6,209
+cell area without macros            5,599 um2        10,796 um2
+=================================== ================ ================
+
+The plan expected two lanes to take about 40% off the size, about 46,800
+cells. They take 49%, because the shared units (randomizer, registers, APB
+bridge, TAP, MBIST controller and record arbiter) are about 400 um2 of
+release 1.4's 10,796 um2, and the rest scales with the lanes. The planned
+size of the derivative is therefore about 36,800 cells. The design is
+neither padded nor cut to the first estimate.
+
+13.2 Outline
+------------
+
+The 2048x39 stands 166.6 um north to south and cannot be turned (Section
+7.2), so the core is 176.04 um high (652 rows) as in the four-lane block,
+and the width follows from the area. The width is derived from the trial
+placement's cell and tap area, grown by the share that the clock tree, hold
+repair and the ECO stage added to release 1.4 after placement (9.7%), at 62%
+utilization with the macros, as listed below.
+
+================================================== ===========
+Item                                               um2
+================================================== ===========
+cells after trial placement (run 14), scan flops,  6,661
+port buffers, repair and scan_en tree
+tap and end cells                                  143
+clock tree, hold repair and ECO (9.7%)             662
+SRAM macros                                        11,690
+total placed area                                  19,156
+core at 62%                                        30,897
+================================================== ===========
+
+The core is 175.50 x 176.04 um (3,250 sites by 652 rows) inside a die of
+177.66 x 178.20 um, 31,659 um2 against the limit of 34,000 um2. The
+outline is nearly square, not 2:1, because the macros keep their
+orientation, and the data still flows west to east. The plan's estimate of
+about 188 x 178 um assumed 60% of release 1.4's cells.
+
+13.3 Floorplan
+--------------
+
+The lanes lie in two bands of 326 rows (88.02 um), lane 0 at the north.
+The macro columns stand in two back-to-back pairs, as in Section 7.2, and
+are listed below from west to east.
+
+======= ============================ ======== =========== ==================
+Channel Column                       Width    Orientation Pins face
+======= ============================ ======== =========== ==================
+west    lane 0 2048x39               20.33    R0          west channel
+        lane 1 2048x39               20.33    MY          channel 1
+1       retry banks 0 and 1 of each  16.72    R0          channel 1
+        lane, in the lane's band
+        error histogram and fail log 16.72    MY          east channel
+        of each lane, in its band
+east
+======= ============================ ======== =========== ==================
+
+Both 2048x39 sit on the south core edge. In each band the two short
+macros of a column are stacked in the middle of the band with a 1.08 um
+gap, so both retry banks of a lane face channel 1 at the lane's height,
+where the one-cycle loop of the retry histogram reaches either bank. The
+error histogram (8.36 um wide) stands at the east side of its column, with
+its pins beside the fail log's. The keep-outs (2.16 um in front of every
+pin edge), the pair gap (72 nm), the blockage over each pair for the whole
+core height and the cut rows are those of Section 7.2.
+
+The channel widths follow the cell area that each channel held in a trial
+placement with equal widths (run 14a: 28%, 40% and 32% of the cells), so
+the west channel is 27.36 um, channel 1 35.69 um and the east channel
+31.67 um. Lane 0's column-tally pipeline and flip tallies fill the west
+channel's north half. Lane 1's, both retry histograms and most shared
+logic fill channel 1, and the error histograms, fail logs and record
+arbiter the east channel (run 14: 47% of the cells in channel 1). Widening
+channel 1 further drew still more cells into it and raised the routing
+overflow (run 14d).
+
+Lane 0's west and east pins lie in the north band and lane 1's in the south
+band. The expected stream takes the middle 20 um of the west edge, and the
+valids and the record stream the middle of the east edge. APB, TAP, clocks,
+resets, ``test_mode`` and ``scan_en`` lie on the north edge over channel 1.
+The north edge is half as long as the four-lane block's, so the 64 scan
+ports lie on the south edge, each over the channel of its chain's ends.
+The pins of run 14 are listed below.
+
+.. include:: pin_table_2l.rst
+
+13.4 Power Grid
+---------------
+
+The grid is the one built for the released block (Section 8): M1 and M2
+rails, M5 and M6 straps, M7 to M9 straps to the bumps, and M5 straps laid
+across every macro column to join the macros' west-to-east M4 stripes, with
+no macro grid of its own on M6. The bumps stay at a 50 um pitch for each
+rail, with an offset that the chip sets. The sign-off source points
+(``signoff/fae_2l_bumps.toml``, generated by ``scripts/bump_sources.tcl``)
+place the bump grid at its worst offset, with the bump columns of both rails
+straddling the pair of retry banks, error histograms and fail logs (13.2 mW
+of macro power in 33.5 um). No bump is promised over each channel, since at
+some offsets the 27 um west channel holds none.
+
+13.5 Scan
+---------
+
+The derivative has 32 chains of 318 or 319 flops, stitched after the first
+global placement. Each chain's region is a strip of equal flop count from
+west to east, run north along its west half and back south along its east
+half, so that it starts and ends near its ports on the south edge. Each
+chain starts and ends on core_clk flops, and the few TAP and APB flops of
+a chain stand in its middle between lockup latches. With the ports on the
+south edge, a TAP flop at a chain's end would send its crossing bound to
+``scan_out`` across the whole core height, and release 1.4's worst path
+(+2.8 ps) was that bound with the ports next to the TAP.
+
+13.6 Trial Placement
+--------------------
+
+The trial placement (run 14) is within the placement target of Section 9 in
+every mode. Its figures are listed below, at SS with scan flops, clock gates,
+OCV and uncertainty, ideal clocks and wires estimated from placement.
+
+=============================== ====================================
+Figure                          Run 14
+=============================== ====================================
+setup, func, capture, MBIST     +32.5 ps (target: not below -33 ps)
+setup, shift at 10 ns           +1,593.0 ps
+setup on the global routes      +23.2 ps
+utilization after placement     59.86%
+global routing overflow         2 gcell edges, one track each
+=============================== ====================================
+
+Global routing leaves 2 gcell edges one track over the adjusted capacity,
+at the pin edge of lane 1's error histogram, with free tracks beside them.
+It is listed as an open item.
