@@ -6,7 +6,8 @@ RELEASE_MANIFEST ?= runs/release_manifest.tsv
 # Release, sign-off configuration and build folder of each released build
 MANIFEST_RELEASES = --release 1.1 signoff/fae.toml     $(BUILD) \
                     --release 1.2 signoff/fae_eco.toml $(ECO_BUILD) \
-                    --release 1.3 signoff/fae_1g6.toml $(G16_BUILD)
+                    --release 1.3 signoff/fae_1g6.toml $(G16_BUILD) \
+                    --release 1.4 signoff/fae_lp.toml  $(LP_BUILD)
 
 MANIFEST_CHECK = python3 scripts/release_manifest.py check --manifest $(RELEASE_MANIFEST) $(MANIFEST_RELEASES)
 
@@ -15,8 +16,8 @@ MANIFEST_CHECK = python3 scripts/release_manifest.py check --manifest $(RELEASE_
 # -----------------------------------------------------------------------------
 # Manifest
 # -----------------------------------------------------------------------------
-# Netlist, final DEF and GDS of releases 1.1, 1.2 and 1.3, read from the
-# build folders as they stand
+# Netlist, final DEF and GDS of releases 1.1 to 1.4, read from the build
+# folders as they stand
 release-manifest:
 	python3 scripts/release_manifest.py write --manifest $(RELEASE_MANIFEST) $(MANIFEST_RELEASES)
 
@@ -25,6 +26,7 @@ check-manifest:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory g16
+	$(MAKE) --no-print-directory lp
 	$(MANIFEST_CHECK)
 
 # The comparison alone, on build folders that are already built
