@@ -673,3 +673,29 @@ The hand-off of the low-power block is ``make handoff`` in
 ``build/fae_lp/handoff``; release 1.3's is ``make handoff-1g6``, release
 1.2's ``make handoff-eco`` and release 1.1's ``make handoff-fae``. The known
 limits of Section 9 hold for release 1.4 as well.
+
+13 Two-Lane Derivative, in Development
+======================================
+
+The two-lane derivative (specification, Section 13) serves two DUT sites an
+engine. It is the same engine with ``LANES`` = 2 and its own outline and
+pins, and it has not been signed off or released. Its hand-off views will
+carry the module name ``fae``, as the four-lane block's do, so one chip can
+hold only one of the two. The IDCODE part number (0xFAE2 against 0xFAE0)
+and the ID register (0xFAE0_0201 against 0xFAE0_0401) tell them apart on a
+chip. The interface differs as the FAE Interface Specification, Section 7,
+lists: per-lane buses of 32 bits, two lane register blocks and ten macros.
+
+The figures of its trial placement (run 14) that a chip floorplan needs
+now are listed below. They hold until the derivative's release.
+
+============================ =================================================
+Item                         Trial placement (run 14)
+============================ =================================================
+outline                      177.66 x 178.20 um (31,659 um2)
+pins                         418 signal pins on M4 (west, east) and M5 (north,
+                             south); scan ports on the south edge
+supply                       M9 straps across the outline, bumps at a 50 um
+                             pitch per rail with any offset
+clocks, budgets, modes       those of the 1.5 GHz block (Section 4)
+============================ =================================================
