@@ -562,9 +562,12 @@ TL_MAKE = $(MAKE) --no-print-directory BUILD=$(TL_BUILD) DESIGN=$(TL_DESIGN) GRA
 
 # Trial global routing of the placed layout, before the clock tree: its
 # overflow and its timing on the routed wires
-$(BUILD)/groute/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/groute.tcl
+$(BUILD)/stamps/groute: $(BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/place/$(TOP).def $(SDC) flow/groute.tcl $(FLOW_LIB),$(TOP) $(LIBS_SS) $(LIBS_FF))
+
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/stamps/groute
 	$(call run_pnr,groute)
-	@grep -h -A14 "Final congestion report" $(BUILD)/logs/groute.log | sed 's/^\[INFO GRT-[0-9]*\] //'
+	@echo "groute: $$(grep -c '^violation type:' $(BUILD)/reports/groute.congestion.rpt) congested gcell edges"
 
 groute: $(BUILD)/groute/$(TOP).odb
 

@@ -6,7 +6,7 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_FLAGS  ?=
 CI_OUT         ?= $(BUILD)/ci
 
-.PHONY: function ci-function ci-early ci-layout ci ci-1g6 ci-lp signoff own-checks formal \
+.PHONY: function ci-function ci-early ci-layout ci ci-1g6 ci-lp ci-2l signoff own-checks formal \
         check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim signoff-fae
 
 # -----------------------------------------------------------------------------
@@ -23,8 +23,11 @@ FLOW_STAGE ?= route
 # core_clk period of the grade in ns, for the netlist simulations
 CORE_PERIOD_NS = $(shell python3 -c 'print($(CORE_PERIOD) / 1000)')
 
+# FLOW_PLACED=LEVEL judges a level that is placed but not yet routed
+FLOW_PLACED ?=
+
 check-flow: $(BUILD)/$(FLOW_STAGE)/$(TOP).odb
-	python3 scripts/check_flow.py --build $(BUILD) --stage $(FLOW_STAGE)
+	python3 scripts/check_flow.py --build $(BUILD) --stage $(FLOW_STAGE) $(if $(FLOW_PLACED),--placed $(FLOW_PLACED))
 
 # SCAN_ENDS="core_clk rise" holds every chain's ends to core_clk flops
 SCAN_ENDS ?=
@@ -179,7 +182,8 @@ ci: function route
 	$(MAKE) --no-print-directory equiv-eco check-bypass bypass-mutants
 	$(MAKE) --no-print-directory ci-1g6
 	$(MAKE) --no-print-directory ci-lp
-	@echo "ci: 15 passed, 0 failed"
+	$(MAKE) --no-print-directory ci-2l
+	@echo "ci: 16 passed, 0 failed"
 
 # The low-power block follows with its RTL checks: the locked testbench on
 # its RTL, the gate checkers with their bad-input run, and the unit
@@ -188,6 +192,18 @@ ci-lp:
 	$(MAKE) --no-print-directory lp-rtl
 	signoff run signoff/fae_lp.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/function-lp
 	$(MAKE) --no-print-directory check-gates check-gates-bad check-units unit-mutants
+
+# The two-lane derivative has not been routed yet, so its flow runs as far
+# as the trial placement and its global routing, with the flow check of a
+# placed level, the early sign-off, the floorplan check and the scan check
+# with the chain ends on core_clk
+ci-2l:
+	$(MAKE) --no-print-directory tl TL_STAGE=place
+	$(TL_MAKE) groute
+	$(TL_MAKE) check-flow FLOW_STAGE=place FLOW_PLACED=fae_2l
+	signoff run signoff/fae_2l.toml -j $(THREADS) --early $(TL_BUILD)/place/$(TOP).def --out $(CI_OUT)/early-2l
+	$(TL_MAKE) check-floorplan CHECK_DEF=$(TL_BUILD)/place/$(TOP).def
+	$(TL_MAKE) check-scan FLOW_STAGE=place SCAN_ENDS="core_clk rise"
 
 ci-1g6:
 	$(MAKE) --no-print-directory g16-rtl

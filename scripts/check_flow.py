@@ -11,6 +11,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--build", required=True)
 parser.add_argument("--stage", default="route")
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--placed", metavar="LEVEL",
+                    help="a level placed but not yet routed: setup at placement and the trial global routing")
 arguments = parser.parse_args()
 
 reports = pathlib.Path(arguments.build) / "reports"
@@ -54,8 +56,26 @@ for name in ("worst slack max", "tns max", "worst slack min"):
 if len(figures) == 3:
     judge("flow_setup_slack", figures["worst slack max"], figures["worst slack max"] < 0,
           f"setup WNS {figures['worst slack max']} ps, TNS {figures['tns max']} ps")
-    judge("flow_hold_slack", figures["worst slack min"], figures["worst slack min"] < 0,
-          f"hold WNS {figures['worst slack min']} ps")
+    if arguments.placed:
+        print(f"NOTE  flow_hold_slack          hold WNS {figures['worst slack min']} ps, not judged: "
+              "hold is repaired after the clock tree")
+    else:
+        judge("flow_hold_slack", figures["worst slack min"], figures["worst slack min"] < 0,
+              f"hold WNS {figures['worst slack min']} ps")
+
+# A placed level: congested gcell edges of the trial global routing, and no
+# router yet
+if arguments.placed:
+    congestion = reports / "groute.congestion.rpt"
+    if not congestion.exists():
+        print(f"FAIL  global_route_overflow    {congestion} missing")
+        failures += 1
+    else:
+        count = sum(1 for line in congestion.read_text().splitlines() if line.startswith("violation type:"))
+        judge(f"{arguments.placed}-global-route-overflow", count, count > 0,
+              f"{count} congested gcell edges in the trial global routing")
+    print("NOTE  flow_router_drc          not judged: the level has no detailed routing yet")
+    sys.exit(1 if failures else 0)
 
 # Router violations
 drc_file = reports / f"{stage}.drc.rpt"
