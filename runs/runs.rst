@@ -326,3 +326,13 @@ without a free track. Area is the placed cell area with macros.
      - not run
      - 18,494
      - ``14_trial_2l/record.rst``
+   * - 14f
+     - f14a8dd with retry-histogram fences
+     - run 14 with each lane's retry histogram fenced in front of its banks, taken back
+     - -31.3, -226.1
+     - -31.5, -15287.7
+     - -4.4 at FF, before repair
+     - 10,407 edges
+     - not run
+     - 18,615
+     - ``14_trial_2l/record.rst``

@@ -68,6 +68,8 @@ Run   Change                                   Placed    Routes    Overflow Kept
 14d   channel shares from 14b's cell area      +15.9 ps  +13.0 ps  36       no
 14e   placement density 0.45                   +22.4 ps  +9.1 ps   27       no
 14    14b in the derived outline               +32.5 ps  +23.2 ps  2        yes
+14f   14 with each lane's retry histogram      -31.3 ps  -226.1 ps 10,407   no
+      fenced in front of its banks
 ===== ======================================== ========= ========= ======== =========
 
 In run 14a all 73 overflowing edges lay in the 1.1 um strip between the
@@ -95,6 +97,15 @@ where 5 to 7 tracks pass a gcell edge. Shares from 14b's own areas (run 14d)
 and a lower placement density (run 14e) drew more logic into channel 1,
 which then held 59% of the cells in run 14d, and both raised the overflow.
 Both were taken back.
+
+In run 14 most of lane 0's retry histogram lies in the east channel, one
+macro pair away from the banks that it reads and writes, because channel 1
+is full. Run 14f fenced each lane's retry-histogram registers in a 6.7 um
+strip of channel 1 in front of their banks, as wide as they need at the
+placement density. The placer keeps every other cell out of a fence, and
+the placement turned over: lane 1's logic moved into the north of the west
+channel, and the global routing overflowed on 10,407 edges. It was taken
+back.
 
 4 Run 14
 ========
@@ -180,7 +191,7 @@ M7 count.
 
 - Global routing leaves 2 gcell edges one track over the adjusted
   capacity, beside the east pin edge of lane 1's error histogram, after
-  the five trials of Section 3. It stands as a pending row. Detailed
+  the six trials of Section 3. It stands as a pending row. Detailed
   routing was not run.
 - Hold at FF before repair is -5.2 ps on a fail-log macro pin. Hold repair
   comes after the clock tree, which was not built.
