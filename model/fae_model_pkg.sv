@@ -105,6 +105,11 @@ package fae_model_pkg;
     return 16'(16'h100 * (lane + 1)) + offset;
   endfunction
 
+  // Lane that a test written for four lanes reaches at this lane count
+  function automatic int fold_lane(int lane);
+    return lane % LANES;
+  endfunction
+
   function automatic int kind_depth(int kind);
     return (kind == KIND_COLUMN) ? 2048 : 256;
   endfunction
@@ -888,6 +893,14 @@ package fae_model_pkg;
     bit [63:0]       mbist_last_up   [MACROS];
     bit [63:0]       mbist_last_down [MACROS];
 
+    // Register reads after MBIST, per march direction: the previous read of
+    // each macro, whether every read so far matched, and the last words
+    bit [63:0]       mbist_previous [MACROS][2];
+    bit              mbist_direction_possible [MACROS][2];
+    bit [31:0]       mbist_want_low  [2];
+    bit [31:0]       mbist_want_high [2];
+    bit              mbist_read_matched;
+
     function new();
       randomizer = new();
       for (int lane = 0; lane < LANES; lane++) lanes[lane] = new(lane);
@@ -1231,11 +1244,17 @@ package fae_model_pkg;
         mbist_bit[macro] = 0;
         mbist_last_up[macro] = '0;
         mbist_last_down[macro] = '0;
+        mbist_previous[macro][0] = '0;
+        mbist_previous[macro][1] = '0;
+        mbist_direction_possible[macro][0] = 1'b1;
+        mbist_direction_possible[macro][1] = 1'b1;
         if (!march[macro].has_faults()) continue;
         march[macro].run(1'b1, failed_up, addr_up, bit_up);
         mbist_last_up[macro] = march[macro].last_read;
         march[macro].run(1'b0, failed_down, addr_down, bit_down);
         mbist_last_down[macro] = march[macro].last_read;
+        mbist_previous[macro][0] = mbist_last_up[macro];
+        mbist_previous[macro][1] = mbist_last_down[macro];
         mbist_failed_macro[macro] = failed_up;
         mbist_addr[macro] = addr_up;
         mbist_bit[macro] = bit_up;
@@ -1252,6 +1271,35 @@ package fae_model_pkg;
     // ran up or down
     function bit [63:0] read_after_mbist(int macro, int addr, bit last_up);
       return march[macro].read_after_clear(addr, last_up ? mbist_last_up[macro] : mbist_last_down[macro]);
+    endfunction
+
+    // Register read of a column-tally entry after MBIST, in the order of
+    // reads. A march direction stays possible while each read matched it,
+    // and the word sensed by each read is the previous read of the next.
+    // Results leave the loop through members, because Verilator 5.046 reads
+    // a local set in a loop as 0 after it.
+    function string check_read_after_mbist(int lane, int entry, bit [31:0] low, bit [31:0] high);
+      int        macro;
+      bit [63:0] word;
+      bit [31:0] data;
+      bit        corrected;
+      bit        uncorrectable;
+      macro = KINDS * lane + KIND_COLUMN;
+      mbist_read_matched = 1'b0;
+      for (int direction = 0; direction < 2; direction++) begin
+        word = march[macro].read_after_clear(entry, mbist_previous[macro][direction]);
+        mbist_previous[macro][direction] = word;
+        fae_secded::decode(word[38:0], data, corrected, uncorrectable);
+        mbist_want_low[direction] = data;
+        mbist_want_high[direction] = {14'd0, uncorrectable, corrected, 9'd0, word[38:32]};
+        if (mbist_direction_possible[macro][direction]) begin
+          if (low == data && high == mbist_want_high[direction]) mbist_read_matched = 1'b1;
+          else mbist_direction_possible[macro][direction] = 1'b0;
+        end
+      end
+      if (mbist_read_matched) return "";
+      return $sformatf("lane %0d column tally entry %0d reads %h_%h after MBIST, model %h_%h or %h_%h", lane, entry,
+                       high, low, mbist_want_high[0], mbist_want_low[0], mbist_want_high[1], mbist_want_low[1]);
     endfunction
 
     function bit mbist_any_fail();
