@@ -626,3 +626,4 @@ include bypass.mk
 include power.mk
 include units.mk
 include release.mk
+include bench_next.mk
