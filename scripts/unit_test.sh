@@ -23,10 +23,15 @@ case $want in
     *) echo "$usage"; exit 2 ;;
 esac
 
-# Wrapper and macro model of each unit
+# Wrapper and macro model of each unit, and the folder of its testbench.
+# fae_pkg_sums is the package's saturating sums, with no module of its own.
+module=$unit
 case $unit in
-    fae_error_hist) wrapper=fae_sram_256x32; macro=fakeram7_256x32 ;;
-    fae_fail_log)   wrapper=fae_sram_256x64; macro=fakeram_256x64 ;;
+    fae_error_hist)   wrapper=fae_sram_256x32;  macro=fakeram7_256x32;  tests=tests/units ;;
+    fae_fail_log)     wrapper=fae_sram_256x64;  macro=fakeram_256x64;   tests=tests/units ;;
+    fae_column_tally) wrapper=fae_sram_2048x39; macro=fakeram7_2048x39; tests=tests/next ;;
+    fae_mbist)        wrapper=;                 macro=;                 tests=tests/next ;;
+    fae_pkg_sums)     wrapper=;                 macro=;                 tests=tests/next; module= ;;
     *) echo "unit_test: no testbench for $unit"; exit 2 ;;
 esac
 
@@ -43,8 +48,13 @@ for define in "$@"; do
         files+=(tests/units/fae_unit_icg.sv "$rtl/fae_clock_gate.sv")
     fi
 done
-files+=(model/sram/fae_sram_fault_pkg.sv model/sram/fae_sram_model.sv "model/sram/$macro.sv"
-        "$rtl/$wrapper.sv" "$rtl/$unit.sv" "tests/units/$bench.sv")
+if [ -n "$macro" ]; then
+    files+=(model/sram/fae_sram_fault_pkg.sv model/sram/fae_sram_model.sv "model/sram/$macro.sv" "$rtl/$wrapper.sv")
+fi
+if [ -n "$module" ]; then
+    files+=("$rtl/$module.sv")
+fi
+files+=("$tests/$bench.sv")
 
 : > "$list"
 for file in "${files[@]}"; do
