@@ -808,3 +808,350 @@ Test                          RTL copy       Result     Mutant run
                                              checks, 0  log_drop 00002000, model 00000000)
                                              mismatches
 ============================= ============== ========== ======================================
+
+13 Successor Testbench
+======================
+
+The successor testbench ``tb/next/fae_tb.sv`` runs at any lane count from 2
+to 4 and judges the two-lane derivative (``LANES`` = 2), whose sign-off
+configuration is ``fae_2l``. It is the locked testbench of Sections 1 to 8 with the changes of
+this section. It reads the same packages and takes ``LANES`` from the
+reference model, so ``tb/next/files.f`` differs from ``tb/files.f`` only in
+the bench's own path, and its twelve runs are those of Section 4. At four
+lanes it drives the stimulus of the locked testbench cycle for cycle and
+makes every one of its checks, which Section 13.3 shows on release 1.4's RTL.
+The configuration ``fae_lp_next`` (design file ``design_lp_next.json``)
+judges that RTL with the successor, with the files of ``fae_lp`` and no
+frozen boundary.
+
+13.1 Lane Numbers and Patterns
+------------------------------
+
+The locked testbench names lanes 2 and 3 in its MBIST, memory-clear,
+SEC-DED, limits and register tests, assigns four-element patterns and writes
+a 64-bit flip word, so it does not elaborate at two lanes. The successor
+changes these places as listed below. Every change is the identity at four
+lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place in the locked testbench
+     - Successor
+     - At two lanes
+   * - lanes 2 and 3 in fault loads, entry reads and writes, SEC-DED flips
+       and register addresses
+     - ``fold_lane()`` of the model package (the lane modulo ``LANES``)
+     - lanes 0 and 1
+   * - ``fail_permille`` patterns ``'{500, 0, 1000, 500}`` and
+       ``'{1000, 0, 0, 0}`` of the limits run
+     - set in a loop over ``LANES``
+     - 500 and 0, and 1000 and 0
+   * - ``flips[63:48]``, LOG_COUNT and LOG_DROP of lane 3 in the limits run
+     - the last lane
+     - lane 1
+   * - random site data and flip words ``{$urandom(), $urandom()}``
+     - one function that draws the same two words at every lane count and
+       keeps ``LANES`` x 16 bits
+     - the low 32 bits
+   * - MBIST_RESULT[19] in the read-only list of the registers run
+     - the last macro
+     - MBIST_RESULT[9]
+   * - first register read of a column-tally entry after MBIST
+     - ``check_read_after_mbist()`` of the model, which follows the reads of
+       one macro in order
+     - lanes 0 and 1 are each read twice
+
+The limits run takes the last lane in place of a folded lane 3, because at
+three lanes lane 3 folds onto lane 0, which the same test fills to overflow.
+In the mbist run a folded lane carries the faults of two lanes, so lane 0's
+macros hold those of lanes 0 and 2, and each of the ten macros of the
+two-lane block (index 5 x lane + kind) reports its own first failing read
+over the TAP and APB. After MBIST an open cell returns the bit of its macro's
+previous read, which for the second read of one macro is the first read,
+and the model keeps that read for each direction of the march's last
+element.
+
+13.2 Checks of Its Own
+----------------------
+
+The checks added by the successor are listed below. All but the record lane
+check run only where ``LANES`` is below 4, so the four-lane stimulus stays
+that of the locked testbench. The record lane check changes no stimulus and
+runs at every lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - What it holds
+   * - record lane
+     - every run
+     - ``rec_data[63:62]`` is below ``LANES`` whenever ``rec_valid`` is 1,
+       so its upper bit is 0 at two lanes
+   * - ID and IDCODE
+     - registers, tap_resets
+     - ID reads 0xFAE0_0201 and IDCODE 0x1FAE_2001 at two lanes
+   * - MBIST_STATUS length
+     - mbist
+     - a marker shifted in behind the results leaves after 3 + 18 x
+       ``MACROS`` bits (183 at two lanes)
+   * - absent register blocks
+     - registers
+     - a read and a write of all ones at each of 16 words of every absent
+       lane block (0x300 and 0x400 at two lanes), at the words of CLEAR,
+       MBIST_CTRL and SRAM_CMD among them, and of MBIST_RESULT[10] to [19]
+       end in pslverr and read 0, and afterwards STATUS, CW_LEN, ECC_LIMIT,
+       RETRY_BANK, MBIST_FAIL and every counter of the lanes that exist read
+       unchanged
+   * - absent SRAM lanes
+     - registers
+     - a write and a read of each kind in lanes 2 and 3 end in pslverr,
+       SRAM_RDATA_LO and SRAM_RDATA_HI keep the word of the read before, and
+       the entry of the lane that the low lane bit names reads unchanged
+   * - column-tally write under updates
+     - pages
+     - a register write of column-tally entry 0 during pages of 8 beats, in
+       16 trials whose stream starts 0 to 15 cycles after the write, so
+       that the write meets each stage that forwards to a later update
+   * - error count through bit 31
+     - limits
+     - an error-histogram bin written as 0x7FFF_FFFE counts on to
+       0x8000_0001
+   * - counts in use
+     - registers
+     - the error bin that the last page filled after register reads of the
+       histogram, and LOG_DROP read four times while records wait in every
+       lane, since the fail log's clock stops once a lane is idle
+
+The last three answer mutants that survived the first sign-off run of the
+derivative (Section 13.6).
+
+13.3 Comparison at Four Lanes
+-----------------------------
+
+``make compare-benches`` runs ``scripts/compare_benches.py`` on release
+1.4's RTL (``build/fae_lp/rtl``). The script writes an instrumented copy of
+each testbench into the build folder. In both copies every ``if`` whose
+branches call ``mismatch`` counts its condition each time it is evaluated,
+the count is printed when the run ends, and a monitor prints every value
+change of each port of ``dut`` with its time at the end of its time step.
+The locked testbench holds 132 such conditions and the successor 144, and
+all 37 ports are traced. Both copies run the twelve runs of
+``design_lp.json`` in the simulator (four states, ``+period_ns=0.666``),
+four at a time. A run is equal when both testbenches pass, their port
+traces are equal change for change (within a time step the last value of
+each port that changed, in port order), the successor's check count is at
+least the locked testbench's and their FIGURE lines are equal. A missing
+run, trace, count or port list, an unparsed line, a crash or a time-out
+fails the comparison.
+
+The results of ``make compare-benches`` at the final commit are listed
+below. Every run is equal, and the whole comparison takes about 15 s.
+
+================== ============ ============= ============= ============================================
+Run                Port changes Checks,       Checks,       FIGURE lines (equal in both)
+                                locked        successor
+================== ============ ============= ============= ============================================
+workload           133,931      270,851       296,406       codeword_cycles 2304,
+                                                            fail_latency_cycles 4,
+                                                            verdict_latency_cycles 6
+mbist              381,765      1,528,218     1,685,039     mbist_cycles 22621
+resets             304,718      773,654       849,682
+tap_resets         249,660      945,124       1,041,851
+memory_clear       186,143      679,148       747,736
+mbist_fence        377,132      615,465       673,595
+secded             90,766       346,182       381,309
+records, seed 7    146,368      287,596       312,010
+pages              151,810      501,586       551,795
+limits             242,907      556,588       609,320
+clear              345,632      990,700       1,088,252
+registers          77,388       297,250       327,437
+================== ============ ============= ============= ============================================
+
+The successor's surplus is the record lane check, evaluated in every core
+cycle, and the checks of the model after MBIST. The sign-off command runs
+the testbenches in Verilator, where the end of each of the twelve runs fell
+on the same core cycle for both: the bench logs of ``signoff run
+signoff/fae_lp.toml -j 4 --only bench --out build/so-lp-bench`` and of the
+``fae_lp_next`` run of Section 13.5 give the same ``test NAME done at
+cycle N`` line in every run (workload at cycle 25,631, mbist at 156,893).
+
+13.4 Bad Input
+--------------
+
+``make compare-benches-bad`` applies ``tests/next/moved_cycle.patch`` to a
+copy of the successor, in which the workload's first page starts one core
+cycle later, and runs the comparison on the workload run. The target passes
+only when the comparison fails with exactly one problem, on the port
+traces of that run. It printed:
+
+::
+
+    compare_benches: test=workload          133931    270851    296402  FAIL
+    compare_benches: problem test=workload trace: port traces differ from 1498.950 ns, exp_data: locked 346b, next 0
+    compare-benches-bad: the moved cycle was caught on the port traces alone
+
+The moved copy still passed its own run with equal figures, so only the
+traces tell it from the locked testbench.
+
+13.5 Sign-Off Function Checks
+-----------------------------
+
+The function checks of the sign-off command were run on three
+configurations, each with its own output folder:
+
+- ``signoff run signoff/fae_2l.toml -j 4 --only lock,design,bench,coverage,mutants --out build/so-2l-function``
+- ``signoff run signoff/fae_lp_next.toml -j 4 --only lock,design,bench,coverage,mutants --out build/so-lpnext-function``
+- ``signoff run signoff/fae_lp.toml -j 4 --only mutants --out build/so-lp-mutants``
+
+The figures are listed below. The locked testbench's figures on release
+1.4's RTL are those of its own mutant run, and its bench figures those of
+Section 12.
+
+============================== ===================== ================ ================
+Figure                         fae_2l (two lanes)    fae_lp_next      fae_lp, locked
+                                                     (release 1.4)    testbench
+============================== ===================== ================ ================
+bench runs passed              12 of 12              12 of 12
+bench_codeword_cycles          2,304                 2,304
+bench_fail_latency_cycles      4 (limit 5)           4 (limit 5)
+bench_verdict_latency_cycles   6 (limit 7)           6 (limit 7)
+bench_mbist_cycles             22,621                22,621
+line coverage                  100%                  99.82%
+branch coverage                98.36%                98.18%
+mutants caught, all drawn      100% (30 of 30)       90% (27 of 30)   90% (27 of 30)
+mutants caught, control logic  90% (18 of 20)        85% (17 of 20)   85% (17 of 20)
+============================== ===================== ================ ================
+
+At four lanes the successor draws the same mutants as the locked testbench
+and catches the same ones, so its ratios are not below the locked
+testbench's. The first ``fae_2l`` run, before the last three checks of
+Section 13.2, caught 93.3% (28 of 30) and 80% (16 of 20).
+
+13.6 Surviving Mutants
+----------------------
+
+Every survivor of the three runs is listed below. Mutant numbers are those
+of the run named. The six survivors at four lanes are the same in
+``fae_lp_next`` and ``fae_lp``, and are the kinds of Sections 8 and 11. The
+two mutants of the ``fae_2l`` draw that the command proved equivalent were
+replaced and are not survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and mutant
+     - Place and change
+     - Analysis
+     - Test
+   * - fae_lp_next 1, fae_lp 1
+     - ``fae_error_hist``, lane 1: an update takes the issue data of the
+       last register access in place of one
+     - Section 12.3: from the all-ones start, lane 1 holds a write of
+       ``0xFFFF_FFFF`` and adds one until its first access
+     - ``fae_error_hist_tb`` with ``tests/units/mutant_error_hist.patch``
+   * - fae_lp_next 8, fae_lp 8
+     - ``fae_pkg``, ``increment_saturate32`` in lane 3's CORR_COUNT: bit 23
+       stuck at 0 in the all-ones test, so the count wraps
+     - the count saturates only after 2\ :sup:`32` corrected words
+     - ``fae_pkg_sums_tb`` with ``mutant_saturate_all_ones.patch``
+   * - fae_lp_next 23, fae_lp 23
+     - ``fae_column_tally``, lane 3: a full event queue refuses a group end
+       also in a cycle in which its head issues
+     - only pages shorter than 8 beats fill the queue, and the interface
+       lets such pages lose updates, so no bench run may fail on it
+     - ``fae_column_tally_tb`` with ``mutant_column_queue_push.patch``
+   * - fae_lp_next 93, fae_lp 93
+     - ``fae_column_tally``, lane 2: ``group_fall_q`` goes on adding past
+       16,384 beats
+     - equivalent: past 16,384 beats no group is open, the sum leaves the
+       unit only in an event of an open group, and the next page start
+       reloads it, so no output of the unit changes
+     - none; no test can show it
+   * - fae_lp_next 101, fae_lp 101
+     - ``fae_fail_log``, lane 1: bit 13 of the drop count toggles in every
+       cycle without a drop
+     - Section 12.3: no read of LOG_DROP in the four-lane runs meets the
+       bit set while the fail log's clock runs
+     - ``fae_fail_log_tb`` with ``tests/units/mutant_fail_log.patch``
+   * - fae_lp_next 106, fae_lp 106, fae_2l 101
+     - ``fae_mbist``: sequencer 0's address keeps its value through a core
+       reset
+     - the output register takes the stale address at the next start, so
+       ``deep_addr`` carries it for one cycle with ``deep_ce`` at 0, which
+       the wrappers register and the macros ignore
+     - ``fae_mbist_tb`` with ``mutant_mbist_address_reset.patch``
+   * - fae_2l 111
+     - ``fae_mbist``: ``issuing`` inverted, so busy falls one cycle early,
+       while the clear's last write is still in the output registers
+     - the wrappers' select lasts one cycle longer than busy, so the write
+       still lands, and STATUS shows done one core cycle sooner, which the
+       interface leaves free
+     - ``fae_mbist_tb`` with ``mutant_mbist_issuing.patch``
+   * - fae_2l 0, 6, 92 and 100 of the first run
+     - error-histogram issue data (lane 1), ``increment_saturate32`` bit 31
+       stuck at 1 (lane 0's error histogram), the drop count's bit 13
+       (lane 1), the column tally's forward from the write stage lost
+       (lane 0)
+     - reachable at the ports with stimulus that the four-lane runs lack
+     - caught in the second run by the registers, limits, registers and
+       pages runs, through the checks of Section 13.2
+
+The unit testbenches are in ``tests/next/`` and follow those of Section
+12.3. ``fae_pkg_sums_tb`` calls the saturating increment and sums of the
+package with every count one bit short of all ones, the largest values and
+random ones. ``fae_mbist_tb`` drives the MBIST controller with memory models
+behind wrapper-like registers and checks in every cycle that an address
+leaves only with its operation, that busy covers every operation and falls
+only after a cycle without one, that done follows busy, that every output
+rests from a reset to the next start, and that a start while busy leaves
+the run's length unchanged. ``fae_column_tally_tb`` sends bursts of 1 to 12
+group ends, one a cycle, to entry 0, and reads it back: a burst of 8 must
+arrive whole, and a longer burst of *n* must keep at least 8 + (*n* - 8) / 2,
+since a full queue still takes the group end of each cycle in which its head
+issues.
+
+``make check-next-units`` runs the three on release 1.4's RTL and on the
+two-lane copy, and the error-histogram and fail-log testbenches on the
+two-lane copy. ``make next-unit-mutants`` then applies each mutant patch to
+a copy of each RTL copy and passes only when its testbench fails. The
+results are listed below.
+
+========================= ========== =========== ===============================================
+Testbench                 RTL copies Checks, no  Mutant run (first mismatch)
+                                     mismatch
+========================= ========== =========== ===============================================
+``fae_pkg_sums_tb``       lp, 2l     200,355     all-ones: 2 mismatches (``increment_saturate32``
+                                                 of ``ffffffff`` gives 0); bit 31: 2 mismatches
+                                                 (``7fffffff`` stays)
+``fae_mbist_tb``          lp, 2l     434,282     address reset: 3 (``deep address 476 without
+                                                 an operation``); issuing: 2 (``busy falls
+                                                 right after a cycle with an operation``)
+``fae_column_tally_tb``   lp, 2l     48          queue push: 1 (``a burst of 10 group ends
+                                                 keeps 8, at least 9 expected``)
+``fae_error_hist_tb``     2l         1,121       756 mismatches, as on the other copies
+``fae_fail_log_tb``       2l         240,041     192,146 mismatches, as on the other copies
+========================= ========== =========== ===============================================
+
+13.7 Continuous Integration
+---------------------------
+
+``make ci-next`` builds the lanes copy and release 1.4's RTL, runs ``signoff
+run signoff/fae_2l.toml --only lock,design,bench`` into
+``$(CI_OUT)/function-2l``, then ``make compare-benches``,
+``compare-benches-bad`` and ``next-unit-mutants``. It took 50 s at four
+threads with the RTL copies already built, 20 s of it in the bench check.
+
+13.8 What Was Not Run
+---------------------
+
+The gate-level simulations of the sign-off command (gatesim) were not run
+for ``fae_2l``, whose netlist does not exist yet, nor for ``fae_lp_next``,
+which judges RTL only. The comparison of Section 13.3 runs in the
+four-state simulator, and in Verilator only the last cycle of each run was
+compared. No three-lane RTL was built, so the successor has run at two and
+at four lanes only. Mutant 93 of the four-lane draw has no test, since no
+output of its unit changes. The unit testbenches run in the simulator
+through make and are not given to the sign-off command as extra benches.
