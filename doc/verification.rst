@@ -814,8 +814,8 @@ Test                          RTL copy       Result     Mutant run
 
 The successor testbench ``tb/next/fae_tb.sv`` runs at any lane count from 2
 to 4 and judges the two-lane derivative (``LANES`` = 2), whose sign-off
-configuration is ``fae_2l``. It is the locked testbench of Sections 1 to 8 with the changes of
-this section. It reads the same packages and takes ``LANES`` from the
+configuration is ``fae_2l``. It is the locked testbench of Sections 1 to 8
+with the changes of this section. It reads the same packages and takes ``LANES`` from the
 reference model, so ``tb/next/files.f`` differs from ``tb/files.f`` only in
 the bench's own path, and its twelve runs are those of Section 4. At four
 lanes it drives the stimulus of the locked testbench cycle for cycle and
@@ -947,8 +947,8 @@ least the locked testbench's and their FIGURE lines are equal. A missing
 run, trace, count or port list, an unparsed line, a crash or a time-out
 fails the comparison.
 
-The results of ``make compare-benches`` at the final commit are listed
-below. Every run is equal, and the whole comparison takes about 15 s.
+The results of ``make compare-benches`` are listed below. Every run is
+equal, and the whole comparison takes about 15 s.
 
 ================== ============ ============= ============= ============================================
 Run                Port changes Checks,       Checks,       FIGURE lines (equal in both)
@@ -1073,8 +1073,8 @@ replaced and are not survivors.
    * - fae_lp_next 101, fae_lp 101
      - ``fae_fail_log``, lane 1: bit 13 of the drop count toggles in every
        cycle without a drop
-     - Section 12.3: no read of LOG_DROP in the four-lane runs meets the
-       bit set while the fail log's clock runs
+     - the bit toggles only while the fail log's clock runs, and no read of
+       LOG_DROP in the four-lane runs finds it set
      - ``fae_fail_log_tb`` with ``tests/units/mutant_fail_log.patch``
    * - fae_lp_next 106, fae_lp 106, fae_2l 101
      - ``fae_mbist``: sequencer 0's address keeps its value through a core
