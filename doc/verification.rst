@@ -813,8 +813,8 @@ Test                          RTL copy       Result     Mutant run
 ======================
 
 The successor testbench ``tb/next/fae_tb.sv`` runs at any lane count from 2
-to 4 and judges the two-lane derivative (``LANES`` = 2), whose sign-off
-configuration is ``fae_2l``. It is the locked testbench of Sections 1 to 8
+to 4 and judges the two-lane derivative (specification, Section 13), whose
+sign-off configuration is ``fae_2l``. It is the locked testbench of Sections 1 to 8
 with the changes of this section. It reads the same packages and takes ``LANES`` from the
 reference model, so ``tb/next/files.f`` differs from ``tb/files.f`` only in
 the bench's own path, and its twelve runs are those of Section 4. At four
@@ -875,8 +875,9 @@ element.
 13.2 Checks of Its Own
 ----------------------
 
-The checks added by the successor are listed below. All but the record lane
-check run only where ``LANES`` is below 4, so the four-lane stimulus stays
+The checks added by the successor are listed below, with the two-lane
+figures of the document "FAE Interface Specification", Section 7. All but
+the record lane check run only where ``LANES`` is below 4, so the four-lane stimulus stays
 that of the locked testbench. The record lane check changes no stimulus and
 runs at every lane count.
 
