@@ -637,3 +637,4 @@ include bypass.mk
 include power.mk
 include units.mk
 include release.mk
+include bench_next.mk
