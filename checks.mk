@@ -173,7 +173,9 @@ ci-layout: $(BUILD)/route/$(TOP).def
 # release 1.1 at test_mode 0, and the bypass testbench with its mutants.
 # The 1.6 GHz grade follows: the locked testbench on its RTL, and its
 # layout to placement with the frozen check against release 1.2's final
-# layout, which proves the drop-in boundary.
+# layout, which proves the drop-in boundary. Then the low-power block's RTL
+# checks, the successor testbench at two and four lanes, and the two-lane
+# derivative's trial placement.
 ci: function route
 	$(MAKE) --no-print-directory check-flow check-floorplan CHECK_DEF=$(BUILD)/route/$(TOP).def
 	$(MAKE) --no-print-directory check-scan ci-layout equiv ci-early
@@ -182,8 +184,9 @@ ci: function route
 	$(MAKE) --no-print-directory equiv-eco check-bypass bypass-mutants
 	$(MAKE) --no-print-directory ci-1g6
 	$(MAKE) --no-print-directory ci-lp
+	$(MAKE) --no-print-directory ci-next
 	$(MAKE) --no-print-directory ci-2l
-	@echo "ci: 16 passed, 0 failed"
+	@echo "ci: 17 passed, 0 failed"
 
 # The low-power block follows with its RTL checks: the locked testbench on
 # its RTL, the gate checkers with their bad-input run, and the unit

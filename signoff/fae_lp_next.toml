@@ -28,7 +28,7 @@ gds   = "$build/final/fae.gds"
 # -----------------------------------------------------------------------------
 # Clock-domain crossings of this layout
 # -----------------------------------------------------------------------------
-# Chain 14 ends on a TAP flop in the 1.5 GHz layouts
+# A chain ends on a TAP flop in the 1.5 GHz layouts (chain 12 in release 1.4)
 [[crossing]]
 scheme = "other"
 from   = ["u_tap.*"]
