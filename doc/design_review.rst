@@ -419,3 +419,45 @@ Findings, section Low-power block at 1.5 GHz) numbers its findings P1 to P5.
      - Serious
      - the layout's repair and recovery read the functional constraints with ``test_mode`` and ``scan_en`` left free, which time the bypass, together with shift as a second mode
      - capture-mode worst paths by class of run 13, and the slack check of the sign-off in every mode
+
+1.9 Review of the two-lane derivative
+-------------------------------------
+
+The plan of the two-lane derivative (specification, Section 13) was
+reviewed before its design work. The review (FAE Architecture: Design
+Review Findings, section Two-lane derivative) numbers its findings D1 to
+D5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - the locked testbench assigns four-element patterns, writes a 64-bit flip word into a 32-bit one and names lanes 2 and 3 in its MBIST, memory-clear, SEC-DED and limits tests, so it does not elaborate at two lanes and the MBIST run that gives the IR load and the MBIST figure gives nothing
+     - Serious
+     - a successor testbench (``tb/next/fae_tb.sv``) for 2 to 4 lanes folds the lane numbers of its tests into the lanes that exist and builds per-lane patterns over ``LANES``; at four lanes it drives the locked testbench's stimulus cycle for cycle and makes every one of its checks
+     - ``make compare-benches`` on release 1.4's RTL: 12 of 12 runs with equal port traces and FIGURE lines and at least the locked testbench's check count, and ``make compare-benches-bad`` on a copy with one stimulus cycle moved; the successor's twelve runs at two lanes in ``signoff run signoff/fae_2l.toml --only lock,design,bench,coverage,mutants`` (verification plan, Section 13)
+   * - D2
+     - the model's ID and IDCODE values are literals while the RTL derives the ID from ``LANES``, so a patch that changes ``LANES`` alone fails every ID and IDCODE check
+     - Serious
+     - the lanes patch derives both model values from ``LANES`` and the part number, as the RTL does, and gives the derivative the part number 0xFAE2; the interface lists both values for each lane count
+     - the successor's ID and IDCODE checks at two lanes (0xFAE0_0201, 0x1FAE_2001) in the registers and tap_resets runs of ``fae_2l``, and the same checks at four lanes in ``fae_lp_next``
+   * - D3
+     - the plan's grid joins only turned macros through M6 straps, but the macros stand unturned with their M4 stripes west to east, so the straps cross none of them and the macro supplies stay open
+     - Serious
+     - the derivative uses the grid built for the released block (``flow/pdn.tcl`` unchanged): M5 straps across every macro column with M4-M5 and M5-M6 connections and no macro grid on M6
+     - the grid checks of the layout flow on run 14 (both rails connected at the power-grid stage); the sign-off grid and IR checks come with the derivative's whole sign-off, which was not run
+   * - D4
+     - the channels are about 27 to 36 um wide and the bumps of each rail lie at a 50 um pitch in shared columns with an offset that the chip sets, so at some offsets a channel holds no bump of either rail
+     - Minor
+     - the rule of a bump over every channel is dropped; the drop is judged with the bump grid at its worst offset over the densest macro pair, as in the released block
+     - ``signoff/fae_2l_bumps.toml``, generated from run 14's grid with the bump columns straddling the retry-bank and histogram pair (13.2 mW in 33.5 um); the IR check on it comes with the whole sign-off, which was not run
+   * - D5
+     - with the scan ports on the south edge, a chain that ends on a TAP flop sends the TAP data register's crossing bound to ``scan_out`` across the core height, and that bound was release 1.4's worst path (+2.8 ps) with the ports beside the TAP
+     - Serious
+     - every chain runs out from its ports on the south edge and back, starts and ends on core_clk flops, and holds its TAP and APB flops in its middle
+     - ``make check-scan SCAN_ENDS="core_clk rise"`` on run 14 (32 chains of 318 to 319 flops, every end on core_clk), which fails on release 1.4's layout (chain 12 ends on a TAP flop); the crossing class of run 14's worst paths, where no TAP flop reaches ``scan_out``
