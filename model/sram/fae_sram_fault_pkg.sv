@@ -16,7 +16,7 @@ package fae_sram_fault_pkg;
     FAULT_FLIP
   } fault_kind_t;
 
-  localparam int MAX_FAULTS = 16;
+  localparam int MAX_FAULTS = 32;
 
   // Table written by the testbench
   // A fault applies to every model whose hierarchical name contains
@@ -36,6 +36,8 @@ package fae_sram_fault_pkg;
     fault_epoch++;
   endfunction
 
+  // A full table fails the run rather than drop the fault: the memory-clear
+  // run loads 20 flips, which a table of 16 once dropped without a word
   function automatic void add_fault(string path, fault_kind_t kind, int addr, int bit_index);
     if (fault_count < MAX_FAULTS) begin
       fault_path[fault_count] = path;
@@ -43,6 +45,8 @@ package fae_sram_fault_pkg;
       fault_addr[fault_count] = addr;
       fault_bit[fault_count]  = bit_index;
       fault_count++;
+    end else begin
+      $error("fault table full: %0d faults, %s at entry %0d bit %0d dropped", MAX_FAULTS, path, addr, bit_index);
     end
     fault_epoch++;
   endfunction
