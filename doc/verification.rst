@@ -1145,7 +1145,25 @@ run signoff/fae_2l.toml --only lock,design,bench`` into
 ``compare-benches-bad`` and ``next-unit-mutants``. It took 50 s at four
 threads with the RTL copies already built, 20 s of it in the bench check.
 
-13.8 What Was Not Run
+13.8 Fault Table of the SRAM Models
+-----------------------------------
+
+The memory-clear run of both testbenches loads 20 bit flips into the SRAM
+models' fault table (four fail-log entries and one column-tally entry of
+each of four lanes, folded onto the lanes that exist at two lanes). The
+table held 16 entries and dropped the rest without a message, so four of
+lane 3's flips were never loaded. It now holds 32, and a fault that finds
+the table full fails the run with an error. With 16 entries the locked
+testbench's memory-clear run on release 1.4's RTL now fails on the four
+dropped flips (``fault table full: 16 faults, g_lane[3].u_lane.u_fail_log.
+at entry 1 bit 10 dropped``). With 32 the sign-off bench check passes for
+``fae``, ``fae_eco``, ``fae_1g6`` and ``fae_lp`` with the locked testbench
+and for ``fae_2l`` with the successor, and ``make compare-benches`` gives 12
+of 12 equal runs with the port changes and check counts of Section 13.3,
+those of the memory-clear run included. The figures of Sections 13.5 and 13.6 were taken
+again with the larger table.
+
+13.9 What Was Not Run
 ---------------------
 
 The gate-level simulations of the sign-off command (gatesim) were not run

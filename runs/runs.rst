@@ -336,3 +336,13 @@ without a free track. Area is the placed cell area with macros.
      - not run
      - 18,615
      - ``14_trial_2l/record.rst``
+   * - 14g
+     - f14a8dd with the short pair turned around
+     - run 14 with the retry banks facing the east channel and the histograms and fail logs channel 1, taken back
+     - +23.6, +13.8
+     - 0
+     - -5.3 at FF, before repair
+     - 7 edges by 7 tracks
+     - not run
+     - 18,495
+     - ``14_trial_2l/record.rst``

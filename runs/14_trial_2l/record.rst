@@ -70,6 +70,8 @@ Run   Change                                   Placed    Routes    Overflow Kept
 14    14b in the derived outline               +32.5 ps  +23.2 ps  2        yes
 14f   14 with each lane's retry histogram      -31.3 ps  -226.1 ps 10,407   no
       fenced in front of its banks
+14g   14 with the short pair's columns swapped +23.6 ps  +13.8 ps  7        no
+      (banks facing the east channel)
 ===== ======================================== ========= ========= ======== =========
 
 In run 14a all 73 overflowing edges lay in the 1.1 um strip between the
@@ -105,7 +107,12 @@ strip of channel 1 in front of their banks, as wide as they need at the
 placement density. The placer keeps every other cell out of a fence, and
 the placement turned over: lane 1's logic moved into the north of the west
 channel, and the global routing overflowed on 10,407 edges. It was taken
-back.
+back. Run 14g turned the short pair around, so that the retry banks face
+the east channel, where run 14 had put lane 0's retry histogram. Both
+retry histograms then lay in the east channel with their banks, but lane
+0's column-tally pipeline moved into channel 1 and lane 1's flip tallies
+into the west channel, and the overflow rose to 7 edges. It was taken back
+as well.
 
 4 Run 14
 ========
@@ -191,7 +198,7 @@ M7 count.
 
 - Global routing leaves 2 gcell edges one track over the adjusted
   capacity, beside the east pin edge of lane 1's error histogram, after
-  the six trials of Section 3. It stands as a pending row. Detailed
+  the seven other trials of Section 3. It stands as a pending row. Detailed
   routing was not run.
 - Hold at FF before repair is -5.2 ps on a fail-log macro pin. Hold repair
   comes after the clock tree, which was not built.
