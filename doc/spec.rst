@@ -816,11 +816,14 @@ The channel widths follow the cell area that each channel held in a trial
 placement with equal widths (run 14a: 28%, 40% and 32% of the cells), so
 the west channel is 27.36 um, channel 1 35.69 um and the east channel
 31.67 um. Lane 0's column-tally pipeline and flip tallies fill the west
-channel's north half. Lane 1's, both retry histograms and most shared
-logic fill channel 1, and the error histograms, fail logs and record
-arbiter the east channel (run 14: 47% of the cells in channel 1). Widening
-channel 1 further drew still more cells into it and raised the routing
-overflow (run 14d).
+channel's north half. Lane 1's, with lane 1's retry histogram and most
+shared logic, fill channel 1 (run 14: 47% of the cells). Lane 0's retry
+histogram found no room there and lies in the east channel with the error
+histograms, fail logs and record arbiter, one macro pair from its banks.
+Widening channel 1 further drew still more cells into it and raised the
+routing overflow (run 14d), and so did a fence for the retry histograms in
+front of their banks (run 14f) and banks turned to face the east channel
+(run 14g).
 
 Lane 0's west and east pins lie in the north band and lane 1's in the south
 band. The expected stream takes the middle 20 um of the west edge, and the
