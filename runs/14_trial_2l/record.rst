@@ -206,4 +206,6 @@ M7 count.
   generated from the grid) is judged only by the whole sign-off, which was
   not run. The early sign-off judges taps, constraints and exceptions only.
 - The successor testbench and its runs at two lanes are recorded in the
-  verification plan, not here.
+  verification plan, Section 13. The excerpt of the derivative's function
+  sign-off with it (all twelve runs, coverage and mutants, after the SRAM
+  fault table was enlarged) is in ``function_2l.txt``.
