@@ -346,3 +346,13 @@ without a free track. Area is the placed cell area with macros.
      - not run
      - 18,495
      - ``14_trial_2l/record.rst``
+   * - 14h
+     - c814b4b with chains turning at a macro pair
+     - run 14 with each scan chain that spans a macro pair turning there, taken back
+     - +30.2, +22.4
+     - 0
+     - -4.3 at FF, before repair
+     - 2 edges by 2 tracks
+     - not run
+     - 18,541
+     - ``14_trial_2l/record.rst``

@@ -72,6 +72,8 @@ Run   Change                                   Placed    Routes    Overflow Kept
       fenced in front of its banks
 14g   14 with the short pair's columns swapped +23.6 ps  +13.8 ps  7        no
       (banks facing the east channel)
+14h   14 with each chain turning at the macro  +30.2 ps  +22.4 ps  2        no
+      pair it spans
 ===== ======================================== ========= ========= ======== =========
 
 In run 14a all 73 overflowing edges lay in the 1.1 um strip between the
@@ -113,6 +115,16 @@ retry histograms then lay in the east channel with their banks, but lane
 0's column-tally pipeline moved into channel 1 and lane 1's flip tallies
 into the west channel, and the overflow rose to 7 edges. It was taken back
 as well.
+
+Both remaining edges of run 14 lie in a gcell row that holds a pair of the
+grid's M6 straps, where 6 tracks pass over the macro, at the pin edge of
+lane 1's error histogram. Among the wires there are scan hops: the chains
+of run 14 cross a macro pair 79 times, one of them 28 times, because a
+chain's strip of flops can span a pair and its way home zigzags across it.
+Run 14h turned each such chain at the pair, which brought the crossings to
+57 after the final placement had moved the flops, but the same two edges
+stayed over capacity and the slack fell by 2 ps, so it was taken back. The
+grid is the released block's and was not changed.
 
 4 Run 14
 ========
@@ -198,7 +210,7 @@ M7 count.
 
 - Global routing leaves 2 gcell edges one track over the adjusted
   capacity, beside the east pin edge of lane 1's error histogram, after
-  the seven other trials of Section 3. It stands as a pending row. Detailed
+  the eight other trials of Section 3. It stands as a pending row. Detailed
   routing was not run.
 - Hold at FF before repair is -5.2 ps on a fail-log macro pin. Hold repair
   comes after the clock tree, which was not built.
