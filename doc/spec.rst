@@ -880,5 +880,6 @@ global routing overflow         2 gcell edges, one track each
 =============================== ====================================
 
 Global routing leaves 2 gcell edges one track over the adjusted capacity,
-at the pin edge of lane 1's error histogram, with free tracks beside them.
-It is listed as an open item.
+at the pin edge of lane 1's error histogram in a gcell row that holds a
+pair of the grid's M6 straps, with free tracks beside them. Eight other
+placements did not remove them (run 14 record), and the item is open.
