@@ -1160,8 +1160,9 @@ at entry 1 bit 10 dropped``). With 32 the sign-off bench check passes for
 ``fae``, ``fae_eco``, ``fae_1g6`` and ``fae_lp`` with the locked testbench
 and for ``fae_2l`` with the successor, and ``make compare-benches`` gives 12
 of 12 equal runs with the port changes and check counts of Section 13.3,
-those of the memory-clear run included. The figures of Sections 13.5 and 13.6 were taken
-again with the larger table.
+those of the memory-clear run included. The three sign-off runs of Section
+13.5 were made again at commit 5ba2fc6, with the larger table, and gave the
+same figures and survivors.
 
 13.9 What Was Not Run
 ---------------------
