@@ -88,9 +88,11 @@ next-unit-mutants: check-next-units
 # -----------------------------------------------------------------------------
 # CI of the two-lane derivative's function
 # -----------------------------------------------------------------------------
-# The successor bench on the two-lane RTL, the comparison at four lanes with
-# its bad-input run, and the unit testbenches with their mutants
+# The successor bench on the two-lane RTL and on release 1.4's RTL, the
+# comparison at four lanes with its bad-input run, and the unit testbenches
+# with their mutants
 ci-next:
 	$(MAKE) --no-print-directory tl-rtl lp-rtl
 	signoff run signoff/fae_2l.toml -j $(NEXT_THREADS) --only lock,design,bench --out $(CI_OUT)/function-2l
+	signoff run signoff/fae_lp_next.toml -j $(NEXT_THREADS) --only lock,design,bench --out $(CI_OUT)/function-lp-next
 	$(MAKE) --no-print-directory compare-benches compare-benches-bad next-unit-mutants

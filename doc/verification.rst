@@ -1141,7 +1141,8 @@ Testbench                 RTL copies Checks, no  Mutant run (first mismatch)
 
 ``make ci-next`` builds the lanes copy and release 1.4's RTL, runs ``signoff
 run signoff/fae_2l.toml --only lock,design,bench`` into
-``$(CI_OUT)/function-2l``, then ``make compare-benches``,
+``$(CI_OUT)/function-2l`` and the same on ``fae_lp_next`` into
+``$(CI_OUT)/function-lp-next``, then ``make compare-benches``,
 ``compare-benches-bad`` and ``next-unit-mutants``. It took 50 s at four
 threads with the RTL copies already built, 20 s of it in the bench check.
 
