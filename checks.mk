@@ -160,12 +160,16 @@ own-checks: check-flow check-scan check-targets scan-sim check-reset-sim check-m
 # -----------------------------------------------------------------------------
 # CI: function, the flow through routing, equivalence and the early sign-off
 # -----------------------------------------------------------------------------
+# The early and layout checks run beside the ECO stage and the equivalence
+# proof, so each takes half the threads
+CI_SIGNOFF_THREADS ?= $(THREADS)
+
 ci-early: $(BUILD)/place/$(TOP).def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(CI_OUT)/early \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_THREADS) --early $(BUILD)/place/$(TOP).def --out $(CI_OUT)/early \
 	    -D build=$(BUILD)
 
 ci-layout: $(BUILD)/route/$(TOP).def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only macros,grid,routing --out $(CI_OUT)/layout \
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_THREADS) --only macros,grid,routing --out $(CI_OUT)/layout \
 	    -D build=$(BUILD) -D stage=route
 
 # The ECO of release 1.2 follows on the layout that CI builds: its layout
@@ -178,7 +182,7 @@ ci-layout: $(BUILD)/route/$(TOP).def
 # derivative's trial placement.
 ci: function route
 	$(MAKE) --no-print-directory check-flow check-floorplan CHECK_DEF=$(BUILD)/route/$(TOP).def
-	$(MAKE) --no-print-directory check-scan ci-layout equiv ci-early
+	$(MAKE) --no-print-directory -j 3 check-scan ci-layout equiv ci-early CI_SIGNOFF_THREADS=$$(( $(THREADS) / 2 ))
 	$(MAKE) --no-print-directory eco-final
 	$(ECO_MAKE) FLOW_STAGE=eco check-flow
 	$(MAKE) --no-print-directory equiv-eco check-bypass bypass-mutants
