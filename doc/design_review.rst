@@ -439,7 +439,7 @@ D5.
    * - D1
      - the locked testbench assigns four-element patterns, writes a 64-bit flip word into a 32-bit one and names lanes 2 and 3 in its MBIST, memory-clear, SEC-DED and limits tests, so it does not elaborate at two lanes and the MBIST run that gives the IR load and the MBIST figure gives nothing
      - Serious
-     - a successor testbench (``tb/next/fae_tb.sv``) for 2 to 4 lanes folds the lane numbers of its tests into the lanes that exist and builds per-lane patterns over ``LANES``; at four lanes it drives the locked testbench's stimulus cycle for cycle and makes every one of its checks
+     - a successor testbench (``tb/next/fae_tb.sv`` up to commit 59c3777, since then the locked ``tb/fae_tb.sv``) for 2 to 4 lanes folds the lane numbers of its tests into the lanes that exist and builds per-lane patterns over ``LANES``; at four lanes it drives the locked testbench's stimulus cycle for cycle and makes every one of its checks
      - ``make compare-benches`` on release 1.4's RTL: 12 of 12 runs with equal port traces and FIGURE lines and at least the locked testbench's check count, and ``make compare-benches-bad`` on a copy with one stimulus cycle moved; the successor's twelve runs at two lanes in ``signoff run signoff/fae_2l.toml --only lock,design,bench,coverage,mutants`` (verification plan, Section 13)
    * - D2
      - the model's ID and IDCODE values are literals while the RTL derives the ID from ``LANES``, so a patch that changes ``LANES`` alone fails every ID and IDCODE check

@@ -809,20 +809,25 @@ Test                          RTL copy       Result     Mutant run
                                              mismatches
 ============================= ============== ========== ======================================
 
-13 Successor Testbench
-======================
+13 Any-Lane Testbench
+=====================
 
-The successor testbench ``tb/next/fae_tb.sv`` runs at any lane count from 2
-to 4 and judges the two-lane derivative (specification, Section 13), whose
-sign-off configuration is ``fae_2l``. It is the locked testbench of Sections 1 to 8
-with the changes of this section. It reads the same packages and takes ``LANES`` from the
-reference model, so ``tb/next/files.f`` differs from ``tb/files.f`` only in
-the bench's own path, and its twelve runs are those of Section 4. At four
-lanes it drives the stimulus of the locked testbench cycle for cycle and
-makes every one of its checks, which Section 13.3 shows on release 1.4's RTL.
-The configuration ``fae_lp_next`` (design file ``design_lp_next.json``)
-judges that RTL with the successor, with the files of ``fae_lp`` and no
-frozen boundary.
+The any-lane testbench runs at any lane count from 2 to 4 and judges the
+two-lane derivative (specification, Section 13), whose sign-off
+configuration is ``fae_2l``, as well as the four-lane releases. Up to
+commit 59c3777 it stood beside the earlier four-lane testbench as
+``tb/next/fae_tb.sv`` and was called the successor; since then it is the
+locked testbench ``tb/fae_tb.sv``, read through the unchanged
+``tb/files.f`` by every configuration. It is the earlier testbench of
+Sections 1 to 8 with the changes of this section. It reads the same
+packages and takes ``LANES`` from the reference model, and its twelve runs
+are those of Section 4. At four lanes it drives the stimulus of the
+earlier testbench cycle for cycle and makes every one of its checks, which
+Section 13.3 showed on release 1.4's RTL. In this section "locked
+testbench" names the earlier one, as it stood up to 59c3777, and
+"successor" the any-lane one. Up to 59c3777 the configuration
+``fae_lp_next`` judged release 1.4's RTL with the successor; it was removed
+with the change, since ``fae_lp`` now does the same.
 
 13.1 Lane Numbers and Patterns
 ------------------------------
@@ -931,6 +936,12 @@ derivative (Section 13.6).
 
 13.3 Comparison at Four Lanes
 -----------------------------
+
+The comparison retired from CI when the successor became the locked
+testbench: its figures below were taken at commit 5ba2fc6 and the bad-input
+run of Section 13.4 at the same commit. To rerun both, check out commit
+59c3777, the last that holds both testbenches, and run ``make lp-rtl
+compare-benches compare-benches-bad``.
 
 ``make compare-benches`` runs ``scripts/compare_benches.py`` on release
 1.4's RTL (``build/fae_lp/rtl``). The script writes an instrumented copy of
