@@ -158,7 +158,8 @@ The own checks of releases 1.1 to 1.3, which take about 50 minutes of
 pattern generation each, were not run again (``runs/13_release_lp/record.rst``,
 Section 8). The hand-off views and SDC of releases 1.1 to 1.3 now take the
 same margins and reference arrivals when rebuilt, and they were not built
-again for this release. Later commits change documents and records only.
+again for this release. The CI of release 1.4's landing passed in 24 min
+56 s. Later commits of the release change documents and records only.
 
 2.3 Hand-off
 ------------
