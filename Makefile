@@ -98,7 +98,7 @@ SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
 STAGES := floorplan pdn place cts route eco final
 
-.PHONY: all synth groute tl tl-rtl lp lp-rtl signoff-lp own-checks-lp handoff-lp check-handoff-lp g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
+.PHONY: all synth groute tl tl-rtl signoff-2l own-checks-2l handoff-2l check-handoff-2l lp lp-rtl signoff-lp own-checks-lp handoff-lp check-handoff-lp g16 g16-rtl signoff-1g6 own-checks-1g6 handoff-1g6 check-handoff-1g6 check-lef-pins \
         handoff-fae check-handoff-fae \
         eco eco-final eco-rtl eco-synth signoff-eco own-checks-eco handoff-eco check-handoff-eco $(STAGES) gds timing \
         handoff handoff-views check-handoff pictures pin-table early check-floorplan bump-sources clean FORCE
@@ -571,12 +571,36 @@ $(BUILD)/groute/$(TOP).odb: $(BUILD)/stamps/groute
 
 groute: $(BUILD)/groute/$(TOP).odb
 
-# The derivative to a stage: make tl TL_STAGE=place
-TL_STAGE ?= place
+# The derivative to GDS, or to a stage: make tl TL_STAGE=place
+TL_STAGE ?= gds
 
 tl:
 	$(TL_MAKE) tl-rtl
 	$(TL_MAKE) $(TL_STAGE)
+
+# Sign-off of the derivative, then its own checks. It freezes nothing, so
+# it reads no other build.
+TL_SIGNOFF_OUT := $(TL_BUILD)/signoff
+
+signoff-2l:
+	$(MAKE) --no-print-directory tl
+	signoff run signoff/fae_2l.toml -j $(THREADS) --out $(TL_SIGNOFF_OUT) -D build=$(TL_BUILD) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks-2l
+
+# Every chain of the derivative starts and ends on a core_clk flop
+own-checks-2l:
+	$(TL_MAKE) FLOW_STAGE=eco check-flow
+	$(TL_MAKE) FLOW_STAGE=final check-scan SCAN_ENDS="core_clk rise"
+	$(TL_MAKE) check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim \
+	    formal clock-report pattern-sim
+	$(TL_MAKE) check-bypass BYPASS_RTL_DIR=$(TL_RTL)
+	$(MAKE) --no-print-directory check-next-units next-unit-mutants
+
+handoff-2l:
+	$(TL_MAKE) handoff-views
+
+check-handoff-2l:
+	$(TL_MAKE) check-handoff-views
 
 # -----------------------------------------------------------------------------
 # Views and checks
