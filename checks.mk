@@ -23,6 +23,9 @@ FLOW_STAGE ?= route
 # core_clk period of the grade in ns, for the netlist simulations
 CORE_PERIOD_NS = $(shell python3 -c 'print($(CORE_PERIOD) / 1000)')
 
+# Lane count of the build, held against the netlist's: LANES=2 for fae_2l
+LANES ?= 4
+
 # FLOW_PLACED=LEVEL judges a level that is placed but not yet routed
 FLOW_PLACED ?=
 
@@ -44,13 +47,13 @@ scan-sim: $(BUILD)/final/$(TOP).odb
 	python3 scripts/scan_shift_sim.py --build $(BUILD)
 
 check-reset-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py reset --build $(BUILD) --core-period $(CORE_PERIOD_NS)
+	python3 scripts/gate_sim.py reset --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES)
 
 check-mbist-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py mbist --build $(BUILD) --core-period $(CORE_PERIOD_NS)
+	python3 scripts/gate_sim.py mbist --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES)
 
 check-tap-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py tap --build $(BUILD) --core-period $(CORE_PERIOD_NS)
+	python3 scripts/gate_sim.py tap --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES)
 
 formal:
 	cd tests/formal && for proof in fae_tap_start fae_apb_request; do \

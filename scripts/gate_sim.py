@@ -11,7 +11,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift_sim import write_cell_models  # noqa: E402
+from scan_shift_sim import netlist_lanes, write_cell_models  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--out", help="work folder (default BUILD/gate_sim/TEST)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--core-period", type=float, default=0.666, help="core_clk period in ns")
+    parser.add_argument("--lanes", type=int, help="lane count of the build, held against the netlist's")
     parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/gate_sim.sh"),
                         help="command that takes a file list, a top, a seed and plusargs")
     args = parser.parse_args()
@@ -47,6 +48,15 @@ def main():
     os.makedirs(out, exist_ok=True)
 
     # -------------------------------------------------------------------------
+    # Lane count
+    # -------------------------------------------------------------------------
+    lanes = netlist_lanes(netlist)
+    if args.lanes is not None and args.lanes != lanes:
+        fail(f"{netlist} has {lanes} lanes, the build {args.lanes}")
+    with open(os.path.join(out, "fae_lanes.svh"), "w") as header:
+        header.write(f"localparam int LANES = {lanes};\n")
+
+    # -------------------------------------------------------------------------
     # File list
     # -------------------------------------------------------------------------
     cells = write_cell_models(netlist, os.path.join(out, "cells.v"))
@@ -57,12 +67,13 @@ def main():
         os.path.abspath(netlist), os.path.join(ROOT, f"tests/gate/{BENCHES[args.test]}.sv")]
     file_list = os.path.join(out, "files.f")
     with open(file_list, "w") as listing:
+        listing.write(f"+incdir+{os.path.abspath(out)}\n")
         listing.write("\n".join(os.path.abspath(path) for path in files) + "\n")
 
     # -------------------------------------------------------------------------
     # Run
     # -------------------------------------------------------------------------
-    print(f"gate_sim: {args.test} on {netlist}, {cells} cell types, core_clk {args.core_period:g} ns")
+    print(f"gate_sim: {args.test} on {netlist}, {cells} cell types, core_clk {args.core_period:g} ns, {lanes} lanes")
     start = time.time()
     log_path = os.path.join(out, "sim.log")
     command = [args.simulator, file_list, BENCHES[args.test], str(args.seed), f"+test={args.test}",

@@ -88,6 +88,33 @@ def write_cell_models(netlist, path):
     return len(used)
 
 
+# -----------------------------------------------------------------------------
+# Lane count
+# -----------------------------------------------------------------------------
+# Macro instances of one lane, in the order of the MBIST macro index
+LANE_MACROS = ("u_column_tally.u_sram.u_macro", "u_retry_hist.u_sram_bank0.u_macro",
+               "u_retry_hist.u_sram_bank1.u_macro", "u_error_hist.u_sram.u_macro", "u_fail_log.u_sram.u_macro")
+
+
+# Lanes are counted from the macros of the netlist, and site_data must be
+# 16 bits wide for each
+def netlist_lanes(netlist):
+    with open(netlist) as netlist_file:
+        text = netlist_file.read()
+    macros = {}
+    for lane, name in re.findall(r"^\s*fakeram\w+\s+\\g_lane\[(\d+)\]\.u_lane\.(\S+)\s", text, re.M):
+        macros.setdefault(int(lane), []).append(name)
+    if sorted(macros) != list(range(len(macros))) or not macros:
+        fail(f"{netlist} holds the macros of lanes {sorted(macros)}")
+    for lane, names in sorted(macros.items()):
+        if sorted(names) != sorted(LANE_MACROS):
+            fail(f"{netlist}: lane {lane} holds the macros {', '.join(sorted(names))}")
+    site_data = re.search(r"^\s*input\s+\[(\d+):0\]\s*site_data\s*;", text, re.M)
+    if not site_data or int(site_data.group(1)) + 1 != 16 * len(macros):
+        fail(f"{netlist}: site_data is not 16 bits wide for each of {len(macros)} lanes")
+    return len(macros)
+
+
 def write_chain_header(lengths, inversions, path):
     with open(path, "w") as out:
         out.write(f"localparam int CHAIN_COUNT = {CHAIN_COUNT};\n")

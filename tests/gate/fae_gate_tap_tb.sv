@@ -7,6 +7,9 @@ module fae_gate_tap_tb;
 
   import fae_sram_fault_pkg::*;
 
+  // LANES of the netlist under test
+  `include "fae_lanes.svh"
+
   // core_clk half period of the grade under test, 0.333 ns unless
   // +core_period_ns gives the full period
   realtime             CORE_HALF    = 0.333;
@@ -17,8 +20,8 @@ module fae_gate_tap_tb;
   // TAP, from the FAE Interface Specification, Section 5
   localparam bit [3:0] IR_MBIST_CTRL   = 4'b1000;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam int       STATUS_DR_BITS  = 363;
-  localparam int       MACROS          = 20;
+  localparam int       MACROS          = 5 * LANES;
+  localparam int       STATUS_DR_BITS  = 3 + 18 * MACROS;
   localparam int       MBIST_LIMIT     = 30000;
 
   // busy and done reach the TAP through two tck flops, so the first poll
@@ -160,6 +163,16 @@ module fae_gate_tap_tb;
   // ==========================================================================
   // One MBIST run, started and read over the TAP only
   // ==========================================================================
+  // Macro kinds in the order of the macro index 5 x lane + kind
+  localparam int COLUMN_TALLY = 0;
+  localparam int RETRY_BANK_0 = 1;
+  localparam int RETRY_BANK_1 = 2;
+  localparam int ERROR_HIST   = 3;
+  localparam int FAIL_LOG     = 4;
+
+  localparam string KIND_PATH [5] = '{"u_column_tally", "u_retry_hist.u_sram_bank0", "u_retry_hist.u_sram_bank1",
+                                      "u_error_hist", "u_fail_log"};
+
   // Each fault is a stuck-at cell, so the cell's own address and bit are the
   // first failure of its macro
   typedef struct {
@@ -169,6 +182,11 @@ module fae_gate_tap_tb;
     int          address;
     int          bit_index;
   } fault_t;
+
+  function automatic fault_t lane_fault(int lane, int macro_kind, fault_kind_t kind, int address, int bit_index);
+    return '{$sformatf("g_lane[%0d].u_lane.%s", lane, KIND_PATH[macro_kind]), kind, 5 * lane + macro_kind, address,
+             bit_index};
+  endfunction
 
   task automatic run_mbist(string name, fault_t faults[$]);
     logic [3:0]                captured_ir;
@@ -189,8 +207,8 @@ module fae_gate_tap_tb;
       add_fault(faults[index].path, faults[index].kind, faults[index].address, faults[index].bit_index);
       $display("%s: %s in %s (macro %0d), address %0d, bit %0d", name, faults[index].kind.name(),
                faults[index].path, faults[index].macro, faults[index].address, faults[index].bit_index);
-      expected[2]                                     = 1'b1;
-      expected[3 + 18 * faults[index].macro]          = 1'b1;
+      expected[2]                                      = 1'b1;
+      expected[3 + 18 * faults[index].macro]           = 1'b1;
       expected[3 + 18 * faults[index].macro + 1 +: 11] = 11'(faults[index].address);
       expected[3 + 18 * faults[index].macro + 12 +: 6] = 6'(faults[index].bit_index);
     end
@@ -245,13 +263,51 @@ module fae_gate_tap_tb;
     end
   endtask
 
+  // A marker shifted in behind the results must leave after exactly
+  // STATUS_DR_BITS bits
+  task automatic check_status_length(string name);
+    localparam bit [15:0] MARKER = 16'hA5C3;
+    logic [15:0] seen;
+    logic        tdo;
+
+    seen = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int index = 0; index < STATUS_DR_BITS + 16; index++) begin
+      tap_step(index == STATUS_DR_BITS + 15, index < 16 ? MARKER[index] : 1'b0, tdo);
+      if (index >= STATUS_DR_BITS) seen[index - STATUS_DR_BITS] = tdo;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check(seen === MARKER, $sformatf("%s: MBIST_STATUS is %0d bits long (marker %h after them)", name,
+                                     STATUS_DR_BITS, seen));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
   // The TAP start comes during the memory clear after the core reset, which
-  // MBIST's own zero pass replaces. A second run without faults follows.
+  // MBIST's own zero pass replaces. A second run without faults follows. At
+  // four lanes the first run keeps the faults of the released block. At
+  // other lane counts every lane gets a fault, in another macro kind in each
+  // lane, and the column tally of lane 0 one at its last address and bit.
   initial begin
     fault_t faults[$];
+
+    if (LANES == 4) begin
+      faults.push_back(lane_fault(0, RETRY_BANK_0, FAULT_STUCK_0, 7, 0));
+      faults.push_back(lane_fault(3, FAIL_LOG, FAULT_STUCK_1, 255, 63));
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        case (lane)
+          0:       faults.push_back(lane_fault(lane, RETRY_BANK_0, FAULT_STUCK_0, 7, 0));
+          1:       faults.push_back(lane_fault(lane, FAIL_LOG, FAULT_STUCK_1, 255, 63));
+          default: faults.push_back(lane_fault(lane, ERROR_HIST, FAULT_STUCK_0, 0, 31));
+        endcase
+      end
+      faults.push_back(lane_fault(0, COLUMN_TALLY, FAULT_STUCK_1, 2047, 38));
+    end
 
     #(3.0);
     core_rst_n = 1'b0;
@@ -264,9 +320,8 @@ module fae_gate_tap_tb;
     repeat (5) tap_move(1'b1);
     tap_move(1'b0);
 
-    faults.push_back('{"g_lane[0].u_lane.u_retry_hist.u_sram_bank0", FAULT_STUCK_0, 1, 7, 0});
-    faults.push_back('{"g_lane[3].u_lane.u_fail_log", FAULT_STUCK_1, 19, 255, 63});
     run_mbist("TAP run 1", faults);
+    if (LANES < 4) check_status_length("TAP run 1");
     faults.delete();
     run_mbist("TAP run 2", faults);
 

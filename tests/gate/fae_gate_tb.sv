@@ -7,6 +7,9 @@ module fae_gate_tb;
 
   import fae_sram_fault_pkg::*;
 
+  // LANES of the netlist under test
+  `include "fae_lanes.svh"
+
   // core_clk half period of the grade under test, 0.333 ns unless
   // +core_period_ns gives the full period
   realtime             CORE_HALF    = 0.333;
@@ -20,13 +23,26 @@ module fae_gate_tb;
   localparam bit [15:0] REG_MBIST_CTRL   = 16'h018;
   localparam bit [15:0] REG_MBIST_FAIL   = 16'h01C;
   localparam bit [15:0] REG_MBIST_RESULT = 16'h020;
-  localparam bit [31:0] ID_VALUE         = 32'hFAE0_0401;
-  localparam bit [31:0] IDCODE_VALUE     = 32'h1FAE_0001;
   localparam bit [3:0]  IR_MBIST_CTRL    = 4'b1000;
   localparam bit [3:0]  IR_MBIST_STATUS  = 4'b1001;
-  localparam int        STATUS_DR_BITS   = 363;
-  localparam int        MACROS           = 20;
+  localparam int        MACROS           = 5 * LANES;
+  localparam int        STATUS_DR_BITS   = 3 + 18 * MACROS;
   localparam int        MBIST_LIMIT      = 30000;
+  localparam int        BUS_BITS         = 16 * LANES;
+
+  // ID and IDCODE of the four-lane block and of the two-lane derivative,
+  // from the FAE Interface Specification, Section 7. No other lane count has
+  // a specified ID, so its reset run fails.
+  function automatic bit [63:0] identity(int lanes);
+    case (lanes)
+      2:       return {32'hFAE0_0201, 32'h1FAE_2001};
+      4:       return {32'hFAE0_0401, 32'h1FAE_0001};
+      default: return '0;
+    endcase
+  endfunction
+
+  localparam bit [31:0] ID_VALUE     = identity(LANES) >> 32;
+  localparam bit [31:0] IDCODE_VALUE = identity(LANES);
 
   localparam int STATUS_READY = 0;
   localparam int STATUS_BUSY  = 2;
@@ -51,19 +67,19 @@ module fae_gate_tb;
   logic        tap_tms        = 1'b1;
   logic        tap_tdi        = 1'b0;
 
-  wire         fail_valid;
-  wire  [63:0] fail_rise;
-  wire  [63:0] fail_fall;
-  wire         verdict_valid;
-  wire  [3:0]  verdict_fail;
-  wire  [63:0] verdict_errors;
-  wire         rec_valid;
-  wire  [63:0] rec_data;
-  wire  [31:0] apb_prdata;
-  wire         apb_pready;
-  wire         apb_pslverr;
-  wire         tap_tdo;
-  wire  [31:0] scan_out;
+  wire                fail_valid;
+  wire [BUS_BITS-1:0] fail_rise;
+  wire [BUS_BITS-1:0] fail_fall;
+  wire                verdict_valid;
+  wire [LANES-1:0]    verdict_fail;
+  wire [BUS_BITS-1:0] verdict_errors;
+  wire                rec_valid;
+  wire [63:0]         rec_data;
+  wire [31:0]         apb_prdata;
+  wire                apb_pready;
+  wire                apb_pslverr;
+  wire                tap_tdo;
+  wire [31:0]         scan_out;
 
   fae u_fae (
     .core_clk       (core_clk),
@@ -339,12 +355,46 @@ module fae_gate_tb;
   // ==========================================================================
   // MBIST runs
   // ==========================================================================
-  // One stuck-at cell in one macro. March C- first reads the cell at its own
-  // address, so that is the first failing address and bit of that macro.
-  task automatic run_mbist(bit from_tap, string path, fault_kind_t kind, int macro, int address, int bit_index);
+  // Macro kinds in the order of the macro index 5 x lane + kind
+  localparam int COLUMN_TALLY = 0;
+  localparam int RETRY_BANK_0 = 1;
+  localparam int RETRY_BANK_1 = 2;
+  localparam int ERROR_HIST   = 3;
+  localparam int FAIL_LOG     = 4;
+
+  localparam string KIND_PATH [5] = '{"u_column_tally", "u_retry_hist.u_sram_bank0", "u_retry_hist.u_sram_bank1",
+                                      "u_error_hist", "u_fail_log"};
+
+  // Stuck-at cells, at most one a macro. March C- first reads each cell at
+  // its own address, so that is the first failing address and bit of its
+  // macro.
+  typedef struct {
+    string       path;
+    fault_kind_t kind;
+    int          macro;
+    int          address;
+    int          bit_index;
+  } fault_t;
+
+  function automatic fault_t lane_fault(int lane, int macro_kind, fault_kind_t kind, int address, int bit_index);
+    return '{$sformatf("g_lane[%0d].u_lane.%s", lane, KIND_PATH[macro_kind]), kind, 5 * lane + macro_kind, address,
+             bit_index};
+  endfunction
+
+  function automatic logic [31:0] expected_result(fault_t faults[$], int macro);
+    foreach (faults[index]) begin
+      if (faults[index].macro == macro) begin
+        return {1'b1, 9'd0, 6'(faults[index].bit_index), 5'd0, 11'(faults[index].address)};
+      end
+    end
+    return '0;
+  endfunction
+
+  task automatic run_mbist(bit from_tap, fault_t faults[$]);
     logic [31:0]               status;
     logic [31:0]               data;
     logic [31:0]               expected;
+    logic [31:0]               failing;
     logic [3:0]                captured;
     logic [STATUS_DR_BITS-1:0] shifted;
     logic [STATUS_DR_BITS-1:0] expected_dr;
@@ -355,8 +405,13 @@ module fae_gate_tb;
 
     how = from_tap ? "TAP start" : "APB start";
     clear_faults();
-    add_fault(path, kind, address, bit_index);
-    $display("%s: %s in %s (macro %0d), address %0d, bit %0d", how, kind.name(), path, macro, address, bit_index);
+    failing = '0;
+    foreach (faults[index]) begin
+      add_fault(faults[index].path, faults[index].kind, faults[index].address, faults[index].bit_index);
+      failing |= 32'(1) << faults[index].macro;
+      $display("%s: %s in %s (macro %0d), address %0d, bit %0d", how, faults[index].kind.name(), faults[index].path,
+               faults[index].macro, faults[index].address, faults[index].bit_index);
+    end
 
     start = cycle;
     if (from_tap) begin
@@ -376,24 +431,27 @@ module fae_gate_tb;
     check(!error && status[STATUS_BUSY] === 1'b0 && status[STATUS_DONE] === 1'b1 && status[STATUS_FAIL] === 1'b1,
           $sformatf("%s: STATUS reads %h (done, failed, not busy)", how, status));
     apb_read(REG_MBIST_FAIL, data, error);
-    check(!error && data === 32'(1) << macro, $sformatf("%s: MBIST_FAIL reads %h", how, data));
+    check(!error && data === failing, $sformatf("%s: MBIST_FAIL reads %h", how, data));
     for (int index = 0; index < MACROS; index++) begin
-      expected = index == macro ? {1'b1, 9'd0, 6'(bit_index), 5'd0, 11'(address)} : '0;
+      expected = expected_result(faults, index);
       apb_read(REG_MBIST_RESULT + 16'(4 * index), data, error);
       if (error || data !== expected) begin
         check(1'b0, $sformatf("%s: MBIST_RESULT[%0d] reads %h, expected %h", how, index, data, expected));
-      end else if (index == macro) begin
+      end else if (failing[index]) begin
         check(1'b1, $sformatf("%s: MBIST_RESULT[%0d] reads %h", how, index, data));
       end
     end
 
     // TAP readout
-    expected_dr                           = '0;
-    expected_dr[1]                        = 1'b1;
-    expected_dr[2]                        = 1'b1;
-    expected_dr[3 + 18 * macro]           = 1'b1;
-    expected_dr[3 + 18 * macro + 1 +: 11] = 11'(address);
-    expected_dr[3 + 18 * macro + 12 +: 6] = 6'(bit_index);
+    expected_dr    = '0;
+    expected_dr[1] = 1'b1;
+    expected_dr[2] = 1'b1;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      expected                               = expected_result(faults, macro);
+      expected_dr[3 + 18 * macro]            = expected[31];
+      expected_dr[3 + 18 * macro + 1 +: 11]  = expected[10:0];
+      expected_dr[3 + 18 * macro + 12 +: 6]  = expected[21:16];
+    end
     tap_load_ir(IR_MBIST_STATUS, captured);
     tap_scan_dr(STATUS_DR_BITS, '0, shifted);
     if (shifted !== expected_dr) begin
@@ -403,15 +461,43 @@ module fae_gate_tb;
     check(shifted === expected_dr, $sformatf("%s: MBIST_STATUS over the TAP matches", how));
   endtask
 
+  // At four lanes each start keeps the fault of the released block. At other
+  // lane counts every lane gets one fault, in another macro kind in each
+  // lane.
   task automatic run_mbist_both();
+    fault_t      apb_faults[$];
+    fault_t      tap_faults[$];
     logic [31:0] status;
     bit          found;
+
+    if (LANES == 4) begin
+      apb_faults.push_back(lane_fault(2, ERROR_HIST, FAULT_STUCK_1, 90, 13));
+      tap_faults.push_back(lane_fault(1, COLUMN_TALLY, FAULT_STUCK_0, 1234, 37));
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        case (lane)
+          0: begin
+            apb_faults.push_back(lane_fault(lane, ERROR_HIST, FAULT_STUCK_1, 90, 13));
+            tap_faults.push_back(lane_fault(lane, FAIL_LOG, FAULT_STUCK_1, 17, 40));
+          end
+          1: begin
+            apb_faults.push_back(lane_fault(lane, RETRY_BANK_1, FAULT_STUCK_0, 200, 50));
+            tap_faults.push_back(lane_fault(lane, COLUMN_TALLY, FAULT_STUCK_0, 1234, 37));
+          end
+          default: begin
+            apb_faults.push_back(lane_fault(lane, FAIL_LOG, FAULT_STUCK_1, 3, 21));
+            tap_faults.push_back(lane_fault(lane, RETRY_BANK_0, FAULT_STUCK_0, 128, 7));
+          end
+        endcase
+      end
+    end
+
     reset_all();
     tap_to_idle();
     wait_status(STATUS_READY, 1'b1, 3000, status, found);
     check(found, $sformatf("STATUS.ready %0d cycles after reset", cycle - release_cycle));
-    run_mbist(1'b0, "g_lane[2].u_lane.u_error_hist", FAULT_STUCK_1, 13, 90, 13);
-    run_mbist(1'b1, "g_lane[1].u_lane.u_column_tally", FAULT_STUCK_0, 5, 1234, 37);
+    run_mbist(1'b0, apb_faults);
+    run_mbist(1'b1, tap_faults);
     report_outputs();
   endtask
 
