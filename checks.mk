@@ -7,7 +7,8 @@ SIGNOFF_FLAGS  ?=
 CI_OUT         ?= $(BUILD)/ci
 
 .PHONY: function ci-function ci-early ci-layout ci ci-1g6 ci-lp ci-2l signoff own-checks formal \
-        check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim signoff-fae
+        check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim signoff-fae \
+        check-mbist-sim-bad check-tap-sim-bad
 
 # -----------------------------------------------------------------------------
 # Function: bench, coverage and mutants on the RTL
@@ -54,6 +55,11 @@ check-mbist-sim: $(BUILD)/final/$(TOP).odb
 
 check-tap-sim: $(BUILD)/final/$(TOP).odb
 	python3 scripts/gate_sim.py tap --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES)
+
+# Bad input of the MBIST runs: the first fault of each run is expected one
+# address higher. Passes only when the readout checks fail, and no other.
+check-mbist-sim-bad check-tap-sim-bad: check-%-sim-bad: $(BUILD)/final/$(TOP).odb
+	python3 scripts/gate_sim.py $* --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES) --bad-address
 
 formal:
 	cd tests/formal && for proof in fae_tap_start fae_apb_request; do \

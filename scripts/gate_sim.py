@@ -32,16 +32,18 @@ def main():
     parser.add_argument("test", choices=sorted(TIMEOUTS))
     parser.add_argument("--build", default="build/fae", help="build folder of the layout flow")
     parser.add_argument("--netlist", help="netlist (default BUILD/final/fae.v)")
-    parser.add_argument("--out", help="work folder (default BUILD/gate_sim/TEST)")
+    parser.add_argument("--out", help="work folder (default BUILD/gate_sim/TEST, or TEST_bad with --bad-address)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--core-period", type=float, default=0.666, help="core_clk period in ns")
     parser.add_argument("--lanes", type=int, help="lane count of the build, held against the netlist's")
+    parser.add_argument("--bad-address", action="store_true",
+                        help="expect each run's first fault one address higher: the readout checks must fail")
     parser.add_argument("--simulator", default=os.path.join(ROOT, "tools/gate_sim.sh"),
                         help="command that takes a file list, a top, a seed and plusargs")
     args = parser.parse_args()
 
     netlist = args.netlist or os.path.join(args.build, "final/fae.v")
-    out = args.out or os.path.join(args.build, "gate_sim", args.test)
+    out = args.out or os.path.join(args.build, "gate_sim", args.test + ("_bad" if args.bad_address else ""))
     for path in (netlist, args.simulator):
         if not os.path.isfile(path):
             fail(f"{path} not found")
@@ -53,6 +55,8 @@ def main():
     lanes = netlist_lanes(netlist)
     if args.lanes is not None and args.lanes != lanes:
         fail(f"{netlist} has {lanes} lanes, the build {args.lanes}")
+    if args.bad_address and args.test == "reset":
+        fail("the reset run has no fault to move")
     with open(os.path.join(out, "fae_lanes.svh"), "w") as header:
         header.write(f"localparam int LANES = {lanes};\n")
 
@@ -77,7 +81,7 @@ def main():
     start = time.time()
     log_path = os.path.join(out, "sim.log")
     command = [args.simulator, file_list, BENCHES[args.test], str(args.seed), f"+test={args.test}",
-               f"+core_period_ns={args.core_period:g}"]
+               f"+core_period_ns={args.core_period:g}"] + (["+bad_address"] if args.bad_address else [])
     with open(log_path, "w") as log:
         run = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         try:
@@ -95,8 +99,25 @@ def main():
 
     summary = [line for line in lines if re.fullmatch(r"gate_sim: \d+ passed, \d+ failed", line.strip())]
     print(f"gate_sim: {args.test} took {time.time() - start:.0f} s, log in {log_path}")
+    if args.bad_address:
+        check_bad_run(args.test, lines, summary)
+        return
     if returncode != 0 or not summary or not summary[-1].strip().endswith(" 0 failed"):
         fail(f"{args.test} failed (exit {returncode})")
+
+
+# The moved address must fail the readout of the faulty macro over APB and
+# the TAP, and no other check
+def check_bad_run(test, lines, summary):
+    failures = [line for line in lines if line.startswith("FAIL ")]
+    readouts = [line for line in failures if re.search(r"MBIST_RESULT\[\d+\]|MBIST_STATUS", line)]
+    if not summary:
+        fail(f"{test} with the moved address gave no summary")
+    if not failures:
+        fail(f"{test} passed with the moved address")
+    if readouts != failures:
+        fail(f"{test} with the moved address failed outside the readout: {failures[0]}")
+    print(f"gate_sim: {test} with the moved address failed {len(failures)} of its readout checks and no other")
 
 
 if __name__ == "__main__":

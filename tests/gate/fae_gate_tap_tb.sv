@@ -188,6 +188,14 @@ module fae_gate_tap_tb;
              bit_index};
   endfunction
 
+  // +bad_address expects the first fault of a run one address higher, so
+  // that the full read must fail
+  int address_offset = 0;
+
+  initial begin
+    if ($test$plusargs("bad_address")) address_offset = 1;
+  end
+
   task automatic run_mbist(string name, fault_t faults[$]);
     logic [3:0]                captured_ir;
     logic [STATUS_DR_BITS-1:0] shifted;
@@ -199,6 +207,7 @@ module fae_gate_tap_tb;
     bit                        busy_seen;
     bit                        done;
     int                        polls;
+    int                        address;
 
     clear_faults();
     expected    = '0;
@@ -207,9 +216,10 @@ module fae_gate_tap_tb;
       add_fault(faults[index].path, faults[index].kind, faults[index].address, faults[index].bit_index);
       $display("%s: %s in %s (macro %0d), address %0d, bit %0d", name, faults[index].kind.name(),
                faults[index].path, faults[index].macro, faults[index].address, faults[index].bit_index);
+      address                                          = faults[index].address + (index == 0 ? address_offset : 0);
       expected[2]                                      = 1'b1;
       expected[3 + 18 * faults[index].macro]           = 1'b1;
-      expected[3 + 18 * faults[index].macro + 1 +: 11] = 11'(faults[index].address);
+      expected[3 + 18 * faults[index].macro + 1 +: 11] = 11'(address);
       expected[3 + 18 * faults[index].macro + 12 +: 6] = 6'(faults[index].bit_index);
     end
 

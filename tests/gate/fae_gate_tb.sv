@@ -381,10 +381,19 @@ module fae_gate_tb;
              bit_index};
   endfunction
 
+  // +bad_address expects the first fault of each run one address higher, so
+  // that its readout over APB and the TAP must fail
+  int address_offset = 0;
+
+  initial begin
+    if ($test$plusargs("bad_address")) address_offset = 1;
+  end
+
   function automatic logic [31:0] expected_result(fault_t faults[$], int macro);
     foreach (faults[index]) begin
       if (faults[index].macro == macro) begin
-        return {1'b1, 9'd0, 6'(faults[index].bit_index), 5'd0, 11'(faults[index].address)};
+        return {1'b1, 9'd0, 6'(faults[index].bit_index), 5'd0,
+                11'(faults[index].address + (index == 0 ? address_offset : 0))};
       end
     end
     return '0;
