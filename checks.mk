@@ -256,7 +256,7 @@ PATTERN_SELECT  ?= spread:2000
 PATTERN_FORCE   ?=
 PATTERN_FLIP    ?=
 PATTERN_SIM      = python3 scripts/pattern_sim.py --stil $(PATTERN_STIL) --netlist $(PATTERN_NETLIST) \
-                   --select $(PATTERN_SELECT)
+                   --select $(PATTERN_SELECT) --lanes $(LANES)
 
 .PHONY: pattern-sim pattern-sim-fault pattern-sim-fault-check pattern-sim-flip pattern-sim-scan-enable
 

@@ -739,11 +739,12 @@ def sv_strings(names):
     return ", ".join(f'"{name}"' for name in names)
 
 
-def write_bench_headers(protocol, shifts, out):
+def write_bench_headers(protocol, shifts, lanes, out):
     pi = protocol.groups["_pi"]
     po = protocol.groups["_po"]
     scan_in = ", ".join(str(pi.index(name)) for name in protocol.groups["_si"])
     with open(os.path.join(out, "fae_pattern_sizes.svh"), "w") as sizes:
+        sizes.write(f"localparam int    LANES    = {lanes};\n")
         sizes.write(f"localparam int    CHAINS   = {len(protocol.chains)};\n")
         sizes.write(f"localparam int    SHIFTS   = {shifts};\n")
         sizes.write(f"localparam int    PI_COUNT = {len(pi)};\n")
@@ -882,6 +883,7 @@ def main():
     parser.add_argument("--out", default="build/fae/pattern_sim", help="work folder")
     parser.add_argument("--select", default="all", help="all, every:K, spread:N or a list such as 0,7,10-19")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lanes", type=int, help="lane count of the build, held against the netlist's")
     parser.add_argument("--max-print", type=int, default=100, help="mismatch lines printed by the bench")
     parser.add_argument("--force", metavar="NET=V", help="stuck-at fault: the net is forced to V, mismatches expected")
     parser.add_argument("--force-scan-enable", action="store_true",
@@ -927,10 +929,13 @@ def main():
     except PatternError as error:
         fail(str(error))
     check_ports(protocol, args.netlist)
+    lanes = scan_shift_sim.netlist_lanes(args.netlist)
+    if args.lanes is not None and args.lanes != lanes:
+        fail(f"{args.netlist} has {lanes} lanes, the build {args.lanes}")
     parse_time = time.time() - start
 
     # Bench inputs
-    write_bench_headers(protocol, shifts, args.out)
+    write_bench_headers(protocol, shifts, lanes, args.out)
     stimulus = os.path.join(args.out, "stimulus.txt")
     masked = write_stimulus(protocol, loads, set(chosen), shifts, stimulus)
     cells = scan_shift_sim.write_cell_models(args.netlist, os.path.join(args.out, "cells.v"))

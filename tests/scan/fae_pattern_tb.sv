@@ -5,7 +5,8 @@
 
 module fae_pattern_tb;
 
-  // CHAINS, SHIFTS, PI_COUNT, PO_COUNT, SI_INDEX and PO_NAME of the pattern file
+  // LANES of the netlist, and CHAINS, SHIFTS, PI_COUNT, PO_COUNT, SI_INDEX and
+  // PO_NAME of the pattern file
   `include "fae_pattern_sizes.svh"
 
   // Tester cycle
@@ -25,38 +26,38 @@ module fae_pattern_tb;
   logic [PI_COUNT-1:0] pi           = 'x;
   wire  [PO_COUNT-1:0] po;
 
-  wire        core_rst_n;
-  wire        apb_rst_n;
-  wire        tap_rst_n;
-  wire [31:0] scan_in;
-  wire [31:0] scan_out;
-  wire [63:0] site_data;
-  wire        exp_valid;
-  wire [15:0] exp_data;
-  wire        exp_page_start;
-  wire [31:0] exp_seed;
-  wire [5:0]  exp_retry_step;
-  wire        rec_ready;
-  wire        apb_psel;
-  wire        apb_penable;
-  wire        apb_pwrite;
-  wire [15:0] apb_paddr;
-  wire [31:0] apb_pwdata;
-  wire [3:0]  apb_pstrb;
-  wire        tap_tms;
-  wire        tap_tdi;
-  wire        fail_valid;
-  wire [63:0] fail_rise;
-  wire [63:0] fail_fall;
-  wire        verdict_valid;
-  wire [3:0]  verdict_fail;
-  wire [63:0] verdict_errors;
-  wire        rec_valid;
-  wire [63:0] rec_data;
-  wire [31:0] apb_prdata;
-  wire        apb_pready;
-  wire        apb_pslverr;
-  wire        tap_tdo;
+  wire                core_rst_n;
+  wire                apb_rst_n;
+  wire                tap_rst_n;
+  wire [31:0]         scan_in;
+  wire [31:0]         scan_out;
+  wire [16*LANES-1:0] site_data;
+  wire                exp_valid;
+  wire [15:0]         exp_data;
+  wire                exp_page_start;
+  wire [31:0]         exp_seed;
+  wire [5:0]          exp_retry_step;
+  wire                rec_ready;
+  wire                apb_psel;
+  wire                apb_penable;
+  wire                apb_pwrite;
+  wire [15:0]         apb_paddr;
+  wire [31:0]         apb_pwdata;
+  wire [3:0]          apb_pstrb;
+  wire                tap_tms;
+  wire                tap_tdi;
+  wire                fail_valid;
+  wire [16*LANES-1:0] fail_rise;
+  wire [16*LANES-1:0] fail_fall;
+  wire                verdict_valid;
+  wire [LANES-1:0]    verdict_fail;
+  wire [16*LANES-1:0] verdict_errors;
+  wire                rec_valid;
+  wire [63:0]         rec_data;
+  wire [31:0]         apb_prdata;
+  wire                apb_pready;
+  wire                apb_pslverr;
+  wire                tap_tdo;
 
   fae u_fae (
     .core_clk       (core_clock),
