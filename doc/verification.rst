@@ -1187,3 +1187,163 @@ compared. No three-lane RTL was built, so the successor has run at two and
 at four lanes only. Mutant 93 of the four-lane draw has no test, since no
 output of its unit changes. The unit testbenches run in the simulator
 through make and are not given to the sign-off command as extra benches.
+
+14 Netlist Simulations of the Two-Lane Derivative
+=================================================
+
+The netlist simulations of Section 9 (scan shift, reset, MBIST, TAP-only
+MBIST and scan patterns) run at any lane count. The scan shift simulation
+takes its chains from the chain file and needs no lane count. The other
+scripts count the lanes from the macros of the netlist, with ``site_data``
+16 bits wide for each, and fail when make's ``LANES`` (4 unless set) names
+another count. The two-lane
+build passes ``LANES=2``. The testbenches size the per-lane buses, the
+macro count (five a lane) and the MBIST_STATUS length (3 + 18 x ``MACROS``
+bits, 183 at two lanes) from that count, and take the ID and IDCODE of the
+document "FAE Interface Specification", Section 7. At four lanes every run
+keeps its stimulus and checks (Section 14.4).
+
+14.1 Fault Loads
+----------------
+
+The stuck-at cells of each MBIST run are listed below. At four lanes they
+are those of the released block. At other lane counts every lane carries a
+fault, in another macro kind in each lane, and the TAP-only run adds one at
+the last address and bit of lane 0's column tally.
+
+============== ===== ============================ ========== ======= ===
+Run            Lanes Macro (index)                Fault      Address Bit
+============== ===== ============================ ========== ======= ===
+mbist, APB     4     lane 2 error histogram (13)  stuck-at 1 90      13
+mbist, TAP     4     lane 1 column tally (5)      stuck-at 0 1,234   37
+tap, run 1     4     lane 0 retry bank 0 (1)      stuck-at 0 7       0
+tap, run 1     4     lane 3 fail log (19)         stuck-at 1 255     63
+mbist, APB     2     lane 0 error histogram (3)   stuck-at 1 90      13
+mbist, APB     2     lane 1 retry bank 1 (7)      stuck-at 0 200     50
+mbist, TAP     2     lane 0 fail log (4)          stuck-at 1 17      40
+mbist, TAP     2     lane 1 column tally (5)      stuck-at 0 1,234   37
+tap, run 1     2     lane 0 retry bank 0 (1)      stuck-at 0 7       0
+tap, run 1     2     lane 1 fail log (9)          stuck-at 1 255     63
+tap, run 1     2     lane 0 column tally (0)      stuck-at 1 2,047   38
+============== ===== ============================ ========== ======= ===
+
+The second TAP-only run has no fault. Every MBIST_RESULT register and every
+macro's field of MBIST_STATUS is compared, with 0 where the macro has no
+fault. Below four lanes the TAP-only run also shifts a 16-bit marker in
+behind MBIST_STATUS and expects it to leave after exactly that length.
+
+14.2 Runs on the Two-Lane Netlist
+---------------------------------
+
+The runs were made at commit 416448a on the final netlist of the two-lane
+layout (SHA-256 be1d7829fe3d3f19...) and the chain file of its placement,
+both copied into a build folder of their own. ``-o`` keeps make from
+rebuilding the final database, which the copy lacks.
+
+::
+
+    make -o build/fae_2l/final/fae.odb BUILD=build/fae_2l DESIGN=design_2l.json LANES=2 \
+        scan-sim check-reset-sim check-mbist-sim check-tap-sim check-mbist-sim-bad check-tap-sim-bad
+
+The results are listed below. Each run took 1 to 5 s.
+
+=================== ======== ==================================================
+Run                 Passed   Figures
+=================== ======== ==================================================
+``scan-sim``        32 of 32 chains of 318 to 319 flops, 383 shift cycles
+``check-reset-sim`` 13 of 13 ID 0xFAE0_0201, IDCODE 0x1FAE_2001, STATUS.ready
+                             2,112 cycles after reset, outputs as specified
+                             over 3,804 cycles
+``check-mbist-sim`` 25 of 25 done 22,590 cycles after the APB start and 23,071
+                             after the TAP start, MBIST_FAIL 0x088 and 0x030,
+                             MBIST_RESULT[3] 0x800D_005A, [7] 0x8032_00C8, [4]
+                             0x8028_0011 and [5] 0x8025_04D2 over APB and the
+                             TAP, the other eight 0 in each run, outputs as
+                             specified over 60,791 cycles
+``check-tap-sim``   11 of 11 done at the Capture-DR 22,612 core cycles (752
+                             tck periods, 93 polls) after Update-DR in both
+                             runs, macros 0, 1 and 9 failing first at 2,047
+                             bit 38, 7 bit 0 and 255 bit 63, MBIST_STATUS 183
+                             bits long
+=================== ======== ==================================================
+
+A netlist written from the layout's clock-tree DEF, before the final netlist
+existed, gave the same counts and figures.
+
+14.3 Bad Inputs
+---------------
+
+Each run was seen to fail on the bad inputs listed below. The two make
+targets pass only when their run fails on the readout alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - Result
+   * - first fault of each run expected one address higher (``make
+       check-mbist-sim-bad``)
+     - mbist
+     - 4 checks failed, MBIST_RESULT[3] (``reads 800d005a, expected
+       800d005b``) and [4] over APB, and MBIST_STATUS over the TAP in both
+       runs
+   * - the same (``make check-tap-sim-bad``)
+     - tap
+     - MBIST_STATUS of run 1 failed
+   * - chain file with one flop of chain 7 left out
+     - scan shift
+     - ``chain 7 (318 flops): 28 of 66 bits wrong``
+   * - testbench of commit d78ff76 (four lanes) on the two-lane netlist
+     - reset
+     - ``ID reads fae00201`` and ``IDCODE reads 1fae2001`` failed
+   * - ``LANES=4`` on the two-lane netlist
+     - every run
+     - ``fae.v has 2 lanes, the build 4``
+   * - two-lane lane count on release 1.4's netlist, run by hand
+     - tap, reset
+     - ``MBIST_STATUS is 183 bits long (marker 0000 after them)`` failed,
+       and the ID and IDCODE checks
+
+At four lanes the bad-address targets fail 4 and 1 checks in the same way,
+on MBIST_RESULT[13] and [5] and MBIST_STATUS.
+
+14.4 Four-Lane Runs
+-------------------
+
+Release 1.4's final netlist and chain file were copied from its build, and
+the runs were made before the change (commit d78ff76) and at commit 416448a
+with the command below. Release 1.4 has no stuck-at patterns, so the
+pattern simulation ran on release 1.3's netlist and patterns, before the
+change and at commit 52342b2 (``make pattern-sim``, 2,000 patterns).
+
+::
+
+    make -o build/fae_lp/final/fae.odb BUILD=build/fae_lp DESIGN=design_lp.json \
+        scan-sim check-reset-sim check-mbist-sim check-tap-sim
+
+The results are listed below. The simulator log of every run was equal byte
+for byte before and after the change.
+
+=================== ====================================== ==========
+Run                 Before                                 After
+=================== ====================================== ==========
+``scan-sim``        32 of 32, 606 to 607 flops, 671 cycles the same
+``check-reset-sim`` 13 of 13                               the same
+``check-mbist-sim`` 23 of 23, done 22,590 and 23,078       the same
+                    cycles after the start
+``check-tap-sim``   10 of 10, done at 22,612 and 22,613    the same
+                    core cycles
+``pattern-sim``     39,292,026 bits compared, 0            the same
+                    mismatches
+=================== ====================================== ==========
+
+14.5 What Was Not Run
+---------------------
+
+No stuck-at patterns exist for the two-lane netlist, so its pattern
+simulation was not run. Its testbench elaborated at two lanes and applied
+one load, with no bit compared. No three-lane netlist was built, and the
+ID and IDCODE of a three-lane block are not specified, so its reset run
+would fail. The runs judge the final netlist named in Section 14.2, and a
+later layout needs them again.
