@@ -7,7 +7,8 @@ SIGNOFF_FLAGS  ?=
 CI_OUT         ?= $(BUILD)/ci
 
 .PHONY: function ci-function ci-early ci-layout ci ci-1g6 ci-lp ci-2l signoff own-checks formal \
-        check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim signoff-fae
+        check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim signoff-fae \
+        check-mbist-sim-bad check-tap-sim-bad
 
 # -----------------------------------------------------------------------------
 # Function: bench, coverage and mutants on the RTL
@@ -22,6 +23,9 @@ FLOW_STAGE ?= route
 
 # core_clk period of the grade in ns, for the netlist simulations
 CORE_PERIOD_NS = $(shell python3 -c 'print($(CORE_PERIOD) / 1000)')
+
+# Lane count of the build, held against the netlist's: LANES=2 for fae_2l
+LANES ?= 4
 
 # FLOW_PLACED=LEVEL judges a level that is placed but not yet routed
 FLOW_PLACED ?=
@@ -44,13 +48,18 @@ scan-sim: $(BUILD)/final/$(TOP).odb
 	python3 scripts/scan_shift_sim.py --build $(BUILD)
 
 check-reset-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py reset --build $(BUILD) --core-period $(CORE_PERIOD_NS)
+	python3 scripts/gate_sim.py reset --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES)
 
 check-mbist-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py mbist --build $(BUILD) --core-period $(CORE_PERIOD_NS)
+	python3 scripts/gate_sim.py mbist --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES)
 
 check-tap-sim: $(BUILD)/final/$(TOP).odb
-	python3 scripts/gate_sim.py tap --build $(BUILD) --core-period $(CORE_PERIOD_NS)
+	python3 scripts/gate_sim.py tap --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES)
+
+# Bad input of the MBIST runs: the first fault of each run is expected one
+# address higher. Passes only when the readout checks fail, and no other.
+check-mbist-sim-bad check-tap-sim-bad: check-%-sim-bad: $(BUILD)/final/$(TOP).odb
+	python3 scripts/gate_sim.py $* --build $(BUILD) --core-period $(CORE_PERIOD_NS) --lanes $(LANES) --bad-address
 
 formal:
 	cd tests/formal && for proof in fae_tap_start fae_apb_request; do \
@@ -247,7 +256,7 @@ PATTERN_SELECT  ?= spread:2000
 PATTERN_FORCE   ?=
 PATTERN_FLIP    ?=
 PATTERN_SIM      = python3 scripts/pattern_sim.py --stil $(PATTERN_STIL) --netlist $(PATTERN_NETLIST) \
-                   --select $(PATTERN_SELECT)
+                   --select $(PATTERN_SELECT) --lanes $(LANES)
 
 .PHONY: pattern-sim pattern-sim-fault pattern-sim-fault-check pattern-sim-flip pattern-sim-scan-enable
 
