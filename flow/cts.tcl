@@ -120,6 +120,20 @@ foreach entry $macro_clocks {
     }
     $clock_pin connect $best
     puts [format "fae: %s clock on %s, %.1f um from its driver" [$inst getName] [$best getName] [fae_microns $best_distance]]
+
+    # In the two-lane block both retry banks of lane 0 hung on one leaf, 60
+    # and 17 um from its driver, and the two 25 fF clock pins with their wire
+    # took the leaf's registers to 86 ps of slew at TT. A level that sets
+    # macro_clock_reach gives a pin farther than that its own buffer beside
+    # the leaf's driver.
+    if {[info exists fae(macro_clock_reach)] && [fae_microns $best_distance] > $fae(macro_clock_reach)} {
+        lassign [leaf_driver_xy $best] driver_x driver_y
+        set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+        insert_buffer -buffer_cell $fae(clock_buffer) -load_pins [get_pins "[$inst getName]/clk"] \
+            -location [list [fae_microns $driver_x] [fae_microns $driver_y]] \
+            -buffer_name ${name}_clkbuf -net_name ${name}_clk
+        puts "fae: [$inst getName] clock buffered beside the leaf's driver"
+    }
 }
 
 # -----------------------------------------------------------------------------

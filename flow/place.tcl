@@ -26,6 +26,15 @@ fae_hook scan_stitch
 # chains reach them. Clock ports are left to the clock tree.
 buffer_ports -inputs -outputs
 
+# Setup repair takes out buffers that it finds slow, and in the two-lane
+# block it took tap_rst_n's, which left the port on logic. A level that sets
+# keep_port_buffers holds the port buffers through that repair.
+set port_buffers {}
+if {[info exists fae(keep_port_buffers)] && $fae(keep_port_buffers)} {
+    set port_buffers [get_cells {input* output*}]
+    set_dont_touch $port_buffers
+}
+
 # -----------------------------------------------------------------------------
 # Timing-driven global placement
 # -----------------------------------------------------------------------------
@@ -37,6 +46,9 @@ global_placement -timing_driven -routability_driven -density $fae(place_density)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+if {[llength $port_buffers]} {
+    unset_dont_touch $port_buffers
+}
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -47,6 +47,20 @@ set fae(scan_pin_side) bottom
 set fae(scan_main_ends) 1
 
 # -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# Port buffers stay through the setup repair at placement, which took
+# tap_rst_n's in run 15's first layout
+set fae(keep_port_buffers) 1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# A macro clock pin farther than this from the leaf's driver (um) gets a
+# clock buffer of its own
+set fae(macro_clock_reach) 20
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 # Release 1.4's repair: high-effort setup repair, and setup and slew repair
@@ -54,4 +68,3 @@ set fae(scan_main_ends) 1
 set fae(setup_effort)      high
 set fae(eco_setup_margin)  5
 set fae(eco_repair_design) 1
-

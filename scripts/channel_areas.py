@@ -19,7 +19,7 @@ def unit_of(name):
     if match:
         return f"lane {match.group(1)} {match.group(2)[2:]}"
     if name.startswith("g_lane"):
-        return "lane " + re.match(r"^g_lane\\\[(\d+)", name).group(1) + " other"
+        return "lane " + re.match(r"^g_lane(?:\\\[|_)(\d+)", name).group(1) + " other"
     match = TOP_UNIT.match(name)
     if match:
         return match.group(1)[2:]
