@@ -283,3 +283,16 @@ pattern-sim-flip: $(PATTERN_STIL) $(PATTERN_NETLIST)
 # capture. Passes when the comparison fails.
 pattern-sim-scan-enable: $(PATTERN_STIL) $(PATTERN_NETLIST)
 	$(PATTERN_SIM) --force-scan-enable --out $(PATTERN_OUT)/scan_enable
+
+# -----------------------------------------------------------------------------
+# Global routing overflow of a routed stage
+# -----------------------------------------------------------------------------
+OVERFLOW_STAGE ?= eco
+
+check-overflow: $(BUILD)/$(OVERFLOW_STAGE)/$(TOP).odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	FAE_STAGE=overflow FAE_OVERFLOW_STAGE=$(OVERFLOW_STAGE) \
+	    FAE_OVERFLOW_REPORT=$(BUILD)/reports/overflow.$(OVERFLOW_STAGE).rpt \
+	    $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/overflow.$(OVERFLOW_STAGE).log \
+	    scripts/route_overflow.tcl > /dev/null 2>&1; status=$$?; \
+	    grep -h "^route_overflow:" $(BUILD)/logs/overflow.$(OVERFLOW_STAGE).log; exit $$status

@@ -11,7 +11,6 @@ from collections import defaultdict
 from pathlib import Path
 
 CODEWORD_CYCLES = 2304
-LANES = 4
 
 CLASSES = [
     ("power_mw", "Total"),
@@ -95,23 +94,30 @@ def by_unit(rows):
     return units
 
 
-def energy_nj(power_mw, period_ns):
-    return power_mw * CODEWORD_CYCLES * period_ns / LANES * 1e-3
+def energy_nj(power_mw, period_ns, lanes):
+    return power_mw * CODEWORD_CYCLES * period_ns / lanes * 1e-3
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--run", action="append", required=True, help="LABEL=FOLDER of a power check")
+    parser.add_argument("--run", action="append", required=True,
+                        help="LABEL=FOLDER of a power check, or LABEL=FOLDER:LANES for a block of other than 4 lanes")
     parser.add_argument("--period-ns", type=float, default=0.666)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     runs = []
+    run_lanes = []
     for entry in args.run:
         if "=" not in entry:
             fail(f"--run takes LABEL=FOLDER, not {entry}")
         label, folder = entry.split("=", 1)
+        lanes = 4
+        if re.search(r":\d+$", folder):
+            folder, lanes = folder.rsplit(":", 1)
+            lanes = int(lanes)
         runs.append((label, *read_run(Path(folder))))
+        run_lanes.append(lanes)
 
     width = max(14, *(len(label) for label, _, _ in runs))
     column = f"{{:>{width}}}"
@@ -129,14 +135,14 @@ def main():
     for key, name in CLASSES:
         lines.append(f"{name:44} " + " ".join(column.format(f"{figures[key]:.2f}") for _, figures, _ in runs))
     lines.append(f"{'Energy per codeword and lane (nJ)':44} "
-                 + " ".join(column.format(f"{energy_nj(figures['power_mw'], args.period_ns):.1f}")
-                            for _, figures, _ in runs))
+                 + " ".join(column.format(f"{energy_nj(figures['power_mw'], args.period_ns, lanes):.1f}")
+                            for (_, figures, _), lanes in zip(runs, run_lanes)))
     lines += [ruler, ""]
 
     units = [by_unit(rows) for _, _, rows in runs]
     names = sorted(set().union(*units), key=lambda name: -max(unit.get(name, 0.0) for unit in units))
     lines += [
-        "Power by unit, in mW, summed over the per-instance report (four lanes together):",
+        "Power by unit, in mW, summed over the per-instance report (all lanes together):",
         "",
         ruler,
         f"{'Unit':44} " + " ".join(column.format(label) for label, _, _ in runs),

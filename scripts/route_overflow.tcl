@@ -1,0 +1,32 @@
+# =============================================================================
+# route_overflow.tcl: global routing overflow of a laid-out stage
+# =============================================================================
+# Global routing of the whole stage anew, with the flow's layers and layer
+# adjustment, on its final placement. Any gcell edge over the adjusted
+# capacity fails.
+source [file join [file dirname [info script]] .. flow lib.tcl]
+
+set stage  $::env(FAE_OVERFLOW_STAGE)
+set report $::env(FAE_OVERFLOW_REPORT)
+
+fae_open $stage
+set_routing_layers -signal $fae(signal_layers) -clock $fae(clock_layers)
+set_global_routing_layer_adjustment $fae(signal_layers) $fae(route_adjustment)
+
+file delete -force $report
+global_route -allow_congestion -congestion_report_file $report
+
+if {![file exists $report]} {
+    puts "route_overflow: FAIL, no congestion report was written"
+    exit 1
+}
+set channel [open $report]
+set edges [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+
+puts "route_overflow: $stage stage, $edges gcell edges over the adjusted capacity"
+if {$edges} {
+    puts "route_overflow: FAIL"
+    exit 1
+}
+puts "route_overflow: passed"
