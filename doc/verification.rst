@@ -1152,10 +1152,10 @@ Testbench                 RTL copies Checks, no  Mutant run (first mismatch)
 
 ``make ci-next`` builds the lanes copy and release 1.4's RTL, runs ``signoff
 run signoff/fae_2l.toml --only lock,design,bench`` into
-``$(CI_OUT)/function-2l`` and the same on ``fae_lp_next`` into
-``$(CI_OUT)/function-lp-next``, then ``make compare-benches``,
-``compare-benches-bad`` and ``next-unit-mutants``. It took 50 s at four
-threads with the RTL copies already built, 20 s of it in the bench check.
+``$(CI_OUT)/function-2l``, then ``make next-unit-mutants``. Up to commit
+59c3777 it also ran the successor on release 1.4's RTL (``fae_lp_next``) and
+``make compare-benches`` and ``compare-benches-bad``, and took 50 s at four
+threads with the RTL copies already built.
 
 13.8 Fault Table of the SRAM Models
 -----------------------------------
@@ -1179,14 +1179,48 @@ same figures and survivors.
 13.9 What Was Not Run
 ---------------------
 
-The gate-level simulations of the sign-off command (gatesim) were not run
-for ``fae_2l``, whose netlist does not exist yet, nor for ``fae_lp_next``,
-which judges RTL only. The comparison of Section 13.3 runs in the
+Up to commit 59c3777 the gate-level simulations of the sign-off command
+(gatesim) were not run for ``fae_2l``, whose netlist did not exist then;
+run 15's sign-off ran them (Section 14). The comparison of Section 13.3 runs in the
 four-state simulator, and in Verilator only the last cycle of each run was
 compared. No three-lane RTL was built, so the successor has run at two and
 at four lanes only. Mutant 93 of the four-lane draw has no test, since no
 output of its unit changes. The unit testbenches run in the simulator
 through make and are not given to the sign-off command as extra benches.
+
+13.10 Every Configuration on the Locked Testbench
+-------------------------------------------------
+
+Once the any-lane testbench became the locked one, the function checks of
+the sign-off command were run on all five configurations, each into its own
+output folder, at commit e064118 (for example ``signoff run
+signoff/fae_lp.toml -j 6 --only lock,design,bench,coverage,mutants --out
+build/so15-fae_lp-function``). All five ended PARTIAL with the five checks
+passed. The figures are listed below with the mutant ratios that the
+earlier testbench gave on the same RTL (Sections 8, 11, 12 and 13.5). No
+ratio fell, and every configuration kept its survivors, whose analyses and
+tests stand in Sections 8, 11, 12.3 and 13.6.
+
+=============== ============ =========== ============= ================= ============ ==================
+Configuration   Bench runs   Lines       Branches      Mutants, all      Mutants,     Survivors
+                                                                         control
+=============== ============ =========== ============= ================= ============ ==================
+fae (1.1)       12 of 12     99.81%      98.58%        93.3% (93.3%)     80% (80%)    7, 22, 93, 104,
+                                                                                      108, 109
+fae_eco (1.2)   12 of 12     99.81%      98.08%        93.3% (93.3%)     80% (80%)    7, 22, 93, 104,
+                                                                                      108, 109
+fae_1g6 (1.3)   12 of 12     99.82%      98.18%        90% (90%)         80% (80%)    1, 8, 22, 93, 100,
+                                                                                      105, 110
+fae_lp (1.4)    12 of 12     99.82%      98.18%        90% (90%)         85% (85%)    1, 8, 23, 93, 101,
+                                                                                      106
+fae_2l          12 of 12     100%        98.36%        100% (100%)       90% (90%)    101, 111
+=============== ============ =========== ============= ================= ============ ==================
+
+Every run gave a codeword every 2,304 cycles, a fail mask after 4 and a
+verdict after 6 cycles. MBIST took 22,621 cycles, and 22,596 at 1.6 GHz.
+The earlier testbench's figures for ``fae_2l`` are those of the successor
+in Section 13.5, since the earlier testbench does not elaborate at two
+lanes.
 
 14 Netlist Simulations of the Two-Lane Derivative
 =================================================
