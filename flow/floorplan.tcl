@@ -175,6 +175,17 @@ foreach entry $fae(macro_columns) width $column_widths {
         set stack [expr {$stack + ([llength $kinds] - 1) * $fae(stack_gap)}]
         set band_top [expr {$core_top - $lane * $band_height}]
         set top [expr {$band_top - ($band_height - $stack) / 2}]
+
+        # A level that sets stack_margin puts the outer bands' stacks that
+        # far from the core's edges, so all the spare height lies between
+        # the bands
+        if {[info exists fae(stack_margin)] && [llength $kinds] > 1} {
+            if {$lane == 0} {
+                set top [expr {$band_top - $fae(stack_margin)}]
+            } elseif {$lane == $fae(lanes) - 1} {
+                set top [expr {$band_top - $band_height + $fae(stack_margin) + $stack}]
+            }
+        }
         foreach kind $kinds {
             set inst   [dict get $roles [list $lane $kind]]
             set master [$inst getMaster]

@@ -6,14 +6,16 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Two lane bands of 326 rows (88.02 um), lane 0 at the north. The 2048x39
-# sets the core height as in the four-lane block. The width is derived from
-# the trial placement's cell and tap area, grown by release 1.4's growth
-# from placement to the final layout, at 62% utilization with the macros
-# (specification, Section 13.2): 3,250 sites, 175.50 um.
+# Two lane bands of 330 rows (89.10 um), lane 0 at the north. The width is
+# derived from the trial placement's cell and tap area, grown by release
+# 1.4's growth from placement to the final layout, at 62% utilization with
+# the macros (specification, Section 13.2): 3,250 sites, 175.50 um. The
+# height is the 2048x39's, as in the four-lane block, and 8 rows more
+# (2.16 um), which with the stacks moved to the core's edges open the gaps
+# in and between the short pair's stacks to 3.2 um (see stack_gap below).
 set fae(lanes)      2
-set fae(band_rows)  326
-set fae(core_rows)  652
+set fae(band_rows)  330
+set fae(core_rows)  660
 set fae(core_sites) 3250
 
 # Macro columns in two back-to-back pairs. The short macros of a lane stack
@@ -31,6 +33,15 @@ set fae(macro_columns) {
 # east channel, from each channel's placed cell area in the trial placement
 # with equal shares (run 14a), so that the three fill alike
 set fae(channel_shares) {0.281 0.395 0.324}
+
+# Gaps in the short pair's stacks. Each lane's logic lies on both sides of
+# the short pair, and its nets cross the pair on M6 over the macros and on
+# M2 and M4 through the gaps. With 1.08 um gaps the global routes after the
+# clock tree overflowed at the pair's pin edges (run 15). The stacks now
+# stand 0.27 um from the core's north and south edges, which leaves 3.2 um
+# between the bands, and 3.24 um between the macros of a stack.
+set fae(stack_gap)    3.24
+set fae(stack_margin) 0.27
 
 # North pins over channel 1, the centre one. The scan ports lie on the
 # south edge, since the north edge is half as long as the four-lane block's.

@@ -13,16 +13,23 @@ fae_open $stage
 set_routing_layers -signal $fae(signal_layers) -clock $fae(clock_layers)
 set_global_routing_layer_adjustment $fae(signal_layers) $fae(route_adjustment)
 
+# The router writes the report only for a route with congestion, so a
+# route that ends without error and leaves no report has none
 file delete -force $report
-global_route -allow_congestion -congestion_report_file $report
-
-if {![file exists $report]} {
-    puts "route_overflow: FAIL, no congestion report was written"
+if {[catch {global_route -allow_congestion -congestion_report_file $report} message]} {
+    puts "route_overflow: FAIL, global routing stopped: $message"
     exit 1
 }
-set channel [open $report]
-set edges [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+set edges 0
+if {[file exists $report]} {
+    set channel [open $report]
+    set edges [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    if {$edges == 0} {
+        puts "route_overflow: FAIL, congestion report without a violation line"
+        exit 1
+    }
+}
 
 puts "route_overflow: $stage stage, $edges gcell edges over the adjusted capacity"
 if {$edges} {
