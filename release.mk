@@ -7,7 +7,8 @@ RELEASE_MANIFEST ?= runs/release_manifest.tsv
 MANIFEST_RELEASES = --release 1.1 signoff/fae.toml     $(BUILD) \
                     --release 1.2 signoff/fae_eco.toml $(ECO_BUILD) \
                     --release 1.3 signoff/fae_1g6.toml $(G16_BUILD) \
-                    --release 1.4 signoff/fae_lp.toml  $(LP_BUILD)
+                    --release 1.4 signoff/fae_lp.toml  $(LP_BUILD) \
+                    --release 1.5 signoff/fae_2l.toml  $(TL_BUILD)
 
 MANIFEST_CHECK = python3 scripts/release_manifest.py check --manifest $(RELEASE_MANIFEST) $(MANIFEST_RELEASES)
 
@@ -16,7 +17,7 @@ MANIFEST_CHECK = python3 scripts/release_manifest.py check --manifest $(RELEASE_
 # -----------------------------------------------------------------------------
 # Manifest
 # -----------------------------------------------------------------------------
-# Netlist, final DEF and GDS of releases 1.1 to 1.4, read from the build
+# Netlist, final DEF and GDS of releases 1.1 to 1.5, read from the build
 # folders as they stand
 release-manifest:
 	python3 scripts/release_manifest.py write --manifest $(RELEASE_MANIFEST) $(MANIFEST_RELEASES)
@@ -27,6 +28,7 @@ check-manifest:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory g16
 	$(MAKE) --no-print-directory lp
+	$(MAKE) --no-print-directory tl TL_STAGE=gds
 	$(MANIFEST_CHECK)
 
 # The comparison alone, on build folders that are already built
