@@ -222,9 +222,10 @@ ci-1g6:
 # -----------------------------------------------------------------------------
 # Sign-off: every level from a clean checkout to GDS, then the own checks
 # -----------------------------------------------------------------------------
-# SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, and --release
+# SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, and --release.
+# The run waits for the sign-off lock (release.mk), as every whole run does.
 signoff-fae: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) -D build=$(BUILD) $(SIGNOFF_FLAGS)
+	$(signoff_run_fae)
 	$(MAKE) --no-print-directory own-checks
 
 # make signoff takes every released configuration, one sign-off at a time

@@ -36,6 +36,26 @@ compare-manifest:
 	$(MANIFEST_CHECK)
 
 # -----------------------------------------------------------------------------
+# Whole sign-off runs
+# -----------------------------------------------------------------------------
+# One whole run takes up to 36 GB at 90,000 cells, so every run takes this
+# lock first and waits for the one before it, in this make or another that
+# shares the build folder.
+SIGNOFF_LOCK ?= build/signoff.lock
+
+# Configuration, build folder, output folder and the build that its checks
+# start from
+signoff_run = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) \
+    signoff run signoff/$(1).toml -j $(or $(PART_THREADS),$(THREADS)) --out $(3) -D build=$(2) \
+    $(if $(4),-D start=$(4)) $(SIGNOFF_FLAGS)
+
+signoff_run_fae = $(call signoff_run,fae,$(BUILD),$(SIGNOFF_OUT))
+signoff_run_eco = $(call signoff_run,fae_eco,$(ECO_BUILD),$(ECO_SIGNOFF_OUT),$(BUILD))
+signoff_run_1g6 = $(call signoff_run,fae_1g6,$(G16_BUILD),$(G16_SIGNOFF_OUT),$(ECO_BUILD))
+signoff_run_lp  = $(call signoff_run,fae_lp,$(LP_BUILD),$(LP_SIGNOFF_OUT),$(ECO_BUILD))
+signoff_run_2l  = $(call signoff_run,fae_2l,$(TL_BUILD),$(TL_BUILD)/signoff)
+
+# -----------------------------------------------------------------------------
 # Sign-off of every released configuration
 # -----------------------------------------------------------------------------
 # One sign-off at a time, each into its own output folder, so that no two
