@@ -228,7 +228,8 @@ signoff-fae: gds
 	$(signoff_run_fae)
 	$(MAKE) --no-print-directory own-checks
 
-# make signoff takes every released configuration, one sign-off at a time
+# make signoff takes every configuration, its parts in lanes side by side
+# (release.mk)
 signoff: signoff-all
 
 # -----------------------------------------------------------------------------
