@@ -155,11 +155,13 @@ release-own-checks-lp: release-build-1g6
 # -----------------------------------------------------------------------------
 # Lanes
 # -----------------------------------------------------------------------------
-# The sign-off lane holds the whole sign-off runs and takes the last parts
-# of release 1.5 once they are done. The build lane takes the layouts and
-# the stuck-at grading, which need up to 9 GB (detailed routing) and 10 GB,
-# so that one of them at most runs beside a sign-off. The test lane takes
-# the pattern generation and the netlist simulations. Threads add up to 15.
+# The sign-off lane holds the whole sign-off runs, then takes the last
+# parts of releases 1.2 and 1.5. The build lane takes the layouts and the
+# stuck-at grading, which need up to 9 GB (detailed routing) and 10 GB, so
+# that one of them at most runs beside a sign-off. The test lane takes the
+# pattern generation and most netlist simulations and views. Threads add
+# up to 15. The order was chosen on the times of the earlier release runs,
+# and the grading in the build lane is the longest chain.
 LANE_NAMES := signoff build test
 
 lane_threads_signoff := 8
@@ -167,12 +169,12 @@ lane_threads_build   := 4
 lane_threads_test    := 3
 
 lane_parts_signoff := signoff-fae signoff-eco signoff-1g6 signoff-lp signoff-2l \
-                      patterns-2l grading-2l own-checks-2l handoff-2l check-handoff-2l check-handoff-lp
-lane_parts_build   := build-fae build-eco build-1g6 build-lp build-2l \
-                      grading-fae grading-eco grading-1g6 grading-lp \
-                      handoff-fae check-handoff-fae handoff-eco check-handoff-eco check-handoff-1g6
-lane_parts_test    := patterns-fae patterns-eco patterns-1g6 patterns-lp \
-                      own-checks-fae own-checks-eco own-checks-1g6 handoff-1g6 own-checks-lp handoff-lp
+                      patterns-2l handoff-eco check-handoff-eco grading-2l own-checks-2l handoff-2l \
+                      check-handoff-2l
+lane_parts_build   := build-fae build-eco build-1g6 build-lp grading-fae grading-eco build-2l \
+                      grading-1g6 grading-lp own-checks-lp check-handoff-fae check-handoff-1g6
+lane_parts_test    := patterns-fae patterns-eco patterns-1g6 patterns-lp own-checks-fae own-checks-eco \
+                      handoff-fae own-checks-1g6 handoff-1g6 handoff-lp check-handoff-lp
 
 # Each part waits for the part before it in its lane
 lane_chain = $(if $(word 2,$(1)),$(eval release-$(word 2,$(1)): | release-$(word 1,$(1)))$(call lane_chain,$(wordlist 2,$(words $(1)),$(1))))
