@@ -157,7 +157,7 @@ release-own-checks-lp: release-build-1g6
 # -----------------------------------------------------------------------------
 # The sign-off lane holds the whole sign-off runs, then takes the last
 # parts of releases 1.2 and 1.5. The build lane takes the layouts and the
-# stuck-at grading, which need up to 9 GB (detailed routing) and 10 GB, so
+# stuck-at grading, which need up to 9 GB (ECO stage) and 10 GB, so
 # that one of them at most runs beside a sign-off. The test lane takes the
 # pattern generation and most netlist simulations and views. Threads add
 # up to 15. The order was chosen on the times of the earlier release runs,
