@@ -186,3 +186,48 @@ sign-off run that failed one crossing entry and was followed by the passing
 release run, on the same final DEF. The build folders were not rebuilt, so
 the stale stamps of Section 1 remain, and a make in them without ``-o``
 reruns every stage.
+
+6 Release Command
+=================
+
+``make signoff`` builds and signs off releases 1.1 to 1.5 from a clean
+clone as parts in three lanes (``release.mk``), then runs ``make
+check-manifest``. It was tested with ``make -n signoff``, on a part whose
+make target is missing (it stopped the run with status 1 and printed the
+end of the part's log), and with a sign-off part that waited 23 s for a
+lock held by another process. No whole run was started.
+
+The wall time was estimated from the earlier release runs. Each part's
+time is listed below, taken at 8 threads from the records of runs 09, 11
+and 13, the logs of the 1.6 GHz build, and this run, then scaled to its
+lane's threads. Release 1.5 is taken at half the cells where its time
+follows the size.
+
+========================== ============== ===================================================
+Part                       Time           Source
+========================== ============== ===================================================
+build, 1.1 to 1.5          6, 4, 20, 19,  ``make gds`` 4 min, ``eco`` 3, ``g16`` 14 at 8
+                           12 min at 4    threads (run 11), ``check-manifest`` 34.7 min at 6
+patterns (model, chains)   35 min at 3    partitions 16 min at 6 jobs (release 1.4's build)
+grading                    30 min         release 1.4's grades 15 min at 3 jobs, STIL, tables
+whole sign-off             30 min         29 to 31 min alone (sign-off folders of 1.1 to 1.4)
+own checks                 7 min          runs 09 and 11
+hand-off views             10 to 12 min   622 and 674 s at 4 sessions (this run)
+hand-off check             15 min         14 to 21 min (runs 09 and 11)
+========================== ============== ===================================================
+
+With the lanes as committed, the last part ends after about 3 h 43 min.
+The sign-off lane runs its five whole runs from minute 6 to minute 154,
+and the build lane's stuck-at grading (four runs of 30 minutes at two jobs,
+held there for memory) is the longest chain. The first order tried came
+to 4 h 8 min. Memory was planned at 36 GB for a whole run, 9.3 GB for the
+layout tool (the largest peak in release 1.4's stage logs), about 5 GB a
+grading job and 2 GB a view session, and was not measured here. The
+estimate holds only if the machine is otherwise idle, and
+``build/release/parts.tsv`` and ``memory.rpt`` of the release run give the
+measured figures.
+
+Until the hand-off SDC names sign-off's reference register (Section 3), the
+hand-off checks of releases 1.1 and 1.3 fail in the release run and stop
+it. The manifest comparison also fails until release 1.5's rows are
+written (``make release-manifest``).
