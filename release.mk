@@ -152,13 +152,17 @@ release-signoff-1g6 release-signoff-lp: release-build-eco
 release-check-handoff-1g6 release-check-handoff-lp: release-check-handoff-eco
 release-own-checks-lp: release-build-1g6
 
+# Release 1.2's ECO stage takes 14 GB, the other stages at most 9 GB, so
+# the first whole sign-off waits for it rather than run beside it
+release-signoff-fae: release-build-eco
+
 # -----------------------------------------------------------------------------
 # Lanes
 # -----------------------------------------------------------------------------
 # The sign-off lane holds the whole sign-off runs, then takes the last
 # parts of releases 1.2 and 1.5. The build lane takes the layouts and the
-# stuck-at grading, which need up to 9 GB (ECO stage) and 10 GB, so
-# that one of them at most runs beside a sign-off. The test lane takes the
+# stuck-at grading, which need up to 9 GB and 10 GB beside a sign-off, so
+# that one of them at most runs beside it. The test lane takes the
 # pattern generation and most netlist simulations and views. Threads add
 # up to 15. The order was chosen on the times of the earlier release runs,
 # and the grading in the build lane is the longest chain.
