@@ -197,35 +197,51 @@ make target is missing (it stopped the run with status 1 and printed the
 end of the part's log), and with a sign-off part that waited 23 s for a
 lock held by another process. No whole run was started.
 
+Two parts ran for real in a clean clone of 0cd2d15 with an empty build
+folder (``make signoff-all RELEASE_TARGETS=release-build-eco``), beside
+other work on the machine. Their builds equal the manifest, 3 of 3 files
+each. The run printed the table below.
+
+.. code-block:: text
+
+   memory_sampler: 158 samples over 792 s, every 5 s
+   memory_sampler: machine used at most 28.84 of 47.19 GiB, at 557 s
+   memory_sampler: command tree at most 13.84 GiB summed resident, at 752 s
+   part       lane   threads  start_min  end_min  seconds  status
+   build-fae  build  4        0          7        461      0
+   build-eco  build  4        7          13       332      0
+
+Release 1.2's ECO stage took 14.3 GB (its log), where every other stage of
+releases 1.1 to 1.4 stays under 9.3 GB, so the first whole sign-off now
+waits for release 1.2's build instead of running beside it.
+
 The wall time was estimated from the earlier release runs. Each part's
-time is listed below, taken at 8 threads from the records of runs 09, 11
-and 13, the logs of the 1.6 GHz build, and this run, then scaled to its
-lane's threads. Release 1.5 is taken at half the cells where its time
-follows the size.
+time is listed below, taken from the records of runs 09, 11 and 13, the
+logs of the 1.6 GHz build and this run, and scaled to its lane's threads.
+Release 1.5 is taken at half the cells where its time follows the size.
 
 ========================== ============== ===================================================
 Part                       Time           Source
 ========================== ============== ===================================================
-build, 1.1 to 1.5          6, 4, 20, 19,  ``make gds`` 4 min, ``eco`` 3, ``g16`` 14 at 8
-                           12 min at 4    threads (run 11), ``check-manifest`` 34.7 min at 6
+build, 1.1 to 1.5          8, 6, 26, 24,  461 and 332 s (this run); ``g16`` 14 min at 8
+                           15 min at 4    threads (run 11), ``check-manifest`` 34.7 min at 6
 patterns (model, chains)   35 min at 3    partitions 16 min at 6 jobs (release 1.4's build)
 grading                    30 min         release 1.4's grades 15 min at 3 jobs, STIL, tables
 whole sign-off             30 min         29 to 31 min alone (sign-off folders of 1.1 to 1.4)
 own checks                 7 min          runs 09 and 11
-hand-off views             10 to 12 min   622 and 674 s at 4 sessions (this run)
+hand-off views             10 to 12 min   622, 674 and 716 s at 4 sessions (this run)
 hand-off check             15 min         14 to 21 min (runs 09 and 11)
 ========================== ============== ===================================================
 
-With the lanes as committed, the last part ends after about 3 h 43 min.
-The sign-off lane runs its five whole runs from minute 6 to minute 154,
-and the build lane's stuck-at grading (four runs of 30 minutes at two jobs,
-held there for memory) is the longest chain. The first order tried came
-to 4 h 8 min. Memory was planned at 36 GB for a whole run, 9.3 GB for the
-layout tool (the largest peak in release 1.4's stage logs), about 5 GB a
-grading job and 2 GB a view session, and was not measured here. The
-estimate holds only if the machine is otherwise idle, and
-``build/release/parts.tsv`` and ``memory.rpt`` of the release run give the
-measured figures.
+With the lanes as committed, the last part ends after about 3 h 57 min. The
+sign-off lane runs its five whole runs from minute 13 to minute 166. The
+build lane is the longest chain: the five layouts, then four stuck-at
+gradings of 30 minutes at two jobs, held there because each needs about
+10 GB. Other orders of the lanes came to 3 h 54 min at best. Memory was
+planned at 36 GB for a whole run, 9.3 GB for a layout stage, about 5 GB a
+grading job and 2 GB a view session. The estimate holds only on an
+otherwise idle machine, and ``build/release/parts.tsv`` and
+``memory.rpt`` of the release run give the measured figures.
 
 Until the hand-off SDC names sign-off's reference register (Section 3), the
 hand-off checks of releases 1.1 and 1.3 fail in the release run and stop
