@@ -297,6 +297,7 @@ $(SDC_ARRIVALS)/arrival.%.$(1).tsv: $(SDC_NETLIST) $(SDC_SPEF_DIR)/$(1).spef scr
 	@mkdir -p $(SDC_ARRIVALS) $(BUILD)/logs
 	@FAE_MODE=$$* FAE_CORNER=$(1) FAE_CORNER_LIBS='$$(call signoff_libs,$(1))' FAE_NETLIST=$(SDC_NETLIST) \
 	    FAE_SPEF=$(SDC_SPEF_DIR)/$(1).spef FAE_ARRIVALS=$(SDC_ARRIVALS) \
+	    FAE_EFFECTIVE_SDC=$(SIGNOFF_OUT)/timing/$$*/$(1)/effective.sdc \
 	    sta -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(BUILD)/logs/handoff_sdc.$$*.$(1).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/handoff_sdc.$$*.$(1).log; exit 1; }
 	@grep -h "^handoff_sdc:" $(BUILD)/logs/handoff_sdc.$$*.$(1).log

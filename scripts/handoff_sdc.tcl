@@ -321,13 +321,40 @@ proc measure_clock {clock} {
 # times the ports against it, and on a clock of few registers it can lie
 # 2 ps off the mean (apb_clk of release 1.4), so the hand-off budgets count
 # from the same register.
-proc reference_clock {clock} {
-    set options [at_mean_arrival $clock]
-    set index [lsearch -exact $options -reference_pin]
-    if {$index < 0} {
-        error "handoff_sdc: no reference register of $clock in '$options'"
+#
+# at_mean_arrival picks one of several registers whose arrivals tie, and a
+# session on the netlist alone picked another one than sign-off's session in
+# releases 1.1 and 1.3 (2.2 ps apart at SS). Where sign-off's effective
+# constraints of the mode and corner are given, their reference pin is
+# taken.
+proc signoff_reference {clock} {
+    set channel [open $::env(FAE_EFFECTIVE_SDC)]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name pin]
+            && $name eq $clock} {
+            dict set pins $pin 1
+        }
     }
-    set pin [lindex $options [expr {$index + 1}]]
+    if {[dict size $pins] != 1} {
+        error "handoff_sdc: sign-off's constraints name [dict size $pins] reference registers of $clock"
+    }
+    return [get_pins [lindex [dict keys $pins] 0]]
+}
+
+proc reference_clock {clock} {
+    if {[info exists ::env(FAE_EFFECTIVE_SDC)] && $::env(FAE_EFFECTIVE_SDC) ne ""} {
+        set pin [signoff_reference $clock]
+    } else {
+        set options [at_mean_arrival $clock]
+        set index [lsearch -exact $options -reference_pin]
+        if {$index < 0} {
+            error "handoff_sdc: no reference register of $clock in '$options'"
+        }
+        set pin [lindex $options [expr {$index + 1}]]
+    }
     with_output_to_variable text [list report_arrival -digits 6 $pin]
     set found {}
     foreach line [split $text \n] {
