@@ -33,6 +33,23 @@ fae_1g6,setup_slack_ns,0.021492
 fae_1g6,synth_cells,72043
 fae_1g6,timed_endpoints,162156
 fae_1g6,wire_length_um,1.12492e+06
+fae_2l,bench_codeword_cycles,2304
+fae_2l,bench_fail_latency_cycles,4
+fae_2l,bench_mbist_cycles,22621
+fae_2l,bench_verdict_latency_cycles,6
+fae_2l,cell_area_um2,7142.17
+fae_2l,core_area_um2,31274.1
+fae_2l,die_area_um2,32042.8
+fae_2l,excepted_endpoints,12223
+fae_2l,exceptions,11
+fae_2l,hold_slack_ns,0.007013
+fae_2l,max_delays_ns,0.666
+fae_2l,period_ns,0.666
+fae_2l,power_mw,69.3653
+fae_2l,setup_slack_ns,0.032741
+fae_2l,synth_cells,36813
+fae_2l,timed_endpoints,85344
+fae_2l,wire_length_um,385372
 fae_eco,bench_codeword_cycles,2304
 fae_eco,bench_fail_latency_cycles,4
 fae_eco,bench_mbist_cycles,22621
