@@ -588,12 +588,14 @@ signoff-2l:
 	signoff run signoff/fae_2l.toml -j $(THREADS) --out $(TL_SIGNOFF_OUT) -D build=$(TL_BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks-2l
 
-# Every chain of the derivative starts and ends on a core_clk flop
+# Every chain of the derivative starts and ends on a core_clk flop, and its
+# final placement routes globally without overflow
 own-checks-2l:
 	$(TL_MAKE) FLOW_STAGE=eco check-flow
 	$(TL_MAKE) FLOW_STAGE=final check-scan SCAN_ENDS="core_clk rise"
-	$(TL_MAKE) check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim \
-	    formal clock-report pattern-sim
+	$(TL_MAKE) OVERFLOW_STAGE=eco check-overflow
+	$(TL_MAKE) LANES=2 check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim \
+	    check-mbist-sim-bad check-tap-sim-bad formal clock-report pattern-sim
 	$(TL_MAKE) check-bypass BYPASS_RTL_DIR=$(TL_RTL)
 	$(MAKE) --no-print-directory check-next-units next-unit-mutants
 
