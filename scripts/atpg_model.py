@@ -493,6 +493,10 @@ def main():
         clock_nets.add(pins["CLK"][0])
     for name, (cell, pins) in clock_gates.items():
         clock_nets.add(pins["GCLK"][0])
+    # A macro clock pin may have a clock buffer of its own
+    for name, (cell, pins) in macros.items():
+        if "clk" in pins:
+            clock_nets.add(pins["clk"][0])
     clock_cells = set()
     changed = True
     while changed:
