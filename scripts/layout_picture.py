@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--heatmap", help="routing congestion table (x0,y0,x1,y1,value in %%) to draw over the cells")
+    parser.add_argument("--heat-name", default="usage", help="what the heatmap's values are, for the legend")
+    parser.add_argument("--heat-full", type=float, default=100.0, help="value drawn in the top colour")
     parser.add_argument("--mark-new", metavar="START_DEF", help="draw the cells that this earlier DEF lacks in white")
     args = parser.parse_args()
 
@@ -141,7 +143,7 @@ def main():
                 rows += 1
         if not rows:
             sys.exit(f"layout_picture: {args.heatmap} holds no gcell")
-        level = numpy.clip(heat / 100.0, 0.0, 1.0)[..., None]
+        level = numpy.clip(heat / args.heat_full, 0.0, 1.0)[..., None]
         colour = numpy.where(level < 0.5, HEAT_LOW + (HEAT_MID - HEAT_LOW) * level * 2,
                              HEAT_MID + (HEAT_HIGH - HEAT_MID) * (level - 0.5) * 2)
         image = numpy.where((heat >= 0)[..., None], colour.astype(numpy.uint8), BACKGROUND).astype(numpy.uint8)
@@ -162,7 +164,12 @@ def main():
         labels.append(f"{marked} new cells")
         colours.append(MARK_COLOUR)
     if args.heatmap:
-        labels = ["usage 0%", "50%", "100% or more", f"peak {peak:.0f}%", "SRAM outline"]
+        if args.heat_full == 100.0:
+            labels = [f"{args.heat_name} 0%", "50%", "100% or more", f"peak {peak:.0f}%", "SRAM outline"]
+        else:
+            full = args.heat_full
+            labels = [f"{args.heat_name} 0%", f"{full / 2:g}%", f"{full:g}% or more", f"peak {peak:.2f}%",
+                      "SRAM outline"]
         colours = [tuple(int(v) for v in HEAT_LOW), tuple(int(v) for v in HEAT_MID),
                    tuple(int(v) for v in HEAT_HIGH), tuple(int(v) for v in HEAT_HIGH), MACRO_EDGE]
     annotations = []
