@@ -187,8 +187,8 @@ ci-layout: $(BUILD)/route/$(TOP).def
 # The 1.6 GHz grade follows: the locked testbench on its RTL, and its
 # layout to placement with the frozen check against release 1.2's final
 # layout, which proves the drop-in boundary. Then the low-power block's RTL
-# checks, the successor testbench at two and four lanes, and the two-lane
-# derivative's trial placement.
+# checks, the locked testbench on the two-lane RTL with the unit testbenches
+# of the survivors, and the two-lane derivative's layout to its final stage.
 ci: function route
 	$(MAKE) --no-print-directory check-flow check-floorplan CHECK_DEF=$(BUILD)/route/$(TOP).def
 	$(MAKE) --no-print-directory -j 3 check-scan ci-layout equiv ci-early CI_SIGNOFF_THREADS=$$(( $(THREADS) / 2 ))
@@ -209,17 +209,17 @@ ci-lp:
 	signoff run signoff/fae_lp.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/function-lp
 	$(MAKE) --no-print-directory check-gates check-gates-bad check-units unit-mutants
 
-# The two-lane derivative has not been routed yet, so its flow runs as far
-# as the trial placement and its global routing, with the flow check of a
-# placed level, the early sign-off, the floorplan check and the scan check
-# with the chain ends on core_clk
+# The two-lane derivative runs to its final stage, with the flow check, the
+# global-routing overflow of the ECO stage, the floorplan, chain-end and
+# target checks, and the early sign-off of its placement
 ci-2l:
-	$(MAKE) --no-print-directory tl TL_STAGE=place
-	$(TL_MAKE) groute
-	$(TL_MAKE) check-flow FLOW_STAGE=place FLOW_PLACED=fae_2l
+	$(MAKE) --no-print-directory tl TL_STAGE=final
+	$(TL_MAKE) FLOW_STAGE=eco check-flow
+	$(TL_MAKE) OVERFLOW_STAGE=eco check-overflow
+	$(TL_MAKE) check-floorplan CHECK_DEF=$(TL_BUILD)/final/$(TOP).def
+	$(TL_MAKE) FLOW_STAGE=final check-scan SCAN_ENDS="core_clk rise"
+	$(TL_MAKE) check-targets
 	signoff run signoff/fae_2l.toml -j $(THREADS) --early $(TL_BUILD)/place/$(TOP).def --out $(CI_OUT)/early-2l
-	$(TL_MAKE) check-floorplan CHECK_DEF=$(TL_BUILD)/place/$(TOP).def
-	$(TL_MAKE) check-scan FLOW_STAGE=place SCAN_ENDS="core_clk rise"
 
 ci-1g6:
 	$(MAKE) --no-print-directory g16-rtl
