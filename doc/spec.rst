@@ -712,12 +712,12 @@ A channel ASIC whose engines each serve two DUT sites takes the engine with
 1.2's function with the test-mode bypass, the 1.6 GHz grade's register
 copies and the low-power clock gates) at 1.5 GHz, with every clock, mode,
 corner, uncertainty, port budget and cycle target of Sections 2 to 10. It is
-a new level in its own outline, not a drop-in for the four-lane block, and
-one chip can hold only one of the two, since both carry the module name
-``fae``. Its sign-off configuration is ``fae_2l`` (build ``build/fae_2l``),
-with the limits of the two-lane block: a cell ceiling of 93,600 and a die of
-at most 34,000 um2. Releases 1.1 to 1.4 build from their own files as
-before.
+release 1.5, a new level in its own outline, not a drop-in for the four-lane
+block, and one chip can hold only one of the two, since both carry the
+module name ``fae``. Its sign-off configuration is ``fae_2l`` (build
+``build/fae_2l``), with the limits of the two-lane block: a cell ceiling of
+93,600 and a die of at most 34,000 um2. Releases 1.1 to 1.4 build from
+their own files as before.
 
 The only change is the lanes patch (``rtl/2l/lanes.patch``), applied to
 build copies of the RTL and the model after release 1.4's patches. It sets
@@ -727,16 +727,16 @@ scan tells the two apart, and derives the model's ID and IDCODE values from
 ``LANES`` and the part number as the RTL does. Every other figure follows
 the parameter: 10 macros, per-lane buses of 32 bits, lane register blocks 1
 and 2, and an MBIST result register of 183 bits. The FAE Interface
-Specification, Section 7, lists the two-lane figures. The locked testbench
-does not elaborate at two lanes, so the derivative is judged by its
-successor, a testbench for any lane count from 2 to 4 (verification plan,
-Section 13).
+Specification, Section 7, lists the two-lane figures. The four-lane
+testbench that was locked up to release 1.4 does not elaborate at two
+lanes, so the locked testbench is now one that runs at any lane count from
+2 to 4 and judges every configuration (verification plan, Section 13).
 
 13.1 Size
 ---------
 
-The trial synthesis of the patched RTL (run 14) is compared with release
-1.4 below.
+The synthesis of the patched RTL is compared with release 1.4 below. The
+trial synthesis (run 14) and the final one (run 15) gave the same counts.
 
 =================================== ================ ================
 Item                                Two lanes        Release 1.4
@@ -760,11 +760,11 @@ neither padded nor cut to the first estimate.
 ------------
 
 The 2048x39 stands 166.6 um north to south and cannot be turned (Section
-7.2), so the core is 176.04 um high (652 rows) as in the four-lane block,
-and the width follows from the area. The width is derived from the trial
-placement's cell and tap area, grown by the share that the clock tree, hold
-repair and the ECO stage added to release 1.4 after placement (9.7%), at 62%
-utilization with the macros, as listed below.
+7.2), so the macro columns set the core height, and the width follows from
+the area. The width is derived from the trial placement's cell and tap
+area, grown by the share that the clock tree, hold repair and the ECO stage
+added to release 1.4 after placement (9.7%), at 62% utilization with the
+macros, as listed below.
 
 ================================================== ===========
 Item                                               um2
@@ -778,16 +778,48 @@ total placed area                                  19,156
 core at 62%                                        30,897
 ================================================== ===========
 
-The core is 175.50 x 176.04 um (3,250 sites by 652 rows) inside a die of
-177.66 x 178.20 um, 31,659 um2 against the limit of 34,000 um2. The
-outline is nearly square, not 2:1, because the macros keep their
-orientation, and the data still flows west to east. The plan's estimate of
-about 188 x 178 um assumed 60% of release 1.4's cells.
+The trial outline (run 14) took the four-lane block's height of 176.04 um
+(652 rows), which gives a core of 175.50 x 176.04 um for that area. The
+final core keeps the width and is eight rows taller: 175.50 x 178.20 um
+(3,250 sites by 660 rows) inside a die of 177.66 x 180.36 um, 32,043 um2
+against the limit of 34,000 um2. The final layout is at 60.7% utilization,
+within the target of 62 +/- 2%. The outline is nearly square, not 2:1,
+because the macros keep their orientation, and the data still flows west
+to east.
+
+The height changed because the wires that cross the short macro pair found
+too few tracks. Each lane's logic lies on both sides of that pair, so its
+nets cross it on M6 over the macros and on M2 and M4 through the 1.08 um
+gaps between the stacked macros of the trial floorplan. In the trial
+outline, global routing after the clock tree overflowed by one track on 16
+gcell edges at the pin edges of the short pair, and on 7 after the first
+fixes. The layouts tried in run 15 are listed below. Overflow counts the
+gcell edges over capacity after the clock tree.
+
+========= =================================================== ===========================
+Run       Change from the trial floorplan                     Result
+========= =================================================== ===========================
+15a       stack gaps of 2.16 um in the trial height           15 edges, now in the gap
+                                                              between the bands
+15b, 15d  shared pins over the west channel                   11 edges, setup -9 ps
+15c       other channel shares                                13, then 3 edges
+15e       16 rows more, stack gaps of 3.24 um                 0 edges, utilization 59.8%
+15f, 15h  narrower core                                       20 and 4 edges
+15g       12 rows more, stack gaps of 2.7 um                  18 edges
+15i       bands of 332 rows, stack gaps of 3.24 um, stacks    115 edges
+          centred in their bands
+15j       8 rows more, stacks at the core edges, stack gaps   0 edges, utilization 60.7%
+          of 3.24 um (final)
+========= =================================================== ===========================
+
+Run 15e removed the overflow but fell below the utilization target. Run
+15j, with the stacks moved to the core edges, needs half as many new rows
+for the same gaps and is the final floorplan (Section 13.3).
 
 13.3 Floorplan
 --------------
 
-The lanes lie in two bands of 326 rows (88.02 um), lane 0 at the north.
+The lanes lie in two bands of 330 rows (89.10 um), lane 0 at the north.
 The macro columns stand in two back-to-back pairs, as in Section 7.2, and
 are listed below from west to east.
 
@@ -803,27 +835,32 @@ west    lane 0 2048x39               20.33    R0          west channel
 east
 ======= ============================ ======== =========== ==================
 
-Both 2048x39 sit on the south core edge. In each band the two short
-macros of a column are stacked in the middle of the band with a 1.08 um
-gap, so both retry banks of a lane face channel 1 at the lane's height,
-where the one-cycle loop of the retry histogram reaches either bank. The
-error histogram (8.36 um wide) stands at the east side of its column, with
-its pins beside the fail log's. The keep-outs (2.16 um in front of every
-pin edge), the pair gap (72 nm), the blockage over each pair for the whole
-core height and the cut rows are those of Section 7.2.
+Both 2048x39 sit on the south core edge. In each short column the two
+macros of a lane are stacked in the lane's band. Lane 0's stack stands
+0.27 um (one row) below the core's north edge and lane 1's 0.27 um above
+its south edge, set by ``fae(stack_margin)`` in the derivative's settings.
+The two macros of a stack are 3.24 um apart (``fae(stack_gap)``), and the
+two stacks of a column 3.2 um, so that the wires crossing the pair on M2
+and M4 pass between them. Four 42 um macros, these gaps and the two margins
+fill the core height. Both retry banks of a lane face channel 1 at the
+lane's height, where the one-cycle loop of the retry histogram reaches
+either bank. The error histogram (8.36 um wide) stands at the east side of
+its column, with its pins beside the fail log's. The keep-outs (2.16 um in
+front of every pin edge), the pair gap (72 nm), the blockage over each pair
+for the whole core height and the cut rows are those of Section 7.2.
 
 The channel widths follow the cell area that each channel held in a trial
 placement with equal widths (run 14a: 28%, 40% and 32% of the cells), so
 the west channel is 27.36 um, channel 1 35.69 um and the east channel
 31.67 um. Lane 0's column-tally pipeline and flip tallies fill the west
 channel's north half. Lane 1's, with lane 1's retry histogram and most
-shared logic, fill channel 1 (run 14: 47% of the cells). Lane 0's retry
-histogram found no room there and lies in the east channel with the error
-histograms, fail logs and record arbiter, one macro pair from its banks.
-Widening channel 1 further drew still more cells into it and raised the
-routing overflow (run 14d), and so did a fence for the retry histograms in
-front of their banks (run 14f) and banks turned to face the east channel
-(run 14g).
+shared logic, fill channel 1. In the trial placement (run 14, 47% of the
+cells in channel 1) lane 0's retry histogram found no room there and lay in
+the east channel with the error histograms, fail logs and record arbiter,
+one macro pair from its banks. Widening channel 1 further drew still more
+cells into it and raised the routing overflow (run 14d), and so did a
+fence for the retry histograms in front of their banks (run 14f) and banks
+turned to face the east channel (run 14g).
 
 Lane 0's west and east pins lie in the north band and lane 1's in the south
 band. The expected stream takes the middle 20 um of the west edge, and the
@@ -831,9 +868,8 @@ valids and the record stream the middle of the east edge. APB, TAP, clocks,
 resets, ``test_mode`` and ``scan_en`` lie on the north edge over channel 1.
 The north edge is half as long as the four-lane block's, so the 64 scan
 ports lie on the south edge, each over the channel of its chain's ends.
-The pins of run 14 are listed below.
-
-.. include:: pin_table_2l.rst
+The pins of the final layout are listed in the FAE Integration Notes,
+Section 13.2.
 
 13.4 Power Grid
 ---------------
@@ -843,11 +879,13 @@ rails, M5 and M6 straps, M7 to M9 straps to the bumps, and M5 straps laid
 across every macro column to join the macros' west-to-east M4 stripes, with
 no macro grid of its own on M6. The bumps stay at a 50 um pitch for each
 rail, with an offset that the chip sets. The sign-off source points
-(``signoff/fae_2l_bumps.toml``, generated by ``scripts/bump_sources.tcl``)
-place the bump grid at its worst offset, with the bump columns of both rails
-straddling the pair of retry banks, error histograms and fail logs (13.2 mW
-of macro power in 33.5 um). No bump is promised over each channel, since at
-some offsets the 27 um west channel holds none.
+(``signoff/fae_2l_bumps.toml``, generated by ``scripts/bump_sources.tcl``
+from the final grid) place the bump grid at its worst offset, through
+(152.1, 77.7) um, with the bump columns of both rails straddling the pair
+of retry banks, error histograms and fail logs (13.2 mW of macro power in
+33.5 um). No bump is promised over each channel, since at some offsets the
+27 um west channel holds none. The drop of the final layout is given in
+Section 13.7.
 
 13.5 Scan
 ---------
@@ -856,30 +894,116 @@ The derivative has 32 chains of 318 or 319 flops, stitched after the first
 global placement. Each chain's region is a strip of equal flop count from
 west to east, run north along its west half and back south along its east
 half, so that it starts and ends near its ports on the south edge. Each
-chain starts and ends on core_clk flops, and the few TAP and APB flops of
-a chain stand in its middle between lockup latches. With the ports on the
-south edge, a TAP flop at a chain's end would send its crossing bound to
-``scan_out`` across the whole core height, and release 1.4's worst path
-(+2.8 ps) was that bound with the ports next to the TAP.
+chain starts and ends on core_clk rising-edge flops, and the few TAP and
+APB flops stand in the middle of their chain between lockup latches. In the
+final layout the apb_clk and tck flops stand in the middle of chain 11, and
+the chains hold 3 lockup latches.
+With the ports on the south edge, a TAP flop at a chain's end would send
+its crossing bound to ``scan_out`` across the whole core height, and release
+1.4's worst path (+2.8 ps) was that bound with the ports next to the TAP.
 
-13.6 Trial Placement
---------------------
+13.6 Clock Trees
+----------------
 
-The trial placement (run 14) is within the placement target of Section 9 in
-every mode. Its figures are listed below, at SS with scan flops, clock gates,
-OCV and uncertainty, ideal clocks and wires estimated from placement.
+The clock trees of the final layout (run 15) are listed below, from the
+project's clock-tree record on sign-off parasitics in func mode.
 
-=============================== ====================================
-Figure                          Run 14
-=============================== ====================================
-setup, func, capture, MBIST     +32.5 ps (target: not below -33 ps)
-setup, shift at 10 ns           +1,593.0 ps
-setup on the global routes      +23.2 ps
-utilization after placement     59.86%
-global routing overflow         2 gcell edges, one track each
-=============================== ====================================
+========== ========== ====== ================ =====================
+Clock      Registers  Levels Tree buffers     Four-lane levels
+========== ========== ====== ================ =====================
+core_clk   9,903      7      635, and 4 macro 8 (release 1.4)
+                             clock buffers
+apb_clk    97         2      7
+tck        202        3      12
+========== ========== ====== ================ =====================
 
-Global routing leaves 2 gcell edges one track over the adjusted capacity,
-at the pin edge of lane 1's error histogram in a gcell row that holds a
-pair of the grid's M6 straps, with free tracks beside them. Eight other
-placements did not remove them (run 14 record), and the item is open.
+The delays from each clock port to the register clock pins are listed below
+in ps. The core_clk mean at SS is 300.3 ps, and the port registers of
+core_clk lie within 27.4 ps of it (sign-off).
+
+========== ====== ========= ========= =========
+Clock      Corner Least     Most      Skew
+========== ====== ========= ========= =========
+core_clk   SS     283.1     329.9     46.8
+core_clk   TT     205.2     241.8     36.6
+core_clk   FF     157.7     193.2     35.5
+apb_clk    SS     98.6      101.7     3.1
+apb_clk    TT     69.6      71.2      1.6
+apb_clk    FF     52.3      55.0      2.7
+tck        SS     141.3     146.3     5.0
+tck        TT     98.4      105.2     6.7
+tck        FF     75.2      82.0      6.8
+========== ====== ========= ========= =========
+
+A macro clock pin more than 20 um from the driver of its leaf gets a clock
+buffer of its own beside that driver (``fae(macro_clock_reach)``), which
+applies to 4 macros. The tree builder had put both of lane 0's retry banks
+on one leaf, with clock pins of 25 fF each 60 and 17 um from its driver,
+and the clock slew reached 85.7 ps at TT against the limit of 60 ps. The
+worst clock slew of the final layout is 57.1 ps. The macro clock pins
+otherwise stay on the register tree (Section 10), and the SRAM input pins
+keep +82.8 ps of hold at SS and +16.7 ps at FF (lane 1's column tally,
+``wd_in[23]``). The macro figures rest on the typical-only SRAM views and
+are estimates.
+
+13.7 Layout and Sign-Off
+------------------------
+
+The final layout is run 15 (``make tl``, build ``build/fae_2l``) at commit
+7c3e072. ``signoff run signoff/fae_2l.toml`` gave SIGNOFF PASS with
+``--record`` on that layout (28 checks) and with ``--release`` at commit
+868fbce (29 checks, record 19 of 19 equal). The figures are listed below.
+Setup and hold include OCV and uncertainty, and power is at TT and 1.5 GHz.
+
+=============================== ============================================ =====================
+Figure                          Run 15                                       Limit
+=============================== ============================================ =====================
+setup, func, capture, mbist     +32.7 ps at SS, +157.1 ps at TT, +193.7 ps   0 ps
+                                at FF
+setup, shift at 10 ns           +1,749.3 ps                                  0 ps
+hold, every mode                +20.7 ps at SS, +13.1 ps at TT, +7.0 ps at   0 ps
+                                FF
+die                             177.66 x 180.36 um, 32,043 um2               34,000 um2
+utilization                     60.7%                                        62 +/- 2%
+cells                           44,337 placed, 36,813 synthesized            93,600 synthesized
+SLVT                            12.5% of cells                               35%
+hold buffers                    3,309, 3.13% of cell area (release 1.4:      7%
+                                3.41%)
+routing                         M2 to M7, 385,372 um of wire, 436,913 vias,  M1 to M7
+                                0 router violations, 0 DRC violations
+global routing, clock tree and  0 gcell edges over capacity                  none
+ECO stages
+power, parallel MBIST           69.37 mW                                     none
+power, workload                 44.04 mW, 33.8 nJ per codeword and lane      none
+static drop, parallel MBIST     0.90% VDD, 1.42% VSS                         2.4%
+static drop, workload           0.78% VDD, 0.98% VSS                         2.4%
+=============================== ============================================ =====================
+
+The worst setup path at SS is the port path from ``rec_ready`` to the record
+arbiter's prefetch register (``prefetch_record_q[47]``). Parallel MBIST is
+the heavier load and the one signed off, and the drop is judged at the
+worst bump offset of Section 13.4. The power by class is listed below in
+mW. Leakage (1.38 mW in either load) is counted in the classes.
+
+================================ ========== ==============
+Class                            Workload   Parallel MBIST
+================================ ========== ==============
+clock tree and clock gates       5.12       7.48
+registers                        7.26       11.57
+combinational logic              1.18       1.53
+macros, Liberty                  10.29      28.58
+macros, SRAM power of limits     20.20      20.20
+total                            44.04      69.37
+================================ ========== ==============
+
+The energy per codeword and lane on the workload is 33.8 nJ, 2.7% more than
+release 1.4's 32.9 nJ, because the clock root and the shared units serve
+two lanes instead of four. The macro figures rest on the typical-only SRAM
+views and are estimates.
+
+Two settings of the derivative alone came from its first sign-off. The
+setup repair at placement had removed the port buffer of ``tap_rst_n``,
+which failed the port-buffer check, so port buffers are held through that
+repair (``fae(keep_port_buffers)``). The far macro clock pins of Section
+13.6 got their own clock buffers. The four-lane builds do not read either
+setting.
