@@ -464,10 +464,12 @@ clear request and MBIST                  the clear request ends with an error
 7 Two-Lane Derivative
 =====================
 
-The two-lane derivative is the same engine with ``LANES`` = 2 and its own
-IDCODE part number. Every rule of Sections 1 to 6 holds for it with the
-figures below, and every figure not listed is the four-lane one. Lane 0 owns
-the low half of each per-lane bus, as in the four-lane block.
+The two-lane derivative (release 1.5) is the same engine with ``LANES`` = 2
+and its own IDCODE part number. Every rule of Sections 1 to 6 holds for it
+with the figures below, and every figure not listed is the four-lane one.
+Lane 0 owns the low half of each per-lane bus, as in the four-lane block.
+The layout figures are those of the final layouts, release 1.4 (run 13)
+for four lanes and release 1.5 (run 15) for two.
 
 ================================= ====================== ======================
 Item                              Four lanes             Two lanes
@@ -486,7 +488,16 @@ lane register blocks              0x100, 0x200, 0x300,   0x100, 0x200
 SRAM_ADDR lane field [25:24]      0 to 3                 0 and 1
 MBIST_STATUS length               363 bits               183 bits
 record lane field [63:62]         0 to 3                 0 and 1 ([63] is 0)
+MBIST run (bench, core cycles)    22,621                 22,621
+signal pins                       548                    418
+outline (die)                     342.36 x 178.20 um     177.66 x 180.36 um
+power on the workload (TT)        85.68 mW, 32.9 nJ per  44.04 mW, 33.8 nJ per
+                                  codeword and lane      codeword and lane
+power per lane on the workload    about 21 mW            about 22 mW
 ================================= ====================== ======================
+
+The power figures rest on the typical-only SRAM views and are estimates.
+The MBIST run is the locked testbench's figure at 0.666 ns.
 
 An APB transfer to a register that the two-lane block lacks (MBIST_RESULT of
 macro 10 to 19, the lane blocks at 0x300 and 0x400) addresses no register,
