@@ -18,7 +18,9 @@ SRAM macros at 63.1% utilization. It is release 1.1's layout (run 07, 89,537
 cells at 62.4%) with the test-mode bypass added as an ECO, so its outline,
 pins, placement and clock tree are release 1.1's (Section 10). Release 1.3
 is the 1.6 GHz grade, a new layout in the same outline with the same pins
-(Section 11).
+(Section 11), and release 1.4 the low-power block in that slot (Section
+12). Release 1.5, the two-lane derivative, is another block in an outline
+of its own (Section 13).
 
 =============== ===================================================
 Item            Value
@@ -674,28 +676,120 @@ The hand-off of the low-power block is ``make handoff`` in
 1.2's ``make handoff-eco`` and release 1.1's ``make handoff-fae``. The known
 limits of Section 9 hold for release 1.4 as well.
 
-13 Two-Lane Derivative, in Development
-======================================
+13 Release 1.5, the Two-Lane Derivative
+=======================================
 
-The two-lane derivative (specification, Section 13) serves two DUT sites an
-engine. It is the same engine with ``LANES`` = 2 and its own outline and
-pins, and it has not been signed off or released. Its hand-off views will
-carry the module name ``fae``, as the four-lane block's do, so one chip can
-hold only one of the two. The IDCODE part number (0xFAE2 against 0xFAE0)
-and the ID register (0xFAE0_0201 against 0xFAE0_0401) tell them apart on a
-chip. The interface differs as the FAE Interface Specification, Section 7,
+Release 1.5 serves two DUT sites an engine (specification, Section 13). It
+is release 1.4's engine with ``LANES`` = 2, in its own outline and with its
+own pins, so it does not drop into the four-lane block's slot. Its
+figures below come from the final layout of run 15 and its sign-off at
+commit 868fbce.
+
+13.1 Block
+----------
+
+The hand-off views carry the module name ``fae``, as the four-lane block's
+do, so one chip can hold only one of the two unless it renames one of them
+in its netlist and views. The ID register and the IDCODE tell them apart on
+a chip. The interface differs as the FAE Interface Specification, Section 7,
 lists: per-lane buses of 32 bits, two lane register blocks and ten macros.
-
-The figures of its trial placement (run 14) that a chip floorplan needs
-now are listed below. They hold until the derivative's release.
+The block's figures are listed below.
 
 ============================ =================================================
-Item                         Trial placement (run 14)
+Item                         Release 1.5 (run 15)
 ============================ =================================================
-outline                      177.66 x 178.20 um (31,659 um2)
-pins                         418 signal pins on M4 (west, east) and M5 (north,
-                             south); scan ports on the south edge
-supply                       M9 straps across the outline, bumps at a 50 um
-                             pitch per rail with any offset
+die                          177.66 x 180.36 um (32,043 um2), the outline of
+                             the abstract
+core                         175.50 x 178.20 um, 3,250 sites by 660 rows
+lane bands                   2 of 330 rows, lane 0 at the north
+cells                        44,337 placed and 10 SRAM macros, 60.7%
+                             utilization
+ID (0x000) and IDCODE        0xFAE0_0201 and 0x1FAE_2001 (part 0xFAE2)
 clocks, budgets, modes       those of the 1.5 GHz block (Section 4)
+signal layers                M2 to M7, supply straps on M9
 ============================ =================================================
+
+13.2 Pins
+---------
+
+Lane 0's site data and results stand in the north band and lane 1's in the
+south band. The expected stream enters in the middle of the west edge, and
+the valid flags and the record stream leave in the middle of the east edge.
+APB, TAP, clocks, resets and test controls stand on the north edge over
+channel 1, and the 64 scan ports on the south edge over the channels of
+their chains.
+
+.. include:: pin_table_2l.rst
+
+13.3 Clocks, Power and Test
+---------------------------
+
+The chip balances its registers that talk to the block to the mean clock
+insertion, as in Section 4. The core_clk mean is 300.3 ps at SS, and the
+port registers of core_clk lie within 27.4 ps of it. The least and most
+delay of each clock at each corner are given in the specification, Section
+13.6. The trees are new, so the chip balances all three clocks again.
+
+The block draws 44.04 mW on the functional workload at TT, about 22 mW a
+lane, and 69.37 mW in parallel MBIST, which is the heavier load. The static
+drop was judged with bumps of each rail at a 50 um pitch with 16 um pads,
+at the worst offset, with the bump grid through (152.1, 77.7) um over the
+short macro pair. The block's drop from the bump pads to the cells is
+listed below.
+
+=============== ========== ==========
+Load            VDD        VSS
+=============== ========== ==========
+parallel MBIST  0.90%      1.42%
+workload        0.78%      0.98%
+=============== ========== ==========
+
+At 1.25 times the load the worst rail (VSS in MBIST) takes 1.78%,
+which leaves 1.22% of the 3% to the chip's grid, bumps and package. The
+macros' share rests on the typical-only SRAM views and is an estimate.
+
+The 32 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 318 or 319
+flops each, with 3 lockup latches. Every chain starts and ends on a
+rising-edge core_clk flop, and the apb_clk and tck flops stand in the middle
+of chain 11. MBIST takes 22,621 core cycles (limit 30,000). On the final
+netlist it was done 22,590 cycles after a start over APB, and a start over
+the TAP alone was done after 22,612 core cycles (752 tck periods, 93
+polls). MBIST_STATUS is 183 bits long. The stuck-at patterns of the
+hand-off reach a test coverage of (stuck-at coverage: to be filled).
+
+13.4 Hand-off Views
+-------------------
+
+``make handoff-2l`` builds the views below in ``build/fae_2l/handoff`` after
+``make signoff-2l``, whose parasitics they use, and ``make
+check-handoff-2l`` checks them against the flat layout. The files and their
+content are those of Section 8, for the two-lane pins.
+
+================ =============================================================
+View             Content
+================ =============================================================
+GDS, DEF         the final layout
+LEF              abstract with the 418 signal pins and the two supply pins
+Liberty          SS, TT and FF, with margins on 488, 483 and 504 port checks
+                 in func mode and on 16, 16 and 15 clock tree tables
+netlist          final Verilog netlist with scan
+SPEF             sign-off's extraction of each corner
+SDC              one file per mode, with the port budgets against the clock
+                 ports
+================ =============================================================
+
+The checks of the views passed as listed below.
+
+=============================== ==============================================================
+Check                           Result
+=============================== ==============================================================
+views, func and shift, SS, TT   pass, no port group or clock insertion more than 0.5 ps
+and FF                          better than the flat layout
+abstract                        pass
+hand-off SDC against sign-off   12 of 12: func, capture and mbist setup +32.74, +157.06 and
+                                +193.72 ps and hold +20.75, +13.10 and +7.01 ps at SS, TT
+                                and FF, shift setup +1,749.33 ps
+=============================== ==============================================================
+
+There is no LEF pin comparison, since the block is not a drop-in. The
+known limits of Section 9 hold for release 1.5 as well.
