@@ -67,7 +67,7 @@ The findings of the first review are listed below.
      - the lane rule and floorplan worked only at 4 lanes
      - Serious
      - LANES nearest 78,000 cells within sign-off's capacity; fold the rows at 3 or 2 lanes
-     - first synthesis count in the run record, outline check at RTL freeze
+     - first synthesis count in the run record, outline check at RTL freeze; at two lanes, the derivative's own outline and floorplan (specification, Section 13), signed off in run 15
    * - R9
      - TDO could not meet 8 ns in scan shift
      - Serious
@@ -283,12 +283,12 @@ The findings are listed below with their fixes in release 1.1.
      - the SS view reads hold at ``scan_in[22]`` 7.6 ps better than the flat layout, and the view check passed it against a bar of 8 ps
      - Serious
      - cause found in the pin wires that the timing model counts into its arcs; each port arc carries the measured difference as a margin, and the check's bar is 0.5 ps
-     - view check at SS, TT and FF (``runs/08_release/views.rst``)
+     - view check at SS, TT and FF (``runs/08_release/views.rst``), run again in run 15 on the views of releases 1.1 to 1.3 (``runs/15_handoff_releases/record.rst``)
    * - H4
      - the views model the functional mode only, while the chip's chains pass through the block's scan ports at 100 MHz
      - Minor
      - the functional views were timed in shift mode against the flat layout at the scan ports and read them no better (within 0.1 ps)
-     - view check in shift mode at every corner
+     - view check in shift mode at every corner, with the shift-mode margins since release 1.4, and in run 15 on releases 1.1 to 1.3
    * - H5
      - the only MBIST drop on record (1.63%, run 03 layout) lies above the workload's 1.62%, which the sign-off names as the heavier load
      - Minor
@@ -439,25 +439,25 @@ D5.
    * - D1
      - the locked testbench assigns four-element patterns, writes a 64-bit flip word into a 32-bit one and names lanes 2 and 3 in its MBIST, memory-clear, SEC-DED and limits tests, so it does not elaborate at two lanes and the MBIST run that gives the IR load and the MBIST figure gives nothing
      - Serious
-     - a successor testbench (``tb/next/fae_tb.sv`` up to commit 59c3777, since then the locked ``tb/fae_tb.sv``) for 2 to 4 lanes folds the lane numbers of its tests into the lanes that exist and builds per-lane patterns over ``LANES``; at four lanes it drives the locked testbench's stimulus cycle for cycle and makes every one of its checks
-     - ``make compare-benches`` on release 1.4's RTL: 12 of 12 runs with equal port traces and FIGURE lines and at least the locked testbench's check count, and ``make compare-benches-bad`` on a copy with one stimulus cycle moved; the successor's twelve runs at two lanes in ``signoff run signoff/fae_2l.toml --only lock,design,bench,coverage,mutants`` (verification plan, Section 13)
+     - a testbench for 2 to 4 lanes (``tb/next/fae_tb.sv`` up to commit 59c3777, the locked ``tb/fae_tb.sv`` since commit e064118) folds the lane numbers of its tests into the lanes that exist and builds per-lane patterns over ``LANES``; at four lanes it drives the earlier locked testbench's stimulus cycle for cycle and makes every one of its checks
+     - the comparison with the earlier testbench on release 1.4's RTL at commit 5ba2fc6: 12 of 12 runs with equal port traces and FIGURE lines and at least the earlier check count, and a copy with one stimulus cycle moved caught (retired from CI with the change, rerun from commit 59c3777; verification plan, Section 13.3); the function checks of all five configurations on the locked any-lane testbench, with no mutant ratio below the earlier testbench's (Section 13.10); the twelve runs at two lanes in run 15's release sign-off of ``fae_2l``
    * - D2
      - the model's ID and IDCODE values are literals while the RTL derives the ID from ``LANES``, so a patch that changes ``LANES`` alone fails every ID and IDCODE check
      - Serious
      - the lanes patch derives both model values from ``LANES`` and the part number, as the RTL does, and gives the derivative the part number 0xFAE2; the interface lists both values for each lane count
-     - the successor's ID and IDCODE checks at two lanes (0xFAE0_0201, 0x1FAE_2001) in the registers and tap_resets runs of ``fae_2l``, and the same checks at four lanes in ``fae_lp_next``
+     - the locked testbench's ID and IDCODE checks at two lanes (0xFAE0_0201, 0x1FAE_2001) in the registers and tap_resets runs of ``fae_2l``, and the same checks at four lanes in ``fae_lp``; the reset simulation of run 15's final netlist (13 of 13, the same values)
    * - D3
      - the plan's grid joins only turned macros through M6 straps, but the macros stand unturned with their M4 stripes west to east, so the straps cross none of them and the macro supplies stay open
      - Serious
      - the derivative uses the grid built for the released block (``flow/pdn.tcl`` unchanged): M5 straps across every macro column with M4-M5 and M5-M6 connections and no macro grid on M6
-     - the grid checks of the layout flow on run 14 (both rails connected at the power-grid stage); the sign-off grid and IR checks come with the derivative's whole sign-off, which was not run
+     - the grid and IR checks of run 15's release sign-off (SIGNOFF PASS at commit 868fbce), with the drop maps of both rails (``runs/15_release_2l/drop_VDD.png`` and ``drop_VSS.png``)
    * - D4
      - the channels are about 27 to 36 um wide and the bumps of each rail lie at a 50 um pitch in shared columns with an offset that the chip sets, so at some offsets a channel holds no bump of either rail
      - Minor
      - the rule of a bump over every channel is dropped; the drop is judged with the bump grid at its worst offset over the densest macro pair, as in the released block
-     - ``signoff/fae_2l_bumps.toml``, generated from run 14's grid with the bump columns straddling the retry-bank and histogram pair (13.2 mW in 33.5 um); the IR check on it comes with the whole sign-off, which was not run
+     - ``signoff/fae_2l_bumps.toml``, generated from run 15's final grid with the bump grid through (152.1, 77.7) um over the short pair; the IR check of run 15's release sign-off at that offset, 1.42% (VSS, parallel MBIST) against 2.4%, and run 15's drop maps
    * - D5
      - with the scan ports on the south edge, a chain that ends on a TAP flop sends the TAP data register's crossing bound to ``scan_out`` across the core height, and that bound was release 1.4's worst path (+2.8 ps) with the ports beside the TAP
      - Serious
      - every chain runs out from its ports on the south edge and back, starts and ends on core_clk flops, and holds its TAP and APB flops in its middle
-     - ``make check-scan SCAN_ENDS="core_clk rise"`` on run 14 (32 chains of 318 to 319 flops, every end on core_clk), which fails on release 1.4's layout (chain 12 ends on a TAP flop); the crossing class of run 14's worst paths, where no TAP flop reaches ``scan_out``
+     - ``make check-scan SCAN_ENDS="core_clk rise"`` on run 15's final layout (32 chains of 318 to 319 flops, 3 lockups, every end on a core_clk rising-edge flop), which fails on release 1.4's layout (chain 12 ends on a TAP flop); the crossing class of run 15's worst paths, where no TAP flop reaches ``scan_out`` and the worst crossing is +157.9 ps (capture, SS)
