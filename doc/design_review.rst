@@ -295,7 +295,7 @@ The findings are listed below with their fixes in release 1.1.
      - both loads measured on the released layout: the workload draws 0.1 mW more and stays the sign-off load, MBIST's drop is 0.01 points higher and sets the chip's share
      - power and ir runs of run 08 (``runs/08_release/power_ir.txt``)
    * - H6
-     - the hold-buffer row of the README's targets table (now in the FAE Release Notes, Section 5) gives the hold slacks instead of the share of cell area, and other figures of the README and the integration notes name the wrong run or mode
+     - the hold-buffer row of the README's targets table (now in the FAE Release Notes, Section 6) gives the hold slacks instead of the share of cell area, and other figures of the README and the integration notes name the wrong run or mode
      - Minor
      - every figure of both documents checked against the sign-off figures and the run records, and corrected
      - run 08 record, Section 1

@@ -13,13 +13,15 @@ FAE is one flat ASAP7 block with 20 SRAM macros, full scan, MBIST and an
 1149.1 TAP, which the flash-tester channel ASIC places eight times. It comes
 in two speed grades, core_clk at 1.5 GHz (releases 1.1 and 1.2) and at
 1.6 GHz (release 1.3), and as a low-power 1.5 GHz block (release 1.4).
-Releases 1.3 and 1.4 drop into release 1.2's slot. A two-lane derivative for
-engines that serve two sites is in development and is not released.
+Releases 1.3 and 1.4 drop into release 1.2's slot. Release 1.5 is a two-lane
+derivative with 10 macros for engines that serve two sites, in an outline
+of its own.
 
 The releases are listed below. Tags may not land, so these notes name each
 release by its commit. Every release still builds from the committed files
-with its own make target, and every release run gave SIGNOFF PASS with the
-release bars.
+with its own make target. The release runs of releases 1.1 to 1.4 gave
+SIGNOFF PASS with the release bars, and that of release 1.5 is (release
+run: to be filled).
 
 ======= ============== ============= ============================================ ==========
 Release Commit         Configuration Content                                      Runs
@@ -30,7 +32,8 @@ Release Commit         Configuration Content                                    
                                      functional ECO on release 1.1's layout
 1.3     d2cae0a (v1.3) ``fae_1g6``   1.6 GHz grade of release 1.2                 10, 11
 1.4     4575308 (v1.4) ``fae_lp``    low-power 1.5 GHz block                      12, 13
-1.5     not released   ``fae_2l``    two-lane derivative, in development          14
+1.5     56153d1        ``fae_2l``    two-lane derivative of release 1.4 in its    14, 15
+                                     own outline
 ======= ============== ============= ============================================ ==========
 
 1.1 Testbench
@@ -48,9 +51,255 @@ copy with one stimulus cycle moved. It retired from CI with the change, and
 its figures and the commit to rerun it stay in the verification plan,
 Section 13.3. On release 1.4's RTL the any-lane testbench gave the same bench
 figures, coverage and mutant ratios as the earlier one (verification plan,
-Section 13.5).
+Section 13.5). Release 1.5 was judged by the any-lane testbench alone.
 
-2 Release 1.4, the Low-Power Block
+2 Release 1.5, the Two-Lane Derivative
+======================================
+
+Release 1.5 is the engine for channel ASICs whose engines each serve two
+DUT sites: release 1.4's function and RTL with ``LANES`` = 2 and the IDCODE
+part number 0xFAE2, at 1.5 GHz, in an outline of its own (specification,
+Section 13). It is a new level, not a drop-in for the four-lane block, and
+its hand-off views carry the same module name ``fae``. Its sign-off
+configuration is ``signoff/fae_2l.toml`` (build ``build/fae_2l``), with the
+1.5 GHz limits of release 1.4, a cell ceiling of 93,600 and a die of at
+most 34,000 um2. ``rtl/``, the constraints as read and the builds of
+releases 1.1 to 1.4 are unchanged.
+
+The final layout (run 15) is shown below, each lane's cells in their own
+colour. The 2048x39 column tallies of both lanes stand at the west, and the
+short macros in two stacked columns between channel 1 and the east channel,
+lane 0's stacks at the north edge and lane 1's at the south edge.
+
+.. image:: ../runs/15_release_2l/placement.png
+   :width: 480
+
+2.1 Changes
+-----------
+
+Release 1.5 changes, with the reason for each:
+
+- One lanes patch (``rtl/2l/lanes.patch``) on build copies of release 1.4's
+  RTL and the model sets ``LANES`` = 2, gives the TAP the part number
+  0xFAE2 so that a chip's boundary scan tells the two blocks apart, and
+  derives the model's ID and IDCODE from ``LANES`` as the RTL does. The ID
+  register reads 0xFAE0_0201 and the IDCODE 0x1FAE_2001.
+- The four-lane testbench did not elaborate at two lanes, so the locked
+  testbench is the any-lane testbench since commit e064118 (Section 1.1),
+  and it judges every configuration.
+- The width of the outline was derived from the trial placement of run 14
+  at 62% utilization. In that outline, global routing after the clock tree
+  overflowed by one track on 16 gcell edges at the short pair's pin edges,
+  because each lane's nets cross the pair over the macros and through the
+  1.08 um gaps between its stacked macros. The stacks now stand 0.27 um
+  from the core's north and south edges with 3.24 um gaps, and the core is
+  eight rows taller (7c3e072). The die is 177.66 x 180.36 um and global
+  routing has no edge over capacity, so the pending row
+  ``fae_2l-global-route-overflow`` was dropped. Ten layouts were tried
+  (specification, Section 13.2).
+- The setup repair at placement removed the port buffer of ``tap_rst_n``,
+  so the derivative holds port buffers through that repair. One clock leaf
+  that drove both of lane 0's retry banks gave 85.7 ps of clock slew at TT
+  against 60 ps, so a macro clock pin more than 20 um from its leaf's
+  driver gets a clock buffer of its own (cf61730, 4 macros). Both settings
+  are the derivative's alone.
+- The stuck-at model counts a macro's clock pin as a clock net, so those
+  clock buffers stay out of the logic (5d71407). Release 1.4's model is
+  unchanged.
+- ``make check-overflow`` routes a laid-out stage's final placement
+  globally again and fails on any gcell edge over capacity. It failed on
+  the first layout (7 edges at the clock tree, 1 at the ECO stage).
+- The hand-off SDC takes each clock's reference register from sign-off's
+  effective constraints (394047f), since its own session had named another
+  of the tied registers (Section 2.6).
+- ``make signoff`` builds and signs off releases 1.1 to 1.5 as parts in
+  three lanes, and the release manifest holds release 1.5's netlist, final
+  DEF and GDS (56153d1).
+
+2.2 Layout and Sign-Off
+-----------------------
+
+The final layout is run 15 at commit 7c3e072. ``signoff run
+signoff/fae_2l.toml --record`` on it gave SIGNOFF PASS with 28 checks, and
+``--release`` at commit 868fbce gave SIGNOFF PASS with 29 checks passed and
+the record 19 of 19 equal. The frozen, antenna, rebuilt, levels and faults
+checks do not apply to the derivative. Later commits change no layout input
+of the derivative. The targets and the figures of run 15 are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.5, run 15
+   * - core_clk setup, every mode
+     - 0.666 ns, SS
+     - +32.7 ps (func, capture, mbist), +1,749.3 ps (shift)
+   * - hold, every mode
+     - SS and FF, 8 ps uncertainty
+     - +20.7 ps at SS, +13.1 ps at TT, +7.0 ps at FF
+   * - port budgets
+     - 240 ps west, 330 ps east, 2.0 ns APB, 8 ns TAP
+     - met, port skew 27.4 ps
+   * - fail mask and verdict latency
+     - 5 and 7 cycles
+     - 4 and 6 cycles (bench, workload run)
+   * - throughput
+     - one codeword per 2,304 cycles
+     - 2,304 cycles (bench, workload run)
+   * - MBIST
+     - under 30,000 cycles
+     - 22,621 cycles (RTL at 0.666 ns), 22,590 (final netlist, APB start)
+   * - power on the workload (TT)
+     - none
+     - 44.04 mW, 33.8 nJ per codeword and lane (release 1.4: 32.9 nJ)
+   * - power in parallel MBIST (TT)
+     - none
+     - 69.37 mW, the heavier load
+   * - power by class, workload
+     - none
+     - macros 10.29 mW Liberty and 20.20 mW SRAM powers of the limits,
+       registers 7.26, clock tree and gates 5.12, combinational 1.18
+   * - utilization
+     - 62%
+     - 60.7% (own check, 62 +/- 2%)
+   * - outline
+     - die at most 34,000 um2
+     - 177.66 x 180.36 um (32,043 um2)
+   * - static IR drop
+     - 2.4% (3% at 1.25 x load)
+     - 0.90% (VDD), 1.42% (VSS) at parallel MBIST; 0.78% and 0.98% at the
+       workload
+   * - SLVT share
+     - 35% of cells
+     - 12.5%
+   * - hold buffers
+     - 7% of cell area
+     - 3.13%, 3,309 cells
+   * - scan chains
+     - 32, within one flop
+     - 32 of 318 to 319 flops, 3 lockups, every end on core_clk
+   * - stuck-at test coverage
+     - 98%
+     - (stuck-at coverage: to be filled)
+   * - routing layers
+     - M1 to M7
+     - M2 to M7, 0 router violations, 0 DRC, no gcell edge over capacity
+   * - size
+     - at most 93,600 cells
+     - 36,813 synthesized, 44,337 placed
+
+The SRAM timing and power figures rest on the typical-only views and are
+estimates. The clock trees and the power by class are given in the
+specification, Sections 13.6 and 13.7.
+
+2.3 Release Run
+---------------
+
+The release run is ``make signoff`` in a clean clone of 56153d1 with an
+empty build folder. It builds and signs off the five configurations as
+parts in three lanes (sign-off at 8 threads, build at 4, tests at 3), with
+the whole sign-offs one at a time under a lock and the memory sampled, and
+then runs ``make check-manifest`` for releases 1.1 to 1.5. Its result is
+(release run: to be filled).
+
+2.4 Hand-off
+------------
+
+``make handoff-2l`` builds the views of release 1.5 in
+``build/fae_2l/handoff`` after ``make signoff-2l``, and ``make
+check-handoff-2l`` checks them. The views are those of release 1.4 (Section
+3.3) and the DEF, for the two-lane pins. Every view passed in func and
+shift mode at SS, TT and FF, with no port group or clock insertion more
+than 0.5 ps better than the flat layout, and the abstract passed. The
+hand-off SDC matched sign-off in 12 of 12 comparisons (func setup +32.74 ps
+and hold +7.01 ps at the worst corners, shift setup +1,749.33 ps). The
+stuck-at patterns reach (stuck-at coverage: to be filled). The FAE
+Integration Notes, Section 13, give the outline, pins, clocks, power, drop
+at the assumed bump offset, chains and MBIST for the chip.
+
+2.5 Tests
+---------
+
+At commit e064118 the function checks of the sign-off command passed on
+all five configurations on the locked any-lane testbench, each with the
+mutant ratios of the earlier testbench (verification plan, Section 13.10).
+The figures are listed below.
+
+=============== ============ =================
+Configuration   Bench runs   Mutants, all and
+                             control
+=============== ============ =================
+fae (1.1)       12 of 12     93.3% and 80%
+fae_eco (1.2)   12 of 12     93.3% and 80%
+fae_1g6 (1.3)   12 of 12     90% and 80%
+fae_lp (1.4)    12 of 12     90% and 85%
+fae_2l (1.5)    12 of 12     100% and 90%
+=============== ============ =================
+
+The final two-lane netlist passed the checks below (``LANES=2``).
+
+- Scan shift through 32 of 32 chains, and ``make check-scan
+  SCAN_ENDS="core_clk rise"``: 32 chains of 318 to 319 flops, 3 lockups,
+  every chain starting and ending on a core_clk rising-edge flop. The
+  check fails on release 1.4's layout at chain 12.
+- Reset 13 of 13 (ID 0xFAE0_0201, IDCODE 0x1FAE_2001).
+- MBIST done 22,590 cycles after a start over APB and 23,071 after a start
+  over the TAP, with fault loads on both lanes and the results of all 10
+  macros read from the TAP and APB. TAP-only MBIST was done at 22,612
+  core cycles (752 tck periods, 93 polls), with MBIST_STATUS 183 bits
+  long. The bad-address runs fail 4 and 1 readout checks and nothing else.
+- The formal proofs of the TAP start and the APB request pass on the
+  two-lane RTL.
+
+2.6 Releases 1.1 to 1.3 Hand-off Rebuilt
+----------------------------------------
+
+The hand-off views and SDC of releases 1.1 to 1.3 were built again on the
+manifest's layouts with the shift-mode margins and the reference register
+(``runs/15_handoff_releases/record.rst``). Views and abstracts pass in all
+three, and release 1.3's LEF pins equal release 1.2's. The hand-off SDC
+failed at SS in release 1.1 (endpoints +2.19 ps) and in release 1.3 (worst
+setup -1.57 ps, hold -1.53 ps), because its timing session named another of
+core_clk's tied reference registers than sign-off. Since 394047f the SDC
+takes sign-off's reference pin from its effective constraints, and releases
+1.1 and 1.3 pass 12 of 12 (func at SS: setup +24.73 ps and hold +10.97 ps in
+release 1.1, +21.49 ps and +12.58 ps in release 1.3). Release 1.2 passed
+before the change.
+
+2.7 Open and Not Checked
+------------------------
+
+``signoff/pending`` is empty. Open for release 1.5 are the result of the
+release run (Section 2.3) and the stuck-at coverage (Section 2.4). Closed
+are:
+
+- Trial synthesis, outline, floorplan, bump source points and trial
+  placement of run 14, with its early sign-off, and the final layout,
+  sign-off, netlist checks and hand-off views of run 15.
+- The lanes patch, with the builds of releases 1.1 to 1.4 unchanged
+  (``make check-manifest`` in a clean clone of 9760bf9 found all 12 files
+  of the manifest equal).
+- The any-lane testbench at two lanes under the function sign-off and at
+  four lanes against the earlier testbench, with its bad input. The SRAM
+  models' fault table, which dropped four of the memory-clear run's 20
+  flips without a message, holds 32 faults and fails a run that overflows
+  it (verification plan, Section 13.8).
+
+Not checked or weak:
+
+- The comparison with the earlier testbench at four lanes ran in the
+  simulator, and in Verilator only the end cycle of each run was compared.
+  No three-lane RTL or netlist was built.
+- One mutant (``group_fall_q`` past 16,384 beats) changes no output and has
+  an analysis but no test (verification plan, Section 13).
+- In the trial placement channel 1 held 47% of the placed cells, and most
+  of lane 0's retry histogram lay in the east channel, one macro pair from
+  its banks (run 14).
+- Every SRAM timing and power figure rests on the kit's typical-only
+  views.
+
+3 Release 1.4, the Low-Power Block
 ==================================
 
 Release 1.4 is the low-power 1.5 GHz block: release 1.2's function, test-mode
@@ -79,7 +328,7 @@ lane 0 at the north.
 .. image:: ../runs/13_release_lp/placement.png
    :width: 640
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.4 changes, with the reason for each:
@@ -118,7 +367,7 @@ Release 1.4 changes, with the reason for each:
   of the block's own constraints, as sign-off does, not from the registers'
   mean, which lay 2.0 ps off it on apb_clk (66675a5).
 
-2.2 Release Run
+3.2 Release Run
 ---------------
 
 Release 1.4 is commit 4575308 (tag ``v1.4``). Its release run used a clean
@@ -161,7 +410,7 @@ same margins and reference arrivals when rebuilt, and they were not built
 again for this release. The CI of release 1.4's landing passed in 24 min
 56 s. Later commits of the release change documents and records only.
 
-2.3 Hand-off
+3.3 Hand-off
 ------------
 
 ``make handoff`` builds the views of release 1.4 below in
@@ -192,7 +441,7 @@ shift, pattern and   final-netlist simulations             ``make own-checks-lp`
 MBIST simulations
 ==================== ===================================== ==============================
 
-3 Release 1.3, the 1.6 GHz Grade
+4 Release 1.3, the 1.6 GHz Grade
 ================================
 
 Release 1.3 is the 1.6 GHz grade (core_clk 0.625 ns) of release 1.2's
@@ -211,7 +460,7 @@ constraints. ``rtl/``, the 1.5 GHz constraints as read and the 1.5 GHz
 synthesis are unchanged, and releases 1.1 and 1.2 synthesize to
 byte-identical netlists.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.3 changes, with the reason for each:
@@ -240,7 +489,7 @@ Release 1.3 changes, with the reason for each:
   this release. Release 1.2's are ``handoff-eco`` and ``check-handoff-eco``,
   and release 1.1's ``handoff-fae`` and ``check-handoff-fae``.
 
-3.2 Release Run
+4.2 Release Run
 ---------------
 
 Release 1.3 is commit d2cae0a (tag ``v1.3``). Its release run started from a
@@ -263,7 +512,7 @@ shift mode, abstract, hand-off SDC 12 of 12, and LEF pins equal to release
 1.2's (550 pins, 0 differences) (``runs/11_release_1g6/record.rst``, Section
 8). Later commits of that release changed documents only.
 
-4 Releases 1.1 and 1.2
+5 Releases 1.1 and 1.2
 ======================
 
 Release 1.2 is commit 355a015 (tag ``v1.2``). It adds the test-mode bypass
@@ -272,11 +521,11 @@ of the SRAM read data to release 1.1's routed database as a functional ECO
 ``v1.1``), and its layout is that of release 1.0 (commit 65dd1c4, run 07).
 Both still build from the committed files (``make eco`` and ``make``).
 
-5 Targets and Results
+6 Targets and Results
 =====================
 
-The targets of the three latest releases are listed below. Figures of
-release 1.4 come from the whole sign-off of the run 13 layout and its own
+The targets of the three latest four-lane releases are listed below, and
+those of release 1.5 in Section 2.2. Figures of release 1.4 come from the whole sign-off of the run 13 layout and its own
 checks (``runs/13_release_lp/record.rst``), those of release 1.3 from run
 11's and those of release 1.2 from run 09's.
 
@@ -398,81 +647,13 @@ Notes, Sections 4, 11 and 12. In release 1.4 core_clk reaches its registers
 after 364.3 ps at SS on average, with 57.0 ps of skew, and its macros 20.4
 ps after the registers' mean, with no planned skew.
 
-6 Two-Lane Derivative
-=====================
-
-The two-lane derivative (specification, Section 13) is release 1.4's
-function and RTL with ``LANES`` = 2 and IDCODE part number 0xFAE2, from one
-lanes patch (``rtl/2l/lanes.patch``) on build copies of the RTL and the
-model, with its own outline and pins at 1.5 GHz. It stands at a placed trial
-netlist on a designed floorplan and is not routed or signed off. Its
-testbench is the locked any-lane testbench since commit e064118 (Section
-1.1). Its figures, all from run 14 at commit f0e4c2c unless named
-otherwise, are listed below. The testbench figures were taken with the
-successor at 5ba2fc6, before it was locked.
-
-================================= ================================= =====================================
-Item                              Target                            Run 14
-================================= ================================= =====================================
-cells (trial synthesis)           about 46,800 planned, at most     36,813 and 10 macros (49% under
-                                  93,600                            release 1.4); planned size corrected
-outline                           die at most 34,000 um2, core      177.66 x 178.20 um (31,659 um2),
-                                  height set by the 2048x39         derived at 62% from the placement
-placed timing, SS, func, capture, within 33 ps of the period        +32.5 ps
-MBIST
-shift at 10 ns                    met                               +1,593.0 ps
-utilization after placement       62% after the tree and repair     59.86%
-scan chains                       32, within one flop, no TAP or    32 of 318 to 319 flops, 3 lockups,
-                                  APB flop at an end                every end on core_clk
-global routing                    no overflow                       2 gcell edges one track over the
-                                                                    adjusted capacity (open)
-early sign-off                    PARTIAL with all checks passed    lock, placement, exceptions,
-                                                                    constrained, sdc passed
-any-lane testbench, two lanes     12 runs, 2,304 cycles a           12 of 12; 2,304, 4 and 6 cycles;
-                                  codeword, latency 5 and 7, MBIST  MBIST 22,621; mutants 100% and 90%,
-                                  under 30,000                      coverage 100% and 98.36% (``fae_2l``
-                                                                    function sign-off, at 5ba2fc6)
-any-lane testbench at four lanes  the earlier testbench's stimulus  12 of 12 runs equal (``make
-                                  and checks                        compare-benches``, at 5ba2fc6,
-                                                                    retired from CI at e064118)
-================================= ================================= =====================================
-
-Open for the derivative are the two congested gcell edges of its trial
-global routing (``signoff/pending``, after eight other placement trials, run
-14 record), the clock tree, routing, whole sign-off, stuck-at patterns and
-hand-off. They waited for the any-lane testbench to be locked, which it now
-is. The drop at the worst bump offset (``signoff/fae_2l_bumps.toml``) is
-judged only by that sign-off.
-
-The closed work of the derivative is the lanes patch, with ``rtl/``, the
-constraints as read and the builds of releases 1.1 to 1.4 unchanged (``make
-check-manifest`` in a clean clone of 9760bf9 rebuilt releases 1.1 to 1.4 and
-found all 12 files of the manifest equal, in 34 min 39 s at 6 threads, and
-later commits change no flow script), the any-lane testbench at two lanes
-under the function sign-off and at four lanes against the earlier
-testbench, with its bad input, the trial synthesis, the outline, the
-floorplan, the pin table, the bump source points, the trial placement with
-its scan chains, and the early sign-off. The SRAM models' fault table, which
-dropped four of the memory-clear run's 20 flips without a message, now holds
-32 faults and fails a run that overflows it (verification plan, Section
-13.8).
-
-The known weaknesses of the derivative and its testbench are these. Channel
-1 holds 47% of the placed cells, and most of lane 0's retry histogram lies
-in the east channel, one macro pair from its banks (run 14). The comparison
-with the earlier testbench at four lanes ran in the team simulator, and in
-Verilator only the end cycle of each run was compared. One mutant
-(``group_fall_q`` past 16,384 beats) changes no output and has an analysis
-but no test (verification plan, Section 13).
-
 7 Closed, Open and Not Checked
 ==============================
 
 What is closed in release 1.4, where it deviates from the plan, what was
 not checked and what is weak in releases 1.1 to 1.4 are listed below.
-Nothing of releases 1.1 to 1.4 is open. The derivative's open item is
-``fae_2l-global-route-overflow`` in ``signoff/pending``, the two congested
-gcell edges of its trial global routing (Section 6).
+Nothing of releases 1.1 to 1.4 is open, and ``signoff/pending`` is empty.
+Release 1.5's are listed in Section 2.7.
 
 - Closed: release 1.4's power patch under the locked testbench (12 runs,
   coverage 99.82% lines and 98.18% branches, mutants 90% and 85%), the gate
@@ -490,6 +671,10 @@ gcell edges of its trial global routing (Section 6).
   checks 12 of 12 with the bad gate caught, unit testbenches 4 of 4 with
   both mutants caught; stuck-at test coverage 98.58%. Releases 1.1 to 1.3
   rebuild byte for byte (manifest), and release 1.2's and 1.3's as before.
+  The hand-off views and SDC of releases 1.1 to 1.3 were built again with
+  the shift-mode margins. Views and abstracts pass, and the hand-off SDC
+  passes in releases 1.1 and 1.3 since 394047f and passed in release 1.2
+  before it (Section 2.6).
 - Deviations from the plan: the clock tree was not rebuilt with fewer
   levels, and no coarse gate stands ahead of a larger subtree. The gated
   branches add 421 buffers and two levels to the tree, whose power still
@@ -506,10 +691,8 @@ gcell edges of its trial global routing (Section 6).
   black boxes. The scan shift and pattern simulations run at zero delay, and
   no at-speed pattern exists. The Liberty views model the functional mode,
   and capture and MBIST timing are handed off as SDC only.
-- Known weaknesses: the hand-off views and SDC of releases 1.1 to 1.3 now
-  take the shift-mode margins and reference arrivals when rebuilt, and were
-  not rebuilt or checked again. Release 1.4's worst setup path is the TAP
-  data register's crossing bound to ``scan_out[12]`` at +2.8 ps, because its
+- Known weaknesses: release 1.4's worst setup path is the TAP data
+  register's crossing bound to ``scan_out[12]`` at +2.8 ps, because its
   chains keep release 1.2's TAP flops at a chain end, and its worst hold is
   +3.3 ps at FF on a column-tally address pin. Hold buffers rose to 3.41% of
   cell area (release 1.2: 2.48%). The mutant survivors in the saturating
