@@ -780,16 +780,16 @@ SDC              one file per mode, with the port budgets against the clock
 
 The checks of the views passed as listed below.
 
-=============================== ==============================================================
-Check                           Result
-=============================== ==============================================================
-views, func and shift, SS, TT   pass, no port group or clock insertion more than 0.5 ps
-and FF                          better than the flat layout
-abstract                        pass
-hand-off SDC against sign-off   12 of 12: func, capture and mbist setup +32.74, +157.06 and
-                                +193.72 ps and hold +20.75, +13.10 and +7.01 ps at SS, TT
-                                and FF, shift setup +1,749.33 ps
-=============================== ==============================================================
+================================= ============================================================
+Check                             Result
+================================= ============================================================
+views, func and shift, SS TT FF   pass, no port group or clock insertion more than 0.5 ps
+                                  better than the flat layout
+abstract                          pass
+hand-off SDC against sign-off     12 of 12: func, capture and mbist setup +32.74, +157.06 and
+                                  +193.72 ps and hold +20.75, +13.10 and +7.01 ps at SS, TT
+                                  and FF, shift setup +1,749.33 ps
+================================= ============================================================
 
 There is no LEF pin comparison, since the block is not a drop-in. The
 known limits of Section 9 hold for release 1.5 as well.

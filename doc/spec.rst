@@ -971,8 +971,8 @@ hold buffers                    3,309, 3.13% of cell area (release 1.4:      7%
                                 3.41%)
 routing                         M2 to M7, 385,372 um of wire, 436,913 vias,  M1 to M7
                                 0 router violations, 0 DRC violations
-global routing, clock tree and  0 gcell edges over capacity                  none
-ECO stages
+global routing overflow         0 gcell edges after the clock tree and the   none
+                                ECO stage
 power, parallel MBIST           69.37 mW                                     none
 power, workload                 44.04 mW, 33.8 nJ per codeword and lane      none
 static drop, parallel MBIST     0.90% VDD, 1.42% VSS                         2.4%
