@@ -20,8 +20,8 @@ of its own.
 The releases are listed below. Tags may not land, so these notes name each
 release by its commit. Every release still builds from the committed files
 with its own make target. The release runs of releases 1.1 to 1.4 gave
-SIGNOFF PASS with the release bars, and that of release 1.5 is (release
-run: to be filled).
+SIGNOFF PASS with the release bars, and that of release 1.5 is
+(release run: to be filled).
 
 ======= ============== ============= ============================================ ==========
 Release Commit         Configuration Content                                      Runs
