@@ -356,3 +356,123 @@ without a free track. Area is the placed cell area with macros.
      - not run
      - 18,541
      - ``14_trial_2l/record.rst``
+   * - 15, first layout
+     - d78ff76
+     - run 14's placement through the clock tree, routing, ECO stage and GDS; whole sign-off FAIL (port buffer of tap_rst_n, clock slew at TT)
+     - +40.3 (sign-off +46.2)
+     - 0
+     - +6.5 (sign-off)
+     - 16 edges by 16 tracks, none after repair
+     - 0
+     - 19,038
+     - ``15_release_2l/record.rst``
+   * - 15, repaired
+     - cf61730
+     - port buffers held through placement repair, far macro clock pins buffered; sign-off slack, electrical, clocks and routing passed
+     - +42.6 (sign-off +49.7)
+     - 0
+     - +6.9 (sign-off)
+     - 6 edges, 1 after repair (1 in the ECO stage)
+     - 0
+     - 19,046
+     - ``15_release_2l/record.rst``
+   * - 15a
+     - d78ff76 with 2.16 um stack gaps
+     - first layout with the stacks' gaps doubled, to routing
+     - not run to the end
+     - 0
+     - -
+     - 15 edges by 15 tracks
+     - not run
+     - -
+     - ``15_release_2l/record.rst``
+   * - 15b
+     - d78ff76 with the shared pins over the west channel
+     - first layout with APB, TAP, clock, reset and test pins over the west channel, to routing
+     - +41.9 (routes)
+     - 0
+     - +5.7
+     - 0
+     - not run
+     - 18,911
+     - ``15_release_2l/record.rst``
+   * - 15c
+     - d78ff76 with channel shares 0.24, 0.44, 0.32
+     - first layout with channel 1 wider, to the final stage
+     - -
+     - 0
+     - -
+     - 13 edges, 3 after repair
+     - 0
+     - -
+     - ``15_release_2l/record.rst``
+   * - 15d
+     - cf61730 with the shared pins over the west channel
+     - 15b on the repaired flow
+     - +33.9
+     - 0
+     - +5.0
+     - 11 edges, none after repair
+     - 0
+     - -
+     - ``15_release_2l/record.rst``
+   * - 15e
+     - cf61730 with 668 rows and 3.24 um gaps
+     - core 16 rows taller, stacks centred in their bands
+     - +48.9
+     - 0
+     - +7.2
+     - 0 (clock-tree and ECO stages)
+     - 0
+     - 18,943
+     - ``15_release_2l/record.rst``
+   * - 15f
+     - 15e with 3,150 sites
+     - 15e 5.4 um narrower, for utilization
+     - +44.9
+     - 0
+     - +8.4
+     - 29 edges at the tree, 20 at the ECO stage
+     - 0
+     - -
+     - ``15_release_2l/record.rst``
+   * - 15g
+     - cf61730 with 664 rows and 2.70 um gaps
+     - core 12 rows taller, stacks centred
+     - +61.4
+     - 0
+     - +6.6
+     - 21 edges at the tree, 18 at the ECO stage
+     - 0
+     - -
+     - ``15_release_2l/record.rst``
+   * - 15h
+     - 15e with 3,230 sites
+     - 15e 1.1 um narrower
+     - +43.6
+     - 0
+     - +5.4
+     - 2 edges at the tree, 4 at the ECO stage
+     - 0
+     - -
+     - ``15_release_2l/record.rst``
+   * - 15i
+     - cf61730 with 664 rows and 3.24 um gaps
+     - core 12 rows taller, stacks centred, 2.4 um between the bands
+     - +39.0
+     - 0
+     - +6.6
+     - 86 edges at the tree, 115 at the ECO stage
+     - 0
+     - -
+     - ``15_release_2l/record.rst``
+   * - 15
+     - 7c3e072
+     - release 1.5: core 8 rows taller, stacks 0.27 um from the core's edges, 3.24 um gaps; sign-off PASS with --release at 868fbce
+     - +34.6 (sign-off +32.7)
+     - 0
+     - +6.2 (sign-off +7.0 at FF)
+     - 0 (clock-tree and ECO stages)
+     - 0
+     - 18,976
+     - ``15_release_2l/record.rst``
