@@ -755,7 +755,7 @@ of chain 11. MBIST takes 22,621 core cycles (limit 30,000). On the final
 netlist it was done 22,590 cycles after a start over APB, and a start over
 the TAP alone was done after 22,612 core cycles (752 tck periods, 93
 polls). MBIST_STATUS is 183 bits long. The stuck-at patterns of the
-hand-off reach a test coverage of (stuck-at coverage: to be filled).
+hand-off reach 98.66% test coverage (run 15).
 
 13.4 Hand-off Views
 -------------------

@@ -181,7 +181,7 @@ of the derivative. The targets and the figures of run 15 are listed below.
      - 32 of 318 to 319 flops, 3 lockups, every end on core_clk
    * - stuck-at test coverage
      - 98%
-     - (stuck-at coverage: to be filled)
+     - 98.66% test coverage (run 15)
    * - routing layers
      - M1 to M7
      - M2 to M7, 0 router violations, 0 DRC, no gcell edge over capacity
@@ -214,7 +214,7 @@ shift mode at SS, TT and FF, with no port group or clock insertion more
 than 0.5 ps better than the flat layout, and the abstract passed. The
 hand-off SDC matched sign-off in 12 of 12 comparisons (func setup +32.74 ps
 and hold +7.01 ps at the worst corners, shift setup +1,749.33 ps). The
-stuck-at patterns reach (stuck-at coverage: to be filled). The FAE
+stuck-at patterns reach 98.66% test coverage (run 15). The FAE
 Integration Notes, Section 13, give the outline, pins, clocks, power, drop
 at the assumed bump offset, chains and MBIST for the chip.
 

@@ -1269,10 +1269,14 @@ behind MBIST_STATUS and expects it to leave after exactly that length.
 14.2 Runs on the Two-Lane Netlist
 ---------------------------------
 
-The runs were made at commit 416448a on the final netlist of the two-lane
-layout (SHA-256 be1d7829fe3d3f19...) and the chain file of its placement,
-both copied into a build folder of their own. ``-o`` keeps make from
-rebuilding the final database, which the copy lacks.
+The runs were first made at commit 416448a on the final netlist of run
+15's first layout (SHA-256 be1d7829fe3d3f19...) and the chain file of its
+placement, both copied into a build folder of their own. ``-o`` keeps make
+from rebuilding the final database, which the copy lacks. They were made
+again at commit 868fbce on the release layout of run 15 in ``build/fae_2l``
+(``make LANES=2 ...`` through the derivative's make variables, as ``make
+own-checks-2l`` runs them) and gave the same results and figures, the bad
+inputs included.
 
 ::
 
