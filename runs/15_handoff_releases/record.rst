@@ -144,10 +144,19 @@ of release 1.1.
 The hand-off SDC is therefore not tied to sign-off's reference register on
 core_clk, which has many registers near its mean. Measuring the arrivals in
 a session that reads the final DEF, as the view check's flat timing does,
-would name sign-off's register. That needs the arrival rule of the Makefile
-to run the layout timer on the DEF, which was not changed here. The two
-SDC results stand as failed, and the bars of the comparison were left as
-they are.
+would name sign-off's register. At commit 394047f the hand-off SDC takes each clock's reference register
+from sign-off's effective constraints of the mode and corner
+(``$(BUILD)/signoff/timing/MODE/CORNER/effective.sdc``) in place of its own
+session's choice, and the bars of the comparison were left as they are.
+``make check-handoff-sdc`` with the same ``-o`` options then passed 12 of
+12 in both releases, with no endpoint more than 0.01 ps apart:
+
+.. code-block:: text
+
+   release 1.1  func SS  +24.73 +24.73 +0.00  +10.97 +10.97 +0.00  78944  +0.00  pass
+                compare: 12 passed, 0 failed
+   release 1.3  func SS  +21.49 +21.49 -0.00  +12.58 +12.58 -0.00  81066  +0.00  pass
+                compare: 12 passed, 0 failed
 
 4 Against the Views as Handed Off
 =================================
@@ -243,7 +252,6 @@ grading job and 2 GB a view session. The estimate holds only on an
 otherwise idle machine, and ``build/release/parts.tsv`` and
 ``memory.rpt`` of the release run give the measured figures.
 
-Until the hand-off SDC names sign-off's reference register (Section 3), the
-hand-off checks of releases 1.1 and 1.3 fail in the release run and stop
-it. The manifest comparison also fails until release 1.5's rows are
-written (``make release-manifest``).
+The hand-off SDC has named sign-off's reference register since 394047f
+(Section 3), and release 1.5's manifest rows were written at 56153d1, so
+neither stops the release run any longer.
