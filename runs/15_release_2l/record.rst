@@ -181,7 +181,8 @@ The stuck-at patterns of the final netlist (``make atpg``, 46 min at four
 jobs) reach 98.66% test coverage and 89.00% fault coverage over 203,398
 faults, the clock gates' enables and test enables among them, with 16,918
 patterns (``stuck_at.rst``). The whole set was simulated once on the
-netlist with 0 mismatches (``make pattern-sim PATTERN_SELECT=all``), and the
+netlist (``make pattern-sim PATTERN_SELECT=all``, 7 min 19 s): 174,794,637
+bits compared, 0 mismatches. The
 2,000 patterns of the own checks compared 20,672,729 bits with 0
 mismatches. On bad inputs the check failed as it must: net ``_25304_``
 (the D input of lane 0's fail-log ``rdata[5]``) held at 0 gave 26
