@@ -976,3 +976,70 @@ TAP 23 of 23 (done 22,590 cycles after the APB start, 23,078 after the TAP
 start), and TAP-only MBIST 10 of 10, where MBIST_CTRL captures busy 0 after
 reset before the first start.
 
+
+6 Release 1.5, Two Lanes
+========================
+
+The two-lane derivative keeps the test structures of release 1.4: 32 chains,
+the same scan ports, the clock gates with their test enables on
+``scan_en``, the bypass and MBIST over the APB and the TAP. Its chains hold
+318 to 319 flops (10,189 scan flops) with 3 lockup latches, where chain 11
+passes the apb_clk and tck flops in its middle. Every chain starts and ends
+on a core_clk flop, so no chain ends on a TAP or APB flop (``make check-scan
+SCAN_ENDS="core_clk rise"``, which fails on release 1.4's layout at chain
+12).
+
+The patterns were made for the final netlist of run 15 as in Section 5, and
+the coverage table is listed below.
+
+====================================== ========= =======
+Class                                  Faults    Share
+====================================== ========= =======
+Detected by the capture patterns         175,070  86.07%
+Detected by the single-clock patterns        796   0.39%
+Detected by the chain test (scan path)     5,154   2.53%
+Blocked by the macros                      2,294   1.13%
+Masked across clocks                           0   0.00%
+Redundant                                 13,380   6.58%
+Held by test mode                          6,547   3.22%
+Not observed by scan (TAP registers)         157   0.08%
+Aborted                                        0   0.00%
+All faults                               203,398 100.00%
+====================================== ========= =======
+
+Test coverage is 98.66% and fault coverage 89.00%. The set holds 16,918
+patterns (16,867 of all clocks, 19 of core_clk alone, 30 of apb_clk alone
+and 2 of tck alone), 54.3 ms of tester time at 100 MHz shift. The
+simulations of the set on the final netlist are listed below.
+
+========================================= ============ ================= ==========
+Selection                                 Patterns     Bits compared     Mismatches
+========================================= ============ ================= ==========
+own checks, spread selection (54 s)       2,000        20,672,729        0
+every pattern (once, 7 min 19 s)          16,918       174,794,637       0
+========================================= ============ ================= ==========
+
+The comparison was seen to fail on three bad inputs, all on the spread
+selection, as listed below.
+
+================================ ============ =================================
+Bad input                        Mismatches   Check
+================================ ============ =================================
+net ``_25304_`` held at 0        26           the same 26 bits that the tool's
+(D input of lane 0's fail-log                 simulation predicts, in 26
+``rdata[5]``)                                 patterns
+expected bit 300 of chain 14 in  1            that bit and no other
+the unload of pattern 0 turned
+from L to H
+net ``scan_en_0_0`` held at 1    55,067       the scan-enable net with the
+                                              most loads (32 SE pins)
+================================ ============ =================================
+
+On the derivative these targets run through ``make tl TL_STAGE=TARGET
+LANES=2``, with ``PATTERN_FORCE='_25304_=0'`` and
+``PATTERN_FLIP='0:chain14:300'``. The netlist simulations of Section 3.8
+passed on the same netlist at two lanes: scan shift of all 32 chains, reset
+13 of 13 (ID 0xFAE0_0201, IDCODE 0x1FAE_2001), MBIST over APB and TAP 25 of
+25 with the results of all ten macros (done 22,590 cycles after the APB
+start, 23,071 after the TAP start), and TAP-only MBIST 11 of 11 with
+MBIST_STATUS 183 bits long (verification plan, Section 14).
