@@ -6,7 +6,7 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_FLAGS  ?=
 CI_OUT         ?= $(BUILD)/ci
 
-.PHONY: function ci-function ci-early ci-layout ci ci-1g6 ci-lp ci-2l signoff own-checks formal \
+.PHONY: function ci-function ci-early ci-layout ci ci-1g6 ci-lp ci-2l ci-2l-layout ci-2l-early signoff own-checks formal \
         check-flow check-scan check-targets scan-sim check-reset-sim check-mbist-sim check-tap-sim signoff-fae \
         check-mbist-sim-bad check-tap-sim-bad
 
@@ -211,15 +211,23 @@ ci-lp:
 
 # The two-lane derivative runs to its final stage, with the flow check, the
 # global-routing overflow of the ECO stage, the floorplan, chain-end and
-# target checks, and the early sign-off of its placement
+# target checks. The early sign-off of its placement runs beside the stages
+# after placement, with half the threads each.
 ci-2l:
-	$(MAKE) --no-print-directory tl TL_STAGE=final
+	$(MAKE) --no-print-directory tl TL_STAGE=place
+	$(MAKE) --no-print-directory -j 2 ci-2l-layout ci-2l-early CI_SIGNOFF_THREADS=$$(( $(THREADS) / 2 ))
+
+ci-2l-layout:
+	$(MAKE) --no-print-directory tl TL_STAGE=final THREADS=$(CI_SIGNOFF_THREADS)
 	$(TL_MAKE) FLOW_STAGE=eco check-flow
-	$(TL_MAKE) OVERFLOW_STAGE=eco check-overflow
+	$(TL_MAKE) OVERFLOW_STAGE=eco check-overflow THREADS=$(CI_SIGNOFF_THREADS)
 	$(TL_MAKE) check-floorplan CHECK_DEF=$(TL_BUILD)/final/$(TOP).def
-	$(TL_MAKE) FLOW_STAGE=final check-scan SCAN_ENDS="core_clk rise"
-	$(TL_MAKE) check-targets
-	signoff run signoff/fae_2l.toml -j $(THREADS) --early $(TL_BUILD)/place/$(TOP).def --out $(CI_OUT)/early-2l
+	$(TL_MAKE) FLOW_STAGE=final check-scan SCAN_ENDS="core_clk rise" THREADS=$(CI_SIGNOFF_THREADS)
+	$(TL_MAKE) check-targets THREADS=$(CI_SIGNOFF_THREADS)
+
+ci-2l-early: $(TL_BUILD)/place/$(TOP).def
+	signoff run signoff/fae_2l.toml -j $(CI_SIGNOFF_THREADS) --early $(TL_BUILD)/place/$(TOP).def \
+	    --out $(CI_OUT)/early-2l
 
 ci-1g6:
 	$(MAKE) --no-print-directory g16-rtl
