@@ -20,8 +20,9 @@ of its own.
 The releases are listed below. Tags may not land, so these notes name each
 release by its commit. Every release still builds from the committed files
 with its own make target. The release runs of releases 1.1 to 1.4 gave
-SIGNOFF PASS with the release bars, and that of release 1.5 is
-(release run: to be filled).
+SIGNOFF PASS with the release bars. The release run of release 1.5 signed
+off all five configurations with the release bars and stopped before its
+last parts (Section 2.3).
 
 ======= ============== ============= ============================================ ==========
 Release Commit         Configuration Content                                      Runs
@@ -200,8 +201,22 @@ The release run is ``make signoff`` in a clean clone of 56153d1 with an
 empty build folder. It builds and signs off the five configurations as
 parts in three lanes (sign-off at 8 threads, build at 4, tests at 3), with
 the whole sign-offs one at a time under a lock and the memory sampled, and
-then runs ``make check-manifest`` for releases 1.1 to 1.5. Its result is
-(release run: to be filled).
+then runs ``make check-manifest`` for releases 1.1 to 1.5. It ran from
+04:25 UTC in a clean clone of 56153d1 with an empty build folder. In 211
+minutes it built all five configurations, made their stuck-at patterns,
+graded those of releases 1.1 to 1.3, passed the own checks of releases 1.1
+and 1.2 and built release 1.1's views, and every whole sign-off gave
+SIGNOFF PASS with the release bars, each record 19 of 19 equal to runs 07,
+09, 11, 13 and 15. ``make compare-manifest`` in the clone found all 15
+files equal. The machine used at most 33.4 GiB. The whole sign-offs took 18
+to 45 minutes each beside the other lanes, twice the estimate, and the run
+was stopped when the session had to land, with 21 of its 37 parts ended.
+The hand-off of releases 1.2 to 1.5, the own checks of releases 1.3 to 1.5,
+the grading of releases 1.4 and 1.5 and the final ``make check-manifest``
+did not run in it; the derivative's own checks and hand-off ran in the
+project's build at the same content, and those of releases 1.1 to 1.3 in
+run 15's hand-off record. The wall time of a whole run is about 5 hours
+from the parts done, not measured (run 15 record, Section 8).
 
 2.4 Hand-off
 ------------
@@ -270,9 +285,9 @@ before the change.
 2.7 Open and Not Checked
 ------------------------
 
-``signoff/pending`` is empty. Open for release 1.5 are the result of the
-release run (Section 2.3) and the stuck-at coverage (Section 2.4). Closed
-are:
+``signoff/pending`` is empty. Open for release 1.5 are the parts of the
+release run that it did not reach before the session landed, and with them
+the measured wall time of a whole run (Section 2.3). Closed are:
 
 - Trial synthesis, outline, floorplan, bump source points and trial
   placement of run 14, with its early sign-off, and the final layout,
@@ -293,9 +308,14 @@ Not checked or weak:
   No three-lane RTL or netlist was built.
 - One mutant (``group_fall_q`` past 16,384 beats) changes no output and has
   an analysis but no test (verification plan, Section 13).
-- In the trial placement channel 1 held 47% of the placed cells, and most
-  of lane 0's retry histogram lay in the east channel, one macro pair from
-  its banks (run 14).
+- Channel 1 holds 47% of the placed cells, and most of lane 0's retry
+  histogram lies in the east channel, one macro pair from its banks (runs
+  14 and 15). Its nets cross the short pair through the 3.24 um gaps of the
+  final floorplan, which cost 2.16 um of core height; it limits no path.
+- No fresh clone has run ``.ci/run`` since the testbench change and the
+  derivative's new CI parts. ``make ci-next ci-2l`` ran on a built folder
+  (4 min 57 s at 4 threads), and the release run built the four-lane
+  layouts of the CI byte for byte as before.
 - Every SRAM timing and power figure rests on the kit's typical-only
   views.
 

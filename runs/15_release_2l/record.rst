@@ -208,7 +208,39 @@ layout in func and shift mode at any corner. The abstract has 420 pins on 5
 edges. The hand-off SDC gives sign-off's slack in every mode and corner
 (12 of 12).
 
-8 Not Run and Weaknesses
+8 Release Run
+=============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from 04:25 UTC in a clean clone
+of 56153d1 with an empty build folder (``release_run.txt``). By 211 minutes
+it had built all five configurations, made the stuck-at patterns of all
+five and graded those of releases 1.1 to 1.3, and every whole sign-off had
+passed with the release bars, each record equal to its run (07, 09, 11, 13
+and 15, 19 of 19 figures):
+
+.. code-block:: text
+
+   SIGNOFF PASS fae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fae_1g6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fae_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fae_2l: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks of releases 1.1 and 1.2 and the hand-off views of release 1.1
+had passed as well. ``make compare-manifest`` in the clone found all 15
+files of releases 1.1 to 1.5 equal to the manifest. The machine used at most
+33.4 GiB. The whole sign-offs took 18 to 45 minutes each under the load of
+the other lanes, against about 20 in the estimate, so 21 of its 37 parts had
+ended when the session had to land: the hand-off of releases
+1.2 to 1.5, the own checks of releases 1.3 to 1.5, the grading of releases
+1.4 and 1.5 and the final ``make check-manifest`` had not run in it. The
+derivative's own checks and hand-off ran in the project's build at the
+same content (Sections 6 and 7), and those of releases 1.1 to 1.3 in run
+15's hand-off record, but not as parts of the release run. The wall time of
+a whole run is therefore not measured; from the parts done the build lane's
+remaining gradings and checks bring it to about 5 hours on this machine.
+
+9 Not Run and Weaknesses
 ========================
 
 - The macro views are typical only, the activity comes from runs without
