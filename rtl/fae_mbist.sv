@@ -165,9 +165,9 @@ module fae_mbist #(
   assign shallow_wdata = g_sequencer[1].out_wdata_q;
 
   // The previous results are cleared when the shallow march reaches its
-  // first read, not at the start. They then hold still for 256 cycles after
-  // busy rises, well beyond the TAP's two tck synchronizer stages, so a
-  // capture that still sees done never takes them while they change.
+  // first read, 256 cycles after busy rises, not at the start. The TAP sees
+  // busy at once, without a tck edge, so a capture that takes the results
+  // takes them before that clear (fae_tap).
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       clear_results_q <= 1'b0;

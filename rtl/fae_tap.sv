@@ -115,10 +115,12 @@ module fae_tap #(
   // IDCODE, at bit 0 for the one-bit registers and at the top for
   // MBIST_STATUS.
   logic                   busy_sync;
-  logic                   done_sync;
+  logic                   idle_n;
+  logic                   busy_view;
+  logic                   ran_q;
+  logic                   ran_sync;
   logic                   core_up;
   logic                   busy_seen;
-  logic                   done_seen;
   logic                   results_valid;
   logic [STATUS_BITS-1:2] results;
   logic [STATUS_BITS-1:0] status_capture;
@@ -126,6 +128,29 @@ module fae_tap #(
   logic [STATUS_BITS-1:0] data_shifted;
   logic [STATUS_BITS-1:0] data_shift_q;
   logic                   one_bit_register;
+  logic                   status_fresh_q;
+  logic                   status_up_q;
+  logic                   status_hidden;
+
+  // The core's done is "a run has started since the core reset and busy is
+  // 0". The TAP takes the first half from ran_q, which changes only at a
+  // start and at a core reset, so that the end of a run changes busy alone.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      ran_q <= 1'b0;
+    end else if (mbist_status[0]) begin
+      ran_q <= 1'b1;
+    end
+  end
+
+  fae_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_ran_sync (
+    .clk (tck),
+    .d   (ran_q),
+    .q   (ran_sync)
+  );
 
   fae_sync #(
     .WIDTH  (1),
@@ -136,19 +161,23 @@ module fae_tap #(
     .q   (busy_sync)
   );
 
-  fae_sync #(
-    .WIDTH  (1),
-    .STAGES (2)
-  ) u_done_sync (
-    .clk (tck),
-    .d   (mbist_status[1]),
-    .q   (done_sync)
+  // tck may stop at any time, so the TAP sees a start without a tck edge: the
+  // core's busy clears this synchronizer at once, and its release passes two
+  // tck edges after busy falls. The view of busy is 1 while either copy is,
+  // so that it falls only once the two-stage copy, which selects the
+  // results, is 0 as well. Test mode holds it at 1.
+  fae_async_reset_sync u_busy_hold_sync (
+    .clk       (tck),
+    .rst_in_n  (!mbist_status[0] && !test_mode),
+    .test_mode (test_mode),
+    .rst_out_n (idle_n)
   );
 
-  // A core reset clears the results two core cycles after core_rst_n falls,
-  // while the copies of busy and done lag by two tck edges or more. The port
-  // therefore hides both copies at once, and they show again two tck edges
-  // after release, when they already hold the cleared status.
+  assign busy_view = !idle_n || busy_sync;
+
+  // A core reset clears the results two core cycles after core_rst_n falls.
+  // The TAP hides the status at once, and shows it again two tck edges after
+  // release, when the copy of ran_q already holds 0.
   fae_async_reset_sync u_core_reset_sync (
     .clk       (tck),
     .rst_in_n  (core_rst_n),
@@ -156,13 +185,22 @@ module fae_tap #(
     .rst_out_n (core_up)
   );
 
-  // Results are taken from core_clk only while the synchronized status says
-  // that they hold still
-  assign busy_seen      = core_up && busy_sync;
-  assign done_seen      = core_up && done_sync;
-  assign results_valid  = done_seen && !busy_seen;
+  // Capture-DR of MBIST_STATUS takes three things: the view of busy at bit 0,
+  // ran_sync at bit 1 and the results, which only the two-stage copies
+  // select, at the top. core_up goes into status_up_q. A start or a core
+  // reset reaches bit 0 or status_up_q at once and may meet the capture
+  // edge; each is a single flop, which settles to the old or the new value,
+  // while the results, cleared 256 core cycles after a start and two after
+  // a core reset, hold still around that edge. The next tck edge, in
+  // Shift-DR or Exit1-DR, then forms the word from those settled values:
+  // busy is bit 0 and core_up, done is bit 1 with neither busy nor a core
+  // reset, and the results show only with done. Every capture is thus the
+  // word from before a start or a core reset, or the one after it.
+  assign results_valid  = ran_sync && !busy_sync;
   assign results        = results_valid ? mbist_status[STATUS_BITS-1:2] : '0;
-  assign status_capture = {results, done_seen, busy_seen};
+  assign status_capture = {results, ran_sync, busy_view};
+  assign busy_seen      = core_up && busy_view;
+  assign status_hidden  = data_shift_q[0] || !status_up_q;
 
   assign one_bit_register = instruction_q != IDCODE && instruction_q != MBIST_STATUS;
 
@@ -183,6 +221,11 @@ module fae_tap #(
     if (one_bit_register) begin
       data_shifted[0] = tap_tdi;
     end
+    // First edge after an MBIST_STATUS capture: done and the results go to
+    // 0 when busy or a core reset was seen
+    if (status_fresh_q && status_hidden) begin
+      data_shifted[STATUS_BITS-2:0] = '0;
+    end
   end
 
   always_ff @(posedge tck) begin
@@ -190,6 +233,15 @@ module fae_tap #(
       data_shift_q <= data_capture;
     end else if (state_q == SHIFT_DR) begin
       data_shift_q <= data_shifted;
+    end else if (status_fresh_q && status_hidden) begin
+      data_shift_q <= {{(STATUS_BITS - 1){1'b0}}, data_shift_q[0] && status_up_q};
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    status_fresh_q <= state_q == CAPTURE_DR && instruction_q == MBIST_STATUS;
+    if (state_q == CAPTURE_DR) begin
+      status_up_q <= core_up;
     end
   end
 
@@ -220,7 +272,7 @@ module fae_tap #(
     end else if (state_q == SHIFT_IR) begin
       tdo_q <= instruction_shift_q[0];
     end else if (state_q == SHIFT_DR) begin
-      tdo_q <= data_shift_q[0];
+      tdo_q <= data_shift_q[0] && (!status_fresh_q || status_up_q);
     end else begin
       tdo_q <= 1'b0;
     end

@@ -152,6 +152,13 @@ reason = "asynchronous reset port, released through a two-stage synchronizer in 
 
 [[crossing]]
 scheme = "reset"
+from   = ["u_mbist.busy_q"]
+to     = ["u_tap.u_busy_hold_sync.stage_q"]
+modes  = ["func", "mbist"]
+reason = "MBIST busy clears both stages of the TAP's busy synchronizer at once, so that a capture with tck stopped since the start still sees the run; its release passes the two stages. Test mode holds the stages cleared"
+
+[[crossing]]
+scheme = "reset"
 from   = ["apb_rst_n"]
 to     = ["u_apb_reset.u_sync.stage_q", "u_apb_bridge.u_apb_reset_sync.u_sync.stage_q"]
 modes  = ["func", "mbist"]
@@ -178,8 +185,8 @@ reason = "in test mode the tester drives the resets through the bypass as static
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q", "u_mbist.busy_q", "u_mbist.done_q", "u_tap.start_toggle_q"]
-reason = "request and acknowledge levels, MBIST status and the TAP start toggle cross through two-stage synchronizers"
+from   = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q", "u_mbist.busy_q", "u_tap.ran_q", "u_tap.start_toggle_q"]
+reason = "request and acknowledge levels, MBIST busy, the TAP's copy of a started run and the TAP start toggle cross through two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
@@ -195,4 +202,4 @@ reason = "the response holds from the acknowledge until the request falls and is
 scheme = "qualified"
 from   = ["u_mbist.failed_q", "u_mbist.g_macro[*].result_fail_q", "u_mbist.g_macro[*].result_address_q", "u_mbist.g_macro[*].result_bit_q"]
 to     = ["u_tap.data_shift_q"]
-reason = "Capture-DR takes the results only while the synchronized done is 1, busy is 0 and the TAP's core reset synchronizer is released. core_rst_n clears that synchronizer asynchronously, before the core's own synchronizer clears the results two core cycles later, and releases it two tck edges after the reset ends, when the synchronized done already shows 0. The results therefore hold whenever they are taken"
+reason = "Capture-DR takes the results only while the two-stage copies say that a run has started and busy is 0. The results change only while busy is 1 (the clear comes 256 core cycles after the start) and two core cycles after core_rst_n falls. The TAP's view of busy rises at once with the core's busy and falls only after the two-stage copy, and core_rst_n hides the status at once, each through one flop at the capture, which the next tck edge applies to done and the results. A capture therefore takes the results while they hold, or hides them"
