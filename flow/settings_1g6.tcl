@@ -25,3 +25,11 @@ set fae(scan_main_ends) 1
 set fae(setup_effort)     high
 set fae(eco_setup_margin) 5
 
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# The scan enable reached 19 SE pins of the APB bridge at up to 340.5 ps of
+# slew at SS on the extracted wires of run 16's layout, against the 320 ps
+# limit, so the ECO stage opens the scan-enable tree to slew repair, as in
+# releases 1.1 and 1.4.
+set fae(eco_repair_design) 1
