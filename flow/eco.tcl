@@ -123,6 +123,194 @@ if {[info exists fae(eco_clock_delay)]} {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Port registers at the mean of the tree
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean arrival of core_clk, and the port
+# registers must be clocked within 5% of the period of it at every corner.
+# A port register further off than the margin below that moves to the clock
+# net of its own gated branch whose registers are clocked nearest the mean:
+# a sibling leaf, or the net one buffer up, which drives the leaf. The
+# latencies are those the constraints count from, midway between early and
+# late at each corner.
+proc fae_port_registers {clock scene} {
+    set names {}
+    # The test controls are free in the flow's functional constraints and
+    # held in the functional mode of sign-off, where the scan inputs and the
+    # reset bypass reach no register. The scan outputs are port paths of the
+    # chains' last registers in every mode.
+    set inputs  [get_ports -filter "direction == input"]
+    set inputs  [lsearch -all -inline -not -regexp [lmap port $inputs {get_full_name $port}] {^(scan_|test_mode)|_rst_n$}]
+    foreach path [find_timing_paths -from [get_ports $inputs] -scenes [get_scenes $scene] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set end_clock [get_property $path endpoint_clock]
+        if {$end_clock ne "" && [get_full_name $end_clock] eq $clock} {
+            dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -scenes [get_scenes $scene] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set start_clock [get_property $path startpoint_clock]
+        if {$start_clock ne "" && [get_full_name $start_clock] eq $clock} {
+            dict set names [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+        }
+    }
+    return [dict keys $names]
+}
+
+# Offset of each register's clock from the mean, in ps, at the slow and
+# fast corners, as the constraints' helper measures it
+proc fae_clock_offsets {clock} {
+    set offsets {}
+    if {[info commands ::clock_arrival::sinks] ne ""} {
+        set found [::clock_arrival::sinks $clock]
+        foreach corner {slow fast} {
+            set pins [dict get $found $corner]
+            set mean [::clock_arrival::mean $pins]
+            dict for {pin time} $pins {
+                dict set offsets [get_full_name [$pin instance]] $corner [expr {$time - $mean}]
+            }
+        }
+    } else {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {pin corners} $pins {
+            foreach corner {slow fast} {
+                dict set offsets [sta::get_full_name [$pin instance]] $corner \
+                    [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
+            }
+        }
+    }
+    return $offsets
+}
+
+proc fae_worst_offset {offset} {
+    set worst 0.0
+    dict for {corner value} $offset {
+        if {abs($value) > abs($worst)} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# The buffer that drives a net, or "" for a gate, a port or an inverter
+proc fae_clock_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
+proc fae_port_skew_repair {clock limit margin} {
+    set block   [fae_block]
+    set offsets [fae_clock_offsets $clock]
+    set target  [expr {$limit - $margin}]
+    set moved   {}
+    set worst   0.0
+    set count   0
+    foreach name [fae_port_registers $clock slow] {
+        if {![dict exists $offsets $name]} {
+            continue
+        }
+        incr count
+        set offset [dict get $offsets $name]
+        set off    [fae_worst_offset $offset]
+        if {abs($off) > abs($worst)} {
+            set worst $off
+        }
+        if {abs($off) <= $target} {
+            continue
+        }
+        set inst  [$block findInst $name]
+        set pin   [$inst findITerm CLK]
+        set leaf  [$pin getNet]
+        set driver [fae_clock_buffer $leaf]
+        if {$driver eq ""} {
+            puts [format "fae: port register %s %.1f ps off the mean, its leaf has no buffer" $name $off]
+            continue
+        }
+        set parent [[$driver findITerm A] getNet]
+
+        # Candidates: each leaf that a buffer on the same parent net drives,
+        # by the mean offset of its registers, and the parent net itself,
+        # one buffer delay earlier than this leaf
+        set candidates {}
+        foreach iterm [$parent getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sibling [$iterm getInst]
+            if {![string match BUF* [[$sibling getMaster] getName]] || [$sibling getName] eq [$driver getName]} {
+                continue
+            }
+            set net [[$sibling findITerm Y] getNet]
+            set estimate {}
+            foreach corner [dict keys $offset] {
+                set sum 0.0
+                set n 0
+                foreach load [$net getITerms] {
+                    set load_name [string map {\\ {}} [[$load getInst] getName]]
+                    if {[$load isInputSignal] && [dict exists $offsets $load_name]} {
+                        set sum [expr {$sum + [dict get $offsets $load_name $corner]}]
+                        incr n
+                    }
+                }
+                if {$n} {
+                    dict set estimate $corner [expr {$sum / $n}]
+                }
+            }
+            if {[dict size $estimate] == [dict size $offset]} {
+                lappend candidates [list $net $estimate]
+            }
+        }
+        set a [get_pins [$driver getName]/A]
+        set y [get_pins [$driver getName]/Y]
+        set delay [expr {([get_property $y arrival_max_rise] - [get_property $a arrival_max_rise]) / 1.05}]
+        set estimate {}
+        dict for {corner value} $offset {
+            # The fast corner's buffer is about 0.55 of the slow one's
+            set scale [expr {$corner eq "fast" ? 0.55 : 1.0}]
+            dict set estimate $corner [expr {$value - $scale * $delay}]
+        }
+        lappend candidates [list $parent $estimate]
+
+        set best ""
+        set best_off $off
+        foreach candidate $candidates {
+            lassign $candidate net estimate
+            set candidate_off [fae_worst_offset $estimate]
+            if {abs($candidate_off) < abs($best_off)} {
+                set best $net
+                set best_off $candidate_off
+            }
+        }
+        if {$best eq "" || abs($best_off) > $target} {
+            puts [format "fae: port register %s %.1f ps off the mean, no net of its branch within %.1f ps" $name $off $target]
+            continue
+        }
+        $pin disconnect
+        $pin connect $best
+        lappend moved [$leaf getName] [$best getName]
+        puts [format "fae: port register %s %.1f ps off the mean, moved from %s to %s (about %.1f ps)" \
+            $name $off [$leaf getName] [$best getName] $best_off]
+    }
+    puts [format "fae: %d port registers of %s, worst %.1f ps off the mean, %d moved" $count $clock $worst [expr {[llength $moved] / 2}]]
+    return $moved
+}
+
+# Port registers more than the margin inside the limit off the mean move to
+# a clock net of their branch nearer it (a level may set its own margin)
+if {![info exists fae(eco_port_skew_margin)]} {
+    set fae(eco_port_skew_margin) 7.0
+}
+set port_skew_nets [fae_port_skew_repair core_clk [expr {0.05 * $::env(FAE_CORE_PERIOD)}] $fae(eco_port_skew_margin)]
+
 # Hold buffers from the earlier stages were chosen on estimated wires. A level
 # that sets eco_hold_buffer_review takes out those on paths under the shared
 # setup margin where every path through the buffer keeps the hold margin
@@ -213,8 +401,9 @@ foreach inst [[fae_block] getInsts] {
     }
 }
 
-# Nets joined where a hold buffer came out
-foreach name $review_nets {
+# Nets joined where a hold buffer came out, and the clock nets that a port
+# register left or joined
+foreach name [concat $review_nets $port_skew_nets] {
     set net [[fae_block] findNet $name]
     if {$net ne "NULL"} {
         dict set touched $name $net
@@ -251,3 +440,19 @@ read_spef $spef
 fae_report_timing
 report_checks -path_delay min -slack_max $fae(hold_margin) -group_path_count 100 -endpoint_path_count 1 \
     -format end -digits 1 > $fae_build/reports/eco.hold_after.rpt
+
+# Port registers against the mean on the new extraction
+set offsets [fae_clock_offsets core_clk]
+set worst   0.0
+set worst_name ""
+foreach name [fae_port_registers core_clk slow] {
+    if {[dict exists $offsets $name]} {
+        set off [fae_worst_offset [dict get $offsets $name]]
+        if {abs($off) > abs($worst)} {
+            set worst $off
+            set worst_name $name
+        }
+    }
+}
+puts [format "fae: eco port registers of core_clk at most %.1f ps off the mean (%s), limit %.1f ps" \
+    $worst $worst_name [expr {0.05 * $::env(FAE_CORE_PERIOD)}]]
