@@ -377,7 +377,10 @@ address (11 bits) and the first failing bit (6 bits), each field least
 significant bit first. While MBIST is busy the result fields capture as 0.
 From the assertion of ``core_rst_n`` until the next MBIST start, a capture
 shows either the results from before the reset or busy 0, done 0 and every
-result field 0.
+result field 0. From an MBIST start, over APB or from the TAP, until that run
+ends, a capture shows either the results from before the start or busy 1,
+done 0 and every result field 0, whether ``tck`` ran or was stopped in
+between.
 
 6 Resets, Clear and MBIST
 =========================

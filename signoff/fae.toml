@@ -28,7 +28,7 @@ gds   = "$build/final/fae.gds"
 # -----------------------------------------------------------------------------
 # Clock-domain crossings of this layout
 # -----------------------------------------------------------------------------
-# Chain 14 ends on a TAP flop in the 1.5 GHz layouts
+# Chain 18 of this layout ends on a TAP flop
 [[crossing]]
 scheme = "other"
 from   = ["u_tap.*"]

@@ -38,7 +38,7 @@ reason = "release 1.2 is a drop-in for release 1.1, laid out from its own synthe
 # -----------------------------------------------------------------------------
 # Clock-domain crossings of this layout
 # -----------------------------------------------------------------------------
-# Chain 14 ends on a TAP flop in the 1.5 GHz layouts
+# Chain 8 of this layout ends on a TAP flop
 [[crossing]]
 scheme = "other"
 from   = ["u_tap.*"]
