@@ -6,7 +6,7 @@
 # copies built by its own make targets in its own build folder.
 DIRECTED_TREE    ?= .
 DIRECTED_OUT     ?= $(if $(filter .,$(DIRECTED_TREE)),build,$(DIRECTED_TREE)/build)/directed
-DIRECTED_TESTS   ?= tap_start,page_end,status_capture,release_capture
+DIRECTED_TESTS   ?= tap_start,page_end,status_capture,release_capture,start_capture
 DIRECTED_SEED    ?= 1
 DIRECTED_SECONDS ?= 120
 DIRECTED_RUN      = python3 scripts/directed_test.py --tree $(DIRECTED_TREE) --tests $(DIRECTED_TESTS) \

@@ -201,6 +201,7 @@ module fae_directed_tb;
       "page_end":        watchdog_us = 30.0;
       "status_capture":  watchdog_us = 900.0;
       "release_capture": watchdog_us = 120.0;
+      "start_capture":   watchdog_us = 1000.0;
       default:           watchdog_us = 10.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -1183,6 +1184,186 @@ module fae_directed_tb;
   endtask
 
   // ==========================================================================
+  // MBIST_STATUS captured across an MBIST start with tck stopped
+  // ==========================================================================
+  // tck stops low before the capture edge with a failing run's results in
+  // place, MBIST starts, and tck restarts some core cycles later. The core
+  // clears the results 256 cycles after the start, so the shorter waits meet
+  // the old results and the longer ones cleared results.
+  typedef enum int {
+    PARK_CAPTURE,
+    PARK_SELECT,
+    PARK_PAUSE,
+    PARK_TAP_START
+  } park_t;
+
+  function automatic string park_text(park_t park);
+    case (park)
+      PARK_CAPTURE: return "tck stopped in Capture-DR";
+      PARK_SELECT:  return "tck stopped in Select-DR";
+      PARK_PAUSE:   return "tck stopped in Capture-DR, shift through Pause-DR";
+      default:      return "start from the TAP, tck stopped in Update-DR";
+    endcase
+  endfunction
+
+  // The results of the failing run, over APB and on a capture with tck
+  // running
+  task automatic check_failing_results(fault_t faults [3], bit [SCAN_BITS-1:0] failing, bit [31:0] flags,
+                                       string when);
+    bit [SCAN_BITS-1:0] data;
+    int                 macro;
+    apb_expect(REG_MBIST_FAIL, flags, $sformatf("MBIST_FAIL %s", when));
+    foreach (faults[index]) begin
+      macro = 5 * faults[index].lane + faults[index].kind;
+      apb_expect(REG_MBIST_RESULT + 16'(4 * macro),
+                 {1'b1, 9'd0, 6'(faults[index].bit_index), 5'd0, 11'(faults[index].addr)},
+                 $sformatf("MBIST_RESULT[%0d] %s", macro, when));
+    end
+    tap_scan_dr(STATUS_BITS, '0, data, 4);
+    check(data == failing, $sformatf("MBIST_STATUS %s: %s, expected %s", when, word_text(data), word_text(failing)));
+  endtask
+
+  // One start and one capture after it, then the end of that run
+  task automatic start_capture_once(park_t park, int waits, fault_t faults [3], bit [SCAN_BITS-1:0] failing,
+                                    bit [31:0] flags, inout int whole, inout int busy);
+    bit [SCAN_BITS-1:0] data;
+    bit [31:0]          status;
+    bit                 unused;
+    bit                 error;
+    longint             start;
+    string              label;
+
+    label = $sformatf("capture %0d cycles after the start (%s)", waits, park_text(park));
+
+    // Start with tck stopped
+    if (park == PARK_TAP_START) begin
+      tap_load_ir(IR_MBIST_CTRL);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_step(1'b1, 1'b1, unused);
+      tap_move(1'b1);
+    end else begin
+      tap_move(1'b1);
+      if (park != PARK_SELECT) tap_move(1'b0);
+      apb_write(REG_MBIST_CTRL, 32'd1);
+    end
+    start = cycle;
+    while (cycle - start < waits) @(posedge core_clk);
+
+    // Restart, the capture and the shift
+    data = '0;
+    case (park)
+      PARK_CAPTURE: begin
+        tap_move(1'b0);
+      end
+      PARK_SELECT: begin
+        tap_move(1'b0);
+        tap_move(1'b0);
+      end
+      PARK_PAUSE: begin
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+      default: begin
+        tap_move(1'b0);
+        tap_load_ir(IR_MBIST_STATUS);
+        tap_move(1'b1);
+        tap_move(1'b0);
+        tap_move(1'b0);
+      end
+    endcase
+    for (int position = 0; position < STATUS_BITS; position++) begin
+      tap_step(position == STATUS_BITS - 1, 1'b0, data[position]);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+
+    // The run must still be going, or the capture tests nothing
+    apb_read(REG_STATUS, status);
+    check(status[STATUS_MBIST_BUSY] && !status[STATUS_MBIST_DONE],
+          $sformatf("%s: STATUS %h after the shift, MBIST not busy", label, status));
+
+    // The failing word, or busy 1 with done, failed and every field 0
+    if (data == failing) begin
+      whole++;
+      note($sformatf("%s: the failing word", label));
+    end else if (data == SCAN_BITS'(1)) begin
+      busy++;
+      note($sformatf("%s: busy", label));
+    end else begin
+      check(1'b0, $sformatf("%s: %s", label, word_text(data)));
+    end
+
+    // The run ends with the same results, and the capture shows them again
+    status = '0;
+    error = 1'b1;
+    while ((error || status[STATUS_MBIST_BUSY] || !status[STATUS_MBIST_DONE]) && cycle - start < 30000) begin
+      apb_transfer(1'b0, REG_STATUS, 32'h0, 4'b0000, status, error);
+    end
+    check(!error && status[STATUS_MBIST_DONE] && !status[STATUS_MBIST_BUSY] && status[STATUS_MBIST_FAIL],
+          $sformatf("%s: MBIST not done and failed 30,000 cycles after the start (STATUS %h)", label, status));
+    check_failing_results(faults, failing, flags, $sformatf("after the run of the %s", label));
+  endtask
+
+  task automatic test_start_capture();
+    fault_t             faults [3];
+    park_t              parks [4];
+    int                 waits [6];
+    bit [SCAN_BITS-1:0] failing;
+    bit [31:0]          status;
+    bit [31:0]          flags;
+    int                 macro;
+    int                 whole;
+    int                 busy;
+
+    parks = '{PARK_CAPTURE, PARK_SELECT, PARK_PAUSE, PARK_TAP_START};
+    waits = '{100, 200, 300, 600, 1000, 3000};
+
+    // Stuck cells in a deep and two shallow macros
+    faults[0] = '{0, KIND_ERROR, FAULT_STUCK_1, 77, 9};
+    faults[1] = '{LANES - 1, KIND_LOG, FAULT_STUCK_0, 200, 40};
+    faults[2] = '{LANES - 1, KIND_COLUMN, FAULT_STUCK_1, 1500, 37};
+
+    failing = '0;
+    failing[1] = 1'b1;
+    failing[2] = 1'b1;
+    flags = '0;
+    foreach (faults[index]) begin
+      add_fault(macro_path(faults[index].lane, faults[index].kind), faults[index].fault, faults[index].addr,
+                faults[index].bit_index);
+      macro = 5 * faults[index].lane + faults[index].kind;
+      flags[macro] = 1'b1;
+      failing[3 + 18 * macro] = 1'b1;
+      failing[3 + 18 * macro + 1 +: 11] = 11'(faults[index].addr);
+      failing[3 + 18 * macro + 12 +: 6] = 6'(faults[index].bit_index);
+    end
+
+    reset_all();
+    wait_ready("after reset");
+    tap_to_idle();
+    tap_load_ir(IR_MBIST_STATUS);
+
+    mbist_run_apb("with stuck cells", status);
+    check(status[STATUS_MBIST_FAIL], $sformatf("STATUS %h after a run with stuck cells shows no failure", status));
+    check_failing_results(faults, failing, flags, "after the first failing run");
+
+    // Starts from APB with tck stopped before the capture, then from the
+    // TAP with tck stopped after the start
+    foreach (parks[kind]) begin
+      whole = 0;
+      busy = 0;
+      foreach (waits[index]) begin
+        if (parks[kind] == PARK_TAP_START && waits[index] != 300 && waits[index] != 3000) continue;
+        start_capture_once(parks[kind], waits[index], faults, failing, flags, whole, busy);
+      end
+      note($sformatf("captures with %s: %0d the failing word, %0d busy", park_text(parks[kind]), whole, busy));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -1196,6 +1377,7 @@ module fae_directed_tb;
       "page_end":        test_page_end();
       "status_capture":  test_status_capture();
       "release_capture": test_release_capture();
+      "start_capture":   test_start_capture();
       default:           check(1'b0, $sformatf("no test named %s", test_name));
     endcase
     finish_run();
