@@ -77,12 +77,33 @@ directed_rtl_2l  := build/fae_2l/rtl
 
 DIRECTED_MUTANTS := $(DIRECTED_RELEASES:%=%.core_reset_stage) \
                     2l.page_count_on 2l.page_count_off 2l.page_count_inverted \
-                    2l.page_last_low 2l.page_last_high 2l.page_last_inverted
+                    2l.page_last_low 2l.page_last_high 2l.page_last_inverted \
+                    $(DIRECTED_RELEASES:%=%.busy_hold_ignored) $(DIRECTED_RELEASES:%=%.status_clean_off) \
+                    fae.busy_hold_input 2l.busy_hold_input fae.results_kept 2l.results_kept \
+                    fae.exit_clean_off 2l.exit_clean_off
 
 # First stage of the TAP's core reset synchronizer stuck at 1
 mutant_file_core_reset_stage     := fae_async_reset_sync.sv
 mutant_edit_core_reset_stage     := s/stage_q <= {stage_q\[0\], 1'b1};/stage_q <= {1'b1, 1'b1};/
 mutant_tests_core_reset_stage    ?= release_capture
+
+# The TAP's view of MBIST busy and the clean-up of MBIST_STATUS after its
+# capture
+mutant_file_busy_hold_ignored    := fae_tap.sv
+mutant_edit_busy_hold_ignored    := s/assign busy_view = !idle_n || busy_sync;/assign busy_view = busy_sync;/
+mutant_tests_busy_hold_ignored   ?= start_capture
+mutant_file_busy_hold_input      := fae_tap.sv
+mutant_edit_busy_hold_input      := s/\.rst_in_n  (!mbist_status\[0\] \&\& !test_mode),/.rst_in_n  (!test_mode),/
+mutant_tests_busy_hold_input     ?= start_capture
+mutant_file_status_clean_off     := fae_tap.sv
+mutant_edit_status_clean_off     := s/assign status_hidden  = data_shift_q\[0\] || !status_up_q;/assign status_hidden  = 1'b0;/
+mutant_tests_status_clean_off    ?= start_capture
+mutant_file_results_kept         := fae_tap.sv
+mutant_edit_results_kept         := s/data_shifted\[STATUS_BITS-2:0\] = '0;/data_shifted[0] = 1'b0;/
+mutant_tests_results_kept        ?= start_capture
+mutant_file_exit_clean_off       := fae_tap.sv
+mutant_edit_exit_clean_off       := s/end else if (status_fresh_q \&\& status_hidden) begin/end else if (1'b0) begin/
+mutant_tests_exit_clean_off      ?= start_capture
 
 # Enable of the compare's page length counter
 mutant_file_page_count_on        := fae_compare.sv
