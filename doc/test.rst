@@ -899,9 +899,10 @@ The following were not simulated on the final netlist:
 - BYPASS and unlisted instruction codes, which the testbench covers on the
   RTL. IDCODE and the instruction register capture were read on the netlist.
 - An MBIST start over the TAP with ``tck`` stopped after the falling edge in
-  Update-DR, and MBIST_STATUS captured across a core reset and at the second
-  ``tck`` edge after its release. The directed testbench covers these on the
-  RTL of every release (verification plan, Section 15).
+  Update-DR, and MBIST_STATUS captured across a core reset, at the second
+  ``tck`` edge after its release and across an MBIST start with ``tck``
+  stopped. The directed testbench covers these on the RTL of every release
+  (verification plan, Section 15).
 - The whole stuck-at set of release 1.3 on the run 11 build. Its spread
   selection of 2,000 patterns and the three bad inputs were simulated
   (Section 2.6.6).

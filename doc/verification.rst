@@ -404,8 +404,9 @@ below, which a user of the block would expect.
   capture of MBIST_STATUS shows either the results from before the reset or
   busy 0, done 0 and every result field 0, and never a mix of the two (FAE
   Interface Specification, Section 5). The directed testbench captures it
-  across the reset and at the second ``tck`` edge after the release
-  (Section 15), which the bench does not.
+  across the reset and at the second ``tck`` edge after the release, and
+  across an MBIST start with ``tck`` stopped (Section 15), which the bench
+  does not.
 - PAGE_LEN stays at its reset value 0, so a page ends at the next page
   start, and a partial last codeword ends at that page-start beat (FAE
   Interface Specification, Sections 3.1 and 3.4). Pages of a given length
@@ -514,8 +515,8 @@ seen to fail once on a bad input, as the last column says.
      - every release's RTL elaborates in Yosys' slang front end, which refuses what the simulator and synthesis accept, such as a variable read before its declaration
      - release 1.3's speed patch with the column tally's accumulate registers declared after their use (``identifier 'a_addr_q' used before its declaration`` in releases 1.3 to 1.5)
    * - ``make check-directed-all``
-     - the directed testbench's four tests on the RTL of every release (Section 15)
-     - the RTL of commit d751d7e (Section 15.4) and eleven planted mutants (Section 15.5)
+     - the directed testbench's five tests on the RTL of every release (Section 15)
+     - the RTL of commits d751d7e and 67ce679 (Section 15.4) and 27 planted mutants (Section 15.5)
    * - ``scripts/check_floorplan.tcl`` (outline)
      - the core is 6,300 sites by 652 rows, as frozen with the RTL
      - settings that give 6,301 sites against the built 6,300
@@ -1494,7 +1495,7 @@ later layout needs them again.
 =====================
 
 The directed testbench ``fae_directed_tb`` (``tests/directed/fae_directed_tb.sv``)
-checks three rules of the specification at the exact core cycles and ``tck``
+checks four rules of the specification at the exact core cycles and ``tck``
 edges that the twelve runs of Section 4 do not reach. It drives ``fae`` at
 its ports only, as instance ``dut``, at the lane count of the release, and
 acts inside the design only through the fault table of the SRAM models, as
@@ -1570,6 +1571,19 @@ The tests are listed below with the rule that each checks.
        and ``tck`` restarted 10 ns and 500 ns after the release, so that the
        capture falls on the second ``tck`` edge after it. The capture must be
        the whole failing word or all zeros, never a mix
+   * - ``start_capture``
+     - the results hold until the next start or a core reset, and while
+       MBIST is busy the result fields capture as 0. ``tck`` may stop in
+       any state (FAE Interface Specification, Sections 5, 6.1 and 6.3)
+     - three stuck cells and a failing run. ``tck`` stops low in Capture-DR
+       or Select-DR, MBIST_CTRL is written 1 over APB, and ``tck`` restarts
+       100, 200, 300, 600, 1,000 and 3,000 core cycles later, one start for
+       each. The Capture-DR case is repeated with a shift through Pause-DR,
+       and a start from the TAP with ``tck`` stopped in Update-DR is
+       captured after 300 and 3,000 cycles. Each capture must be the failing
+       word, or busy 1 with done, failed and every result field 0. STATUS
+       must still show busy after the shift, and each run must end failed
+       with the same MBIST_FAIL, MBIST_RESULT and MBIST_STATUS as the first
 
 In ``page_end`` every codeword's verdict, the partial last codeword's
 included, leaves 6 cycles after its last beat when the page length is given.
@@ -1578,7 +1592,7 @@ This is the figure of Section 5 counted from the last beat.
 15.2 Make Targets
 -----------------
 
-The make targets are listed below. ``DIRECTED_TESTS`` selects tests (all four
+The make targets are listed below. ``DIRECTED_TESTS`` selects tests (all five
 unless set), ``DIRECTED_SEED`` sets the seed (1) and ``DIRECTED_SECONDS``
 the time limit of each run (120 s).
 
@@ -1615,6 +1629,9 @@ Release  ``tap_start`` ``page_end`` ``status_capture`` ``release_capture``
 1.5      512           591          124                13
 ======== ============= ============ ================== ===================
 
+At commit ecfb0c4 the target passed every test on every release again, and
+``start_capture`` passed 276 checks in each.
+
 15.4 Bad Input
 --------------
 
@@ -1647,16 +1664,30 @@ DIRECTED_REV=d751d7e`` failed every test on every release, as listed below.
        ns after it: busy 0 done 1 failed 0, 0 macro fields set``, and so at
        500 ns
 
+The bad input of ``start_capture`` is the RTL of commit 67ce679, whose TAP
+saw busy and done only through two-stage ``tck`` copies. ``make
+check-directed-rev DIRECTED_REV=67ce679 DIRECTED_TESTS=start_capture``
+failed 13 of 289 checks in every release. With ``tck`` stopped in
+Capture-DR the captures at 100 and 200 cycles read the failing word, the
+one at 300 cycles read ``busy 0 done 1 failed 0, 0 macro fields set``, and
+those from 600 cycles on read the new run's first results as a completed
+run (``busy 0 done 1 failed 1, 1 macro fields set``). With ``tck`` stopped
+in Select-DR the captures failed from 200 cycles on. The starts from the
+TAP passed, because the instruction scan that follows them lets the
+copies settle.
+
 15.5 Planted Mutants
 --------------------
 
-``make check-directed-mutants`` plants eleven one-line mutants, each in a
+``make check-directed-mutants`` plants 27 one-line mutants, each in a
 copy of one release's RTL, and passes only when the named test fails on
 every one of them. A kill counts only when checks fail, the watchdog
 included, so that a copy that does not compile or a run cut off by the time
 limit is not taken for a kill. The mutants take the places of the
 survivors that the locked testbench leaves in the TAP's synchronizer and in
-the two-lane compare (Section 13.10), with each of the edits listed below.
+the two-lane compare (Section 13.10), and cover the TAP's view of MBIST busy
+and its clean-up of MBIST_STATUS after the capture. The edits are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1682,8 +1713,45 @@ the two-lane compare (Section 13.10), with each of the edits listed below.
      - ``fae_compare``: ``beat_page_last <= accept && page_last`` made
        ``accept && 1'b0``, ``accept && 1'b1`` and ``accept && !page_last``
      - ``page_end``, 8 of 588, 95 of 657 and 99 of 653 checks failed
+   * - ``busy_hold_ignored``
+     - 1.1 to 1.5
+     - ``fae_tap``: the view of busy without the hold synchronizer
+       (``busy_view = busy_sync``)
+     - ``start_capture``, 13 of 289 checks failed in each release
+       (``capture 300 cycles after the start (tck stopped in Capture-DR):
+       busy 0 done 1 failed 0, 0 macro fields set``)
+   * - ``busy_hold_input``
+     - 1.1 and 1.5
+     - ``fae_tap``: the hold synchronizer's reset input without busy
+       (``.rst_in_n (!test_mode)``)
+     - ``start_capture``, 13 of 289 checks failed
+   * - ``status_clean_off``
+     - 1.1 to 1.5
+     - ``fae_tap``: no clean-up after the capture (``status_hidden = 1'b0``)
+     - ``start_capture``, 20 of 296 checks failed in each release (``capture
+       100 cycles after the start (tck stopped in Capture-DR): busy 1 done 1
+       failed 1, 3 macro fields set``)
+   * - ``results_kept``
+     - 1.1 and 1.5
+     - ``fae_tap``: the clean-up in Shift-DR clears done alone
+       (``data_shifted[0] = 1'b0``)
+     - ``start_capture``, 9 of 285 checks failed (``busy 1 done 0 failed 1, 3
+       macro fields set`` at 100 cycles)
+   * - ``exit_clean_off``
+     - 1.1 and 1.5
+     - ``fae_tap``: no clean-up on an edge outside Shift-DR (``end else if
+       (1'b0)``)
+     - ``start_capture``, 6 of 282 checks failed, in the captures shifted
+       through Pause-DR
 
-At commit e3a7ec1 the target kills every mutant. It was seen to fail on
+At commit e3a7ec1 the target kills every mutant, and at commit ecfb0c4
+all 27. It was seen to fail on
 three bad inputs: a mutant that survives, an
 edit that matches no line, and ``DIRECTED_SECONDS=0``, which cuts off every
 run before a check.
+
+One edit of the TAP is not planted, because it cannot be seen at the ports:
+``u_ran_sync`` fed with the core's done (``.d (mbist_status[1])``) in place
+of ``ran_q``. Done and busy change at one core edge, and the clean-up clears
+bit 1 whenever busy is seen, so every capture is the same. Every directed
+test passed on it in releases 1.1 and 1.5.
