@@ -561,8 +561,8 @@ seen to fail once on a bad input, as the last column says.
      - each view's minimum and maximum clock insertion of ``core_clk``, ``apb_clk`` and ``tck`` at every corner and edge pair against the flat layout's earliest and latest clock pin, no table more than 0.5 ps optimistic
      - a view with the earliest ``core_clk`` rise table raised by 1.5 ps, one with the latest lowered by 1.5 ps, one without ``tck``'s inverted tables, and the unmargined SS model (8 clock rows failed)
 
-``make ci`` runs ``make check-strict`` ahead of the function checks. The
-directed testbench runs by its own targets (Section 15.2).
+``make ci`` runs ``make check-strict`` ahead of the function checks, and the
+directed testbench with its planted mutants (Section 15.2).
 ``make own-checks`` runs the checks up to the formal proofs, the clock-tree
 record and the pattern simulation, which builds the stuck-at patterns first
 when they are missing. The hand-off checks run with ``make check-handoff`` after
@@ -1609,9 +1609,9 @@ Target                                      Runs
 ``check-directed-mutants``                  the planted mutants of Section 15.5
 =========================================== ===================================================
 
-Neither CI nor ``make own-checks`` runs these targets, and the sign-off
-command's bench, coverage and mutant checks do not run the directed
-testbench.
+``make ci`` runs ``check-directed-all`` and ``check-directed-mutants``.
+``make own-checks`` does not run these targets, and the sign-off command's
+bench, coverage and mutant checks do not run the directed testbench.
 
 15.3 Results
 ------------
