@@ -380,7 +380,9 @@ shows either the results from before the reset or busy 0, done 0 and every
 result field 0. From an MBIST start, over APB or from the TAP, until that run
 ends, a capture shows either the results from before the start or busy 1,
 done 0 and every result field 0, whether ``tck`` ran or was stopped in
-between.
+between. The TAP sees the end of a run two ``tck`` edges after it, so a
+capture within those edges, or at the first edge after ``tck`` was stopped
+across the end, still shows busy 1.
 
 6 Resets, Clear and MBIST
 =========================
