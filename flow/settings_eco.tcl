@@ -10,6 +10,16 @@
 set fae(pin_file) flow/pins_1g6.tsv
 
 # -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# The scan chains are stitched in the order of a first placement. Without the
+# pins that placement put lane 0's compare in the south-west corner, 470 um
+# of wire from its fail-mask pins at the north-east, which missed their
+# output budget by 23.5 ps after the ECO stage. The pins go in ahead of it,
+# as in release 1.4.
+set fae(place_pins_first) 1
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 # With the shared repair, the bypass's macro write-data paths and the
