@@ -281,7 +281,12 @@ proc run_report {} {
         }
         set slews [lsort -real -decreasing -index 1 $slews]
         lassign [lindex $slews 0] worst_pin worst_slew
-        set worst_driver [dict get $tree($clock,drivers) $worst_pin]
+        # An output pin of the tree, such as a clock gate's, drives its own net
+        if {[dict exists $tree($clock,drivers) $worst_pin]} {
+            set worst_driver [dict get $tree($clock,drivers) $worst_pin]
+        } else {
+            set worst_driver $worst_pin
+        }
         # The worst pin can hang on the clock port's own net
         set driver_object [get_pins -quiet $worst_driver]
         if {$driver_object eq ""} {
