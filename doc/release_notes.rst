@@ -58,11 +58,8 @@ Section 13.5). Release 1.5 was judged by the any-lane testbench alone.
 -------------------
 
 Every release was laid out and signed off again in run 16, at commit
-c797c63, after the mends listed below. The figures of each release in the
-README and in ``runs/16_mends/record.rst`` are those of run 16, and replace
-the figures of the earlier runs given in the sections below for the function
-and the layout. The release commits of the table above build the earlier
-layouts.
+c797c63, after the mends listed below. The release commits of the table
+above build the earlier layouts.
 
 - The TAP updates its instruction and the MBIST start on the falling edge of
   ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 asks, so an MBIST
@@ -90,9 +87,29 @@ layouts.
 - The ECO stage gives a buffer back to an input port whose loads are all
   logic (release 1.1's ``tap_rst_n``).
 
-Which releases were signed off again, with their figures, and what did not
-run in run 16 is given in the run 16 record (Sections 5 to 7) and in the
-README.
+1.3 Run 17 Revision
+-------------------
+
+Every release was laid out and signed off again in run 17, with the RTL,
+patches and flow of commit 4d2f46f, after the changes listed below. The
+figures of each release in the README and in
+``runs/17_status_capture/record.rst`` are those of run 17, and replace the
+figures of the earlier runs given in the sections below for the function
+and the layout.
+
+- The TAP sees an MBIST start at once, without a ``tck`` edge, and forms
+  each MBIST_STATUS capture from flops that settled before it, so a capture
+  across a start shows the results from before it or a busy run with every
+  result field 0, with ``tck`` running or stopped (FAE Interface
+  Specification, Section 5).
+- The ECO stage moves a port register that lies more than 26.3 ps from the
+  mean arrival of core_clk to a clock net of its own branch nearer the mean.
+- Release 1.2 places its pins before its first placement, as release 1.4
+  does, and release 1.3 repairs the slew of the scan-enable tree in its ECO
+  stage, as releases 1.1 and 1.4 do.
+
+Which releases are signed off, with their figures, and what did not run is
+given in the run 17 record and in the README.
 
 2 Release 1.5, the Two-Lane Derivative
 ======================================

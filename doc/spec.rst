@@ -97,10 +97,14 @@ the other domain's reset through its own synchronizer, and a receiver loads
 its edge detector from its synchronizer during reset, so that no release
 shows a false edge. The TAP's MBIST start toggle reaches the core through two
 more flops than the synchronized TAP reset, so that a toggle cleared by
-``tap_rst_n`` is always masked. The TAP's copies of MBIST busy and done are
-cleared asynchronously by ``core_rst_n`` and released through a synchronizer
-on ``tck``. A core reset therefore clears the copy of done before it clears
-the results, and MBIST_STATUS never captures results that are changing.
+``tap_rst_n`` is always masked. The TAP's view of the MBIST status is hidden
+asynchronously by ``core_rst_n``, and its view of busy is set asynchronously
+by the core's busy, each released through a synchronizer on ``tck``. The
+results change only while MBIST is busy and two core cycles after a core
+reset, so either view rises before they change, whether ``tck`` runs or not.
+A capture takes each view in one flop, and the next ``tck`` edge clears done
+and the results from those settled flops, so MBIST_STATUS captures either
+the word from before a start or core reset or the one after it.
 
 The minimum length of every reset is 40 ns. It is derived from the slowest
 chain that a reset must clear, the APB bridge's view of a core reset:
