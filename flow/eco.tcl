@@ -130,11 +130,14 @@ if {[info exists fae(eco_clock_delay)]} {
 # registers must be clocked within 5% of the period of it at every corner.
 # A port register further off than the margin below that moves to the clock
 # net of its own gated branch whose registers are clocked nearest the mean:
-# a sibling leaf, or the net one buffer up, which drives the leaf. The
-# latencies are those the constraints count from, midway between early and
-# late at each corner.
+# a sibling leaf, or the net one buffer up, which drives the leaf. So does
+# one that launches an output path late, or captures an input path early, by
+# more than the nudge below with that path under the slack given, since its
+# port budget counts from the mean. The latencies are those the constraints
+# count from, midway between early and late at each corner.
 proc fae_port_registers {clock scene} {
     set names {}
+    set ::fae_port_slack {}
     # The test controls are free in the flow's functional constraints and
     # held in the functional mode of sign-off, where the scan inputs and the
     # reset bypass reach no register. The scan outputs are port paths of the
@@ -145,14 +148,20 @@ proc fae_port_registers {clock scene} {
                       -group_path_count 100000 -endpoint_path_count 1] {
         set end_clock [get_property $path endpoint_clock]
         if {$end_clock ne "" && [get_full_name $end_clock] eq $clock} {
-            dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+            set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+            dict set names $name 1
+            dict set ::fae_port_slack $name in [get_property $path slack]
         }
     }
     foreach path [find_timing_paths -to [all_outputs] -scenes [get_scenes $scene] -path_delay max \
                       -group_path_count 100000 -endpoint_path_count 1] {
         set start_clock [get_property $path startpoint_clock]
         if {$start_clock ne "" && [get_full_name $start_clock] eq $clock} {
-            dict set names [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+            set name [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+            dict set names $name 1
+            if {![dict exists $::fae_port_slack $name out] || [get_property $path slack] < [dict get $::fae_port_slack $name out]} {
+                dict set ::fae_port_slack $name out [get_property $path slack]
+            }
         }
     }
     return [dict keys $names]
@@ -207,7 +216,7 @@ proc fae_clock_buffer {net} {
     return ""
 }
 
-proc fae_port_skew_repair {clock limit margin} {
+proc fae_port_skew_repair {clock limit margin nudge slack_limit} {
     set block   [fae_block]
     set offsets [fae_clock_offsets $clock]
     set target  [expr {$limit - $margin}]
@@ -224,8 +233,17 @@ proc fae_port_skew_repair {clock limit margin} {
         if {abs($off) > abs($worst)} {
             set worst $off
         }
+        set pressed 0
         if {abs($off) <= $target} {
-            continue
+            if {$off > $nudge && [dict exists $::fae_port_slack $name out]
+                && [dict get $::fae_port_slack $name out] < $slack_limit} {
+                set pressed 1
+            } elseif {$off < -$nudge && [dict exists $::fae_port_slack $name in]
+                && [dict get $::fae_port_slack $name in] < $slack_limit} {
+                set pressed 1
+            } else {
+                continue
+            }
         }
         set inst  [$block findInst $name]
         set pin   [$inst findITerm CLK]
@@ -290,6 +308,9 @@ proc fae_port_skew_repair {clock limit margin} {
                 set best_off $candidate_off
             }
         }
+        if {$pressed && $best ne "" && abs($best_off) > abs($off) - $nudge / 2} {
+            set best ""
+        }
         if {$best eq "" || abs($best_off) > $target} {
             puts [format "fae: port register %s %.1f ps off the mean, no net of its branch within %.1f ps" $name $off $target]
             continue
@@ -309,7 +330,9 @@ proc fae_port_skew_repair {clock limit margin} {
 if {![info exists fae(eco_port_skew_margin)]} {
     set fae(eco_port_skew_margin) 7.0
 }
-set port_skew_nets [fae_port_skew_repair core_clk [expr {0.05 * $::env(FAE_CORE_PERIOD)}] $fae(eco_port_skew_margin)]
+set port_slack_limit [expr {[info exists fae(eco_setup_margin)] ? $fae(eco_setup_margin) : 0.0}]
+set port_skew_nets [fae_port_skew_repair core_clk [expr {0.05 * $::env(FAE_CORE_PERIOD)}] $fae(eco_port_skew_margin) \
+    8.0 $port_slack_limit]
 
 # Hold buffers from the earlier stages were chosen on estimated wires. A level
 # that sets eco_hold_buffer_review takes out those on paths under the shared
