@@ -479,3 +479,94 @@ foreach name [fae_port_registers core_clk slow] {
 }
 puts [format "fae: eco port registers of core_clk at most %.1f ps off the mean (%s), limit %.1f ps" \
     $worst $worst_name [expr {0.05 * $::env(FAE_CORE_PERIOD)}]]
+
+# -----------------------------------------------------------------------------
+# Slew on the routed wires
+# -----------------------------------------------------------------------------
+# Detailed routing can take a net of the slew repair above around the macro
+# columns: in release 1.3 two of its buffers 105 um apart were joined by
+# about 300 um of wire, 516 ps of slew at SS against 320 ps. A level that
+# repairs slew in this stage gives the buffer that drives each net still
+# over the limit on the new extraction a BUFx12f of its threshold flavour,
+# and routes it again.
+if {[info exists fae(eco_repair_design)]} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [get_property [get_lib_cells -of_objects $cell] name] -> flavour]} {
+                dict set drivers [get_full_name $cell] $flavour
+            }
+        }
+    }
+    puts "fae: eco [dict size $drivers] buffers drive nets over the slew limit on the routed wires"
+
+    if {[dict size $drivers]} {
+        set before {}
+        foreach inst [[fae_block] getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        remove_fillers
+        global_route -start_incremental
+        dict for {name flavour} $drivers {
+            set inst [[fae_block] findInst $name]
+            $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+            puts "fae: eco $name now [[$inst getMaster] getName]"
+        }
+
+        set locked {}
+        foreach inst [[fae_block] getInsts] {
+            if {[dict exists $drivers [string map {\\ {}} [$inst getName]]]} {
+                continue
+            }
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+
+        set touched {}
+        foreach inst [[fae_block] getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+        dict for {name net} $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "fae: eco [dict size $touched] nets routed again for slew"
+        global_route -end_incremental
+
+        filler_placement $fae(fill_cells)
+        global_connect
+        detailed_route -output_drc $fae_build/reports/eco.drc.rpt
+        check_antennas -report_file $fae_build/reports/eco.antenna.rpt
+        fae_save
+
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
+        fae_report_timing
+        with_output_to_variable text {report_check_types -max_slew -violators}
+        puts "fae: eco slew after the second routing: [llength [regexp -all -inline {\(VIOLATED\)} $text]] pins over"
+    }
+}
