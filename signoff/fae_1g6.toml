@@ -12,12 +12,13 @@ design  = "design_1g6.json"
 patience = 3
 
 # Build folder, the layout stage whose DEF is judged, the heavier of the two
-# loads, the grade's mode files, and release 1.2's build, whose final DEF
-# the drop-in is held to
+# loads (at 1.6 GHz the workload, 180.90 mW against 179.97 mW in parallel
+# MBIST on run 17's layout), the grade's mode files, and release 1.2's
+# build, whose final DEF the drop-in is held to
 [vars]
 build    = "build/fae_1g6"
 stage    = "final"
-workload = "test=mbist"
+workload = "test=workload"
 sdc_dir  = "constraints/1g6"
 start    = "build/fae_eco"
 
