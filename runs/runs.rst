@@ -626,3 +626,83 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 37,761
      - ``16_mends/record.rst``
+   * - 17a
+     - e7f3a4d
+     - release 1.1 with the TAP mend; sign-off PASS (28 checks)
+     - +15.1 (sign-off +19.5)
+     - 0
+     - +7.4 (sign-off +7.0)
+     - -
+     - 0
+     - 36,927
+     - ``17_status_capture/record.rst``
+   * - 17b
+     - 02f7645
+     - release 1.2 with the TAP mend, first placement without pins
+     - -23.5
+     - -212.0
+     - +5.9
+     - -
+     - 0
+     - 37,415
+     - ``17_status_capture/record.rst``
+   * - 17c
+     - e7f3a4d
+     - 17b with pins placed before the first placement; sign-off PASS (29 checks)
+     - +33.4 (sign-off +39.1)
+     - 0
+     - +5.8 (sign-off +5.7)
+     - -
+     - 0
+     - 37,447
+     - ``17_status_capture/record.rst``
+   * - 17d
+     - 02f7645
+     - release 1.3 with the TAP mend and scan-enable slew repair
+     - -0.6
+     - -0.6
+     - +6.8
+     - -
+     - 0
+     - 37,891
+     - ``17_status_capture/record.rst``
+   * - 17e
+     - 8f33d35
+     - 17d with a late-launching port register moved nearer the mean; sign-off FAIL on slew at 9 pins (stopped)
+     - +4.8
+     - 0
+     - +6.8
+     - -
+     - 0
+     - 37,892
+     - ``17_status_capture/record.rst``
+   * - 17f
+     - e7f3a4d
+     - release 1.4 with the TAP mend; sign-off PASS (29 checks)
+     - +23.8 (sign-off +27.3)
+     - 0
+     - +5.7 (sign-off +6.4)
+     - -
+     - 0
+     - 38,099
+     - ``17_status_capture/record.rst``
+   * - 17g
+     - e7f3a4d
+     - release 1.5 with the TAP mend; sign-off PASS (28 checks)
+     - +30.8 (sign-off +34.2)
+     - 0
+     - +5.0 (sign-off +5.4)
+     - 15 edges at the tree, 0 at the ECO stage
+     - 0
+     - 19,087
+     - ``17_status_capture/record.rst``
+   * - 17h
+     - e7f3a4d
+     - 17e with the buffer of a detoured scan-enable net resized in the ECO stage; sign-off PASS (29 checks) with MBIST and with the workload as its load
+     - +4.8 (sign-off +6.4)
+     - 0
+     - +6.8 (sign-off +6.4)
+     - -
+     - 0
+     - 37,892
+     - ``17_status_capture/record.rst``
