@@ -728,13 +728,13 @@ their chains.
 ---------------------------
 
 The chip balances its registers that talk to the block to the mean clock
-insertion, as in Section 4. The core_clk mean is 297.4 ps at SS, and the
-port registers of core_clk lie within 21.0 ps of it (run 16). The least and most
+insertion, as in Section 4. The core_clk mean is 312.1 ps at SS, and the
+port registers of core_clk lie within 21.9 ps of it (run 17). The least and most
 delay of each clock at each corner are given in the specification, Section
 13.6. The trees are new, so the chip balances all three clocks again.
 
-The block draws 43.32 mW on the functional workload at TT, about 22 mW a
-lane, and 68.84 mW in parallel MBIST, which is the heavier load (run 16).
+The block draws 43.44 mW on the functional workload at TT, about 22 mW a
+lane, and 68.84 mW in parallel MBIST, which is the heavier load (run 17).
 The static drop was judged with one 50 um bump array shared by both rails,
 with 16 um pads, at the worst of four offsets, with a VSS bump at (152.1,
 102.7) um and 8 bumps of each rail over the core (specification, Section
@@ -743,25 +743,29 @@ with 16 um pads, at the worst of four offsets, with a VSS bump at (152.1,
 =============== ========== ==========
 Load            VDD        VSS
 =============== ========== ==========
-parallel MBIST  0.93%      1.23%
-workload        0.56%      0.56%
+parallel MBIST  0.93%      1.24%
+workload        0.63%      0.82%
 =============== ========== ==========
 
-At 1.25 times the load the worst rail (VSS in MBIST) takes 1.54%,
-which leaves 1.46% of the 3% to the chip's grid, bumps and package. The
+At 1.25 times the load the worst rail (VSS in MBIST) takes 1.55%,
+which leaves 1.45% of the 3% to the chip's grid, bumps and package. The
 macros' share rests on the typical-only SRAM views and is an estimate.
 
 The 32 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 320 or 321
-flops each (run 16). Every chain starts and ends on a
+flops each (run 17). Every chain starts and ends on a
 rising-edge core_clk flop, and the apb_clk and tck flops stand in the middle
 of their chains. MBIST takes 22,621 core cycles (limit 30,000), and on run
 15's final netlist it was done 22,590 cycles after a start over APB, and a
 start over the TAP alone after 22,612 core cycles (752 tck periods, 93
-polls). MBIST_STATUS is 183 bits long. The stuck-at patterns of run 16's
-final netlist reach 98.59% test coverage.
+polls). MBIST_STATUS is 183 bits long. The stuck-at patterns of run 17's
+final netlist reach 98.52% test coverage.
 
 13.4 Hand-off Views
 -------------------
+
+The views listed below were built from run 16's layout. Run 17 moved pins
+and changed the netlist, so they must be built again from run 17's layout
+before hand-off (the pin table above is run 17's).
 
 ``make handoff-2l`` builds the views below in ``build/fae_2l/handoff`` after
 ``make signoff-2l``, whose parasitics they use, and ``make

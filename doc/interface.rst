@@ -519,7 +519,7 @@ The two-lane derivative (release 1.5) is the same engine with ``LANES`` = 2
 and its own IDCODE part number. Every rule of Sections 1 to 6 holds for it
 with the figures below, and every figure not listed is the four-lane one.
 Lane 0 owns the low half of each per-lane bus, as in the four-lane block.
-The layout figures are those of the final layouts of run 16, release 1.4
+The layout figures are those of the final layouts of run 17, release 1.4
 for four lanes and release 1.5 for two.
 
 ================================= ====================== ======================
@@ -542,7 +542,7 @@ record lane field [63:62]         0 to 3                 0 and 1 ([63] is 0)
 MBIST run (bench, core cycles)    22,621                 22,621
 signal pins                       548                    418
 outline (die)                     342.36 x 178.20 um     177.66 x 180.36 um
-power on the workload (TT)        85.74 mW, 32.9 nJ per  43.32 mW, 33.2 nJ per
+power on the workload (TT)        85.77 mW, 32.9 nJ per  43.44 mW, 33.3 nJ per
                                   codeword and lane      codeword and lane
 power per lane on the workload    about 21 mW            about 22 mW
 ================================= ====================== ======================

@@ -91,7 +91,7 @@ above build the earlier layouts.
 -------------------
 
 Every release was laid out and signed off again in run 17, with the RTL,
-patches and flow of commit 4d2f46f, after the changes listed below. The
+patches and flow of commit e7f3a4d, after the changes listed below. The
 figures of each release in the README and in
 ``runs/17_status_capture/record.rst`` are those of run 17, and replace the
 figures of the earlier runs given in the sections below for the function
@@ -104,6 +104,10 @@ and the layout.
   Specification, Section 5).
 - The ECO stage moves a port register that lies more than 26.3 ps from the
   mean arrival of core_clk to a clock net of its own branch nearer the mean.
+- The ECO stage also moves a port register that launches an output path
+  late, or captures an input path early, under the ECO setup margin nearer
+  the mean, and where it repairs slew it checks slew again on the routed
+  wires and gives the buffer of a net still over the limit a BUFx12f.
 - Release 1.2 places its pins before its first placement, as release 1.4
   does, and release 1.3 repairs the slew of the scan-enable tree in its ECO
   stage, as releases 1.1 and 1.4 do.

@@ -925,33 +925,34 @@ its crossing bound to ``scan_out`` across the whole core height, and release
 13.6 Clock Trees
 ----------------
 
-The clock trees of the final layout (run 16) are listed below, from the
+The clock trees of the final layout (run 17) are listed below, from the
 project's clock-tree record on sign-off parasitics in func mode.
 
 ========== ========== ====== ============= =====================
 Clock      Registers  Levels Tree buffers  Four-lane levels
 ========== ========== ====== ============= =====================
-core_clk   9,955      7      519           7 (release 1.1)
+core_clk   9,956      8      588           7 (release 1.1)
 apb_clk    97         2      9
-tck        204        3      18
+tck        208        5      26 and 1
+                             inverter
 ========== ========== ====== ============= =====================
 
 The delays from each clock port to the register clock pins are listed below
-in ps. The core_clk mean at SS is 297.4 ps, and the port registers of
-core_clk lie within 21.0 ps of it (sign-off).
+in ps. The core_clk mean at SS is 312.1 ps, and the port registers of
+core_clk lie within 21.9 ps of it (sign-off).
 
 ========== ====== ========= ========= =========
 Clock      Corner Least     Most      Skew
 ========== ====== ========= ========= =========
-core_clk   SS     279.4     328.6     49.2
-core_clk   TT     202.4     241.1     38.7
-core_clk   FF     158.5     191.7     33.2
-apb_clk    SS     94.2      100.5     6.3
-apb_clk    TT     66.7      69.3      2.6
-apb_clk    FF     51.3      52.9      1.7
-tck        SS     141.7     155.7     14.0
-tck        TT     100.8     113.3     12.5
-tck        FF     77.3      88.7      11.3
+core_clk   SS     292.1     357.5     65.4
+core_clk   TT     205.0     258.1     53.1
+core_clk   FF     155.4     201.7     46.2
+apb_clk    SS     99.1      105.6     6.4
+apb_clk    TT     69.7      73.1      3.4
+apb_clk    FF     53.3      55.7      2.4
+tck        SS     193.6     221.5     27.9
+tck        TT     141.8     159.5     17.7
+tck        FF     110.2     129.7     19.5
 ========== ====== ========= ========= =========
 
 A macro clock pin more than 20 um from the driver of its leaf gets a clock
@@ -959,41 +960,43 @@ buffer of its own beside that driver (``fae(macro_clock_reach)``), which
 applies to 4 macros. The tree builder had put both of lane 0's retry banks
 on one leaf, with clock pins of 25 fF each 60 and 17 um from its driver,
 and the clock slew reached 85.7 ps at TT against the limit of 60 ps (run
-15). The worst clock slew of the final layout is 53.0 ps at TT. The macro
+15). The worst clock slew of the final layout is 54.2 ps at TT. The macro
 clock pins otherwise stay on the register tree (Section 10). The macro
 figures rest on the typical-only SRAM views and are estimates.
 
 13.7 Layout and Sign-Off
 ------------------------
 
-The final layout is run 16 (``make tl``, build ``build/fae_2l``) at commit
-c797c63. ``signoff run signoff/fae_2l.toml --record`` on that layout gave
+The final layout is run 17 (``make tl``, build ``build/fae_2l``) at commit
+e7f3a4d. ``signoff run signoff/fae_2l.toml --record`` on that layout gave
 SIGNOFF PASS with 28 checks. The figures are listed below. Setup and hold
 include OCV and uncertainty, and power is at TT and 1.5 GHz.
 
 =============================== ============================================ =====================
-Figure                          Run 16                                       Limit
+Figure                          Run 17                                       Limit
 =============================== ============================================ =====================
-setup, every mode and corner    +54.4 ps                                     0 ps
-hold, every mode and corner     +3.2 ps                                      0 ps
+setup, every mode and corner    +34.2 ps                                     0 ps
+hold, every mode and corner     +5.4 ps                                      0 ps
 die                             177.66 x 180.36 um, 32,043 um2               34,000 um2
-utilization                     60.6%                                        62 +/- 2%
-cells                           44,727 placed, 37,393 synthesized            93,600 synthesized
-SLVT                            12.0% of cells                               35%
-hold buffers                    3,354, 3.01% of cell area                    7%
-routing                         M2 to M7, 394,460 um of wire, 0 router       M1 to M7
+utilization                     61.0%                                        62 +/- 2%
+cells                           45,970 placed, 37,754 synthesized            93,600 synthesized
+SLVT                            10.8% of cells                               35%
+hold buffers                    3,980, 3.59% of cell area                    7%
+routing                         M2 to M7, 392,236 um of wire, 0 router       M1 to M7
                                 violations, 0 DRC violations
-global routing overflow         17 gcell edges by one track in a fresh       none
-                                global routing of the ECO stage
+global routing overflow         15 gcell edges by one track in a fresh       none
+                                global routing after the clock tree, none
+                                in the ECO stage's
 power, parallel MBIST           68.84 mW                                     none
-power, workload                 43.32 mW, 33.2 nJ per codeword and lane      none
-static drop, parallel MBIST     0.93% VDD, 1.23% VSS                         2.4%
-static drop, workload           0.56% VDD, 0.56% VSS                         2.4%
+power, workload                 43.44 mW, 33.3 nJ per codeword and lane      none
+static drop, parallel MBIST     0.93% VDD, 1.24% VSS                         2.4%
+static drop, workload           0.63% VDD, 0.82% VSS                         2.4%
 =============================== ============================================ =====================
 
-The overflowing edges lie along the south edge under the scan ports, and
-detailed routing closes them with 0 violations, but ``make check-overflow``
-fails on them (run 16 record, Section 6). Parallel MBIST is the heavier
+The overflowing edges lie along the south edge under the scan ports. The
+ECO stage's global routing has none and detailed routing has no violations,
+but ``make check-overflow OVERFLOW_STAGE=cts`` fails on them (run 17
+record, Section 6). Parallel MBIST is the heavier
 load and the one signed off, and the drop is judged at the worst offset of
 Section 13.4. The power by class below is that of run 15's layout, in mW.
 Leakage (1.38 mW in either load) is counted in the classes.

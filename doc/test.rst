@@ -997,10 +997,10 @@ on a core_clk flop, so no chain ends on a TAP or APB flop (``make check-scan
 SCAN_ENDS="core_clk rise"``, which fails on release 1.4's layout at chain
 12).
 
-The patterns of run 16's final netlist, made as in Section 5, reach 98.59%
-test coverage and 88.69% fault coverage over 206,184 faults with 17,403
-patterns (56.2 ms of tester time at 100 MHz shift), and the spread selection
-of 2,000 of them compared 20,776,691 bits on that netlist with 0 mismatches.
+The patterns of run 17's final netlist, made as in Section 5, reach 98.52%
+test coverage and 88.76% fault coverage over 206,682 faults with 16,257
+patterns (52.5 ms of tester time at 100 MHz shift), and the spread selection
+of 2,000 of them compared 20,782,874 bits on that netlist with 0 mismatches.
 The class table, the simulation of the whole set and the bad inputs below
 are those of run 15's final netlist.
 
