@@ -460,4 +460,4 @@ D5.
      - with the scan ports on the south edge, a chain that ends on a TAP flop sends the TAP data register's crossing bound to ``scan_out`` across the core height, and that bound was release 1.4's worst path (+2.8 ps) with the ports beside the TAP
      - Serious
      - every chain runs out from its ports on the south edge and back, starts and ends on core_clk flops, and holds its TAP and APB flops in its middle
-     - ``make check-scan SCAN_ENDS="core_clk rise"`` on run 15's final layout (32 chains of 318 to 319 flops, 3 lockups, every end on a core_clk rising-edge flop), which fails on release 1.4's layout (chain 12 ends on a TAP flop); the crossing class of run 15's worst paths, where no TAP flop reaches ``scan_out`` and the worst crossing is +157.9 ps (capture, SS)
+     - ``make check-scan SCAN_ENDS="core_clk rise"`` on the release run's final layout (run 18: 32 chains of 320 to 321 flops, 3 lockups, every end on a core_clk rising-edge flop), which fails on release 1.2's layout (chain 17 ends on a TAP flop); the crossing class of run 15's worst paths, where no TAP flop reaches ``scan_out`` and the worst crossing is +157.9 ps (capture, SS)

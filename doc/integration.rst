@@ -13,10 +13,13 @@ The engine is delivered as one hardened block, ``fae``, which the
 flash-tester channel ASIC places eight times. The block is flat, has one
 supply pair and no power domain of its own. Signals are routed on M2 to M7,
 and M8 and M9 carry the supply down from the bumps. Its outline is fixed and
-is given below. Release 1.2 (run 09 layout) holds 94,110 placed cells and 20
-SRAM macros at 63.1% utilization. It is release 1.1's layout (run 07, 89,537
-cells at 62.4%) with the test-mode bypass added as an ECO, so its outline,
-pins, placement and clock tree are release 1.1's (Section 10). Release 1.3
+is given below. Release 1.2 holds 89,199 placed cells and 20 SRAM macros at
+62.5% utilization. It is release 1.1's function with the test-mode bypass,
+laid out from its own synthesis in release 1.1's outline and with its pins
+(release 1.1 holds 87,482 cells at 61.7%), and it has a placement and a
+clock tree of its own (Section 10). The figures of every release in these
+notes are those of its final layout, which the release run (run 18) rebuilt
+equal to the run 17 layout, unless a run is named. Release 1.3
 is the 1.6 GHz grade, a new layout in the same outline with the same pins
 (Section 11), and release 1.4 the low-power block in that slot (Section
 12). Release 1.5, the two-lane derivative, is another block in an outline
@@ -55,7 +58,8 @@ their M4 pin tracks. The columns stand north to south in pairs placed back to
 back, so that every pin edge faces a logic channel. A 42 um macro of a short
 column sits in the middle of its lane's band, and each 2048x39 spans all four
 bands from the south edge of the core. The columns are listed below from west
-to east, in um from the west edge of the die (run 07 layout).
+to east, in um from the west edge of the die. They are the same in every
+four-lane release.
 
 ====== ================ ================ ====== =========== ======= ======= =========
 Column Memory           Macro            Lanes  Orientation From    To      Pins face
@@ -73,7 +77,7 @@ Column Memory           Macro            Lanes  Orientation From    To      Pins
 The logic is placed in five channels, which run through the whole core height.
 Each pair of columns is covered by a placement blockage that includes a 2.16
 um keep-out in front of its pins. The channels left between the blockages
-are listed below (run 07 layout).
+are listed below.
 
 =========== ======= ======= ======================================
 Channel     From    To      Macro pins facing it
@@ -138,43 +142,43 @@ The port budgets count from the mean clock arrival at the block's
 registers. The chip therefore balances the clock of its own registers that
 talk to the block to the arrival at the block's clock port plus the mean
 insertion delay. The delays from each clock port to the register clock pins
-are listed below in ps (release 1.2, run 09 layout, sign-off parasitics).
-They are the same in every mode. The clock tree is release 1.1's, but the
-ECO's new wires beside it moved the core_clk mean by 2.2 ps at SS (350.8 ps
-in release 1.1), so a chip balanced to release 1.1 is balanced again.
+of release 1.2 are listed below in ps (sign-off parasitics). They are the
+same in every mode. Release 1.1 has a clock tree of its own, with a core_clk
+mean of 365.6 ps at SS, apb_clk 142.3 ps and tck 184.8 ps, so a chip
+balanced to one of the two releases is balanced again for the other.
 
 ========== ====== ========= ========= ========= =========
 Clock      Corner Least     Mean      Most      Skew
 ========== ====== ========= ========= ========= =========
-core_clk   SS     332.2     353.0     377.7     45.6
-core_clk   TT     241.4     253.9     276.7     35.4
-core_clk   FF     184.2     197.6     220.8     36.5
-apb_clk    SS     108.9     111.3     115.2     6.3
-apb_clk    TT     75.7      78.9      83.3      7.6
-apb_clk    FF     56.7      60.8      65.5      8.8
-tck        SS     204.6     208.3     226.5     21.9
-tck        TT     151.0     153.8     161.3     10.4
-tck        FF     118.7     121.7     125.1     6.4
+core_clk   SS     338.3     356.0     379.8     41.5
+core_clk   TT     245.3     257.3     279.4     34.1
+core_clk   FF     191.0     200.8     221.4     30.4
+apb_clk    SS     114.2     116.4     120.6     6.4
+apb_clk    TT     80.0      82.5      87.0      6.9
+apb_clk    FF     60.8      63.5      67.8      7.1
+tck        SS     223.2     232.3     248.9     25.6
+tck        TT     166.7     173.9     186.1     19.4
+tck        FF     132.8     139.2     149.6     16.8
 ========== ====== ========= ========= ========= =========
 
-Only core_clk reaches the macros. Its delays to the macro clock pins are
-listed below, in ps (run 09 layout).
+Only core_clk reaches the macros. Its delays to the macro clock pins of
+release 1.2 are listed below, in ps.
 
 ====== ========= ========= =========
 Corner Least     Mean      Most
 ====== ========= ========= =========
-SS     359.9     370.9     379.5
-TT     257.5     265.6     273.3
-FF     198.0     206.2     213.7
+SS     362.5     374.5     381.6
+TT     262.9     269.9     275.2
+FF     203.8     210.2     215.7
 ====== ========= ========= =========
 
 The figures come from the project's clock-tree record
 (``make clock-report``), which counts the mean of the early and late
 arrival of each pin's active edge with the block's 5% derates, as sign-off
-does. The port registers of core_clk lie within 23.5 ps of the mean in the
-functional mode and within 24.7 ps in shift (sign-off of the run 09
-layout, worst corner; 21.4 ps and 24.1 ps in release 1.1). The macros' views are
-typical only, so the macro figures at SS and FF are estimates.
+does. The port registers of core_clk lie within 19.4 ps of the mean in the
+functional mode and within 23.7 ps in shift (sign-off of release 1.2, worst
+corner), and within 28.2 ps and 29.8 ps in release 1.1. The macros' views
+are typical only, so the macro figures at SS and FF are estimates.
 
 5 Resets
 ========
@@ -232,24 +236,25 @@ heaviest load, from the chip's supply to the cells. The drop of the chip's
 grid, bumps and package adds to the block's own, so the 3% is shared
 between them. The block's share is its drop from the bump pads to the cells,
 scaled to 1.25 times the load, and the chip keeps the rest. Both are listed
-below for the two candidate loads on the release 1.2 layout (run 09), at
-0.70 V: all lanes at full rate with half the bits failing (168.1 mW at TT),
-and parallel MBIST (168.6 mW at TT).
+below for the two candidate loads on release 1.2's final layout, at 0.70 V:
+all lanes at full rate with half the bits failing (168.1 mW at TT, from a
+run of the power and drop checks alone on the run 17 layout), and parallel
+MBIST (168.3 mW at TT, from the sign-off of the release run).
 
 ======== ====== ================== ================= ================= ===============
 Load     Rail   Block at the load  Block at 1.25 x   Left to the chip  Worst point
 ======== ====== ================== ================= ================= ===============
-workload VDD    1.63% (11.4 mV)    2.03% (14.2 mV)   0.97% (6.8 mV)    lane 1 error
+workload VDD    1.68% (11.7 mV)    2.10% (14.7 mV)   0.90% (6.3 mV)    lane 1 error
                                                                        histogram
-workload VSS    1.51% (10.6 mV)    1.89% (13.2 mV)   1.11% (7.8 mV)    lane 2 error
+workload VSS    1.54% (10.8 mV)    1.92% (13.5 mV)   1.08% (7.5 mV)    lane 2 error
                                                                        histogram
-MBIST    VDD    1.63% (11.4 mV)    2.04% (14.3 mV)   0.96% (6.7 mV)    lane 1 error
+MBIST    VDD    1.69% (11.8 mV)    2.11% (14.8 mV)   0.89% (6.2 mV)    lane 1 error
                                                                        histogram
-MBIST    VSS    1.52% (10.7 mV)    1.91% (13.3 mV)   1.09% (7.7 mV)    lane 2 error
+MBIST    VSS    1.55% (10.8 mV)    1.93% (13.5 mV)   1.07% (7.5 mV)    lane 2 error
                                                                        histogram
 ======== ====== ================== ================= ================= ===============
 
-Parallel MBIST draws 0.5 mW more than the workload in release 1.2, since the
+Parallel MBIST draws 0.1 mW more than the workload in release 1.2, since the
 bypass logic follows every macro input, and MBIST drives all 20 macros in
 every cycle. It is the sign-off load of release 1.2 (in release 1.1 the
 workload drew 0.1 mW more), and the chip should keep the MBIST shares above.
@@ -262,13 +267,13 @@ and is refreshed with every layout.
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and the tester drives
 every clock port at 100 MHz. The 32 chains run from ``scan_in[i]`` to
-``scan_out[i]`` and hold 589 or 590 flops each (run 07 layout). The TAP of
-each engine is a separate 1149.1 port. The chip may chain the eight TAPs,
+``scan_out[i]`` and hold 592 or 593 flops each in releases 1.1 and 1.2.
+The TAP of each engine is a separate 1149.1 port. The chip may chain the eight TAPs,
 because each follows the standard state machine and BYPASS is the all-ones
 code. MBIST is started and read back from the TAP or from APB. The
 hand-off carries stuck-at patterns in STIL for the block's chains, with a
-test coverage of 97.95% and 75.0 ms of tester time at 100 MHz shift
-(release 1.2, run 09; 95.18% and 152.8 ms in release 1.1). The patterns
+test coverage of 98.35% and 80.2 ms of tester time at 100 MHz shift
+(release 1.2; 95.40% and 73.7 ms in release 1.1). The patterns
 hold ``test_mode`` at 1, in which each SRAM read-data register captures the
 test-mode bypass word of the block specification, Section 6.1, in place of
 the macro's read data, so that no compared bit depends on the macros. Three
@@ -280,7 +285,7 @@ coverage and the MBIST procedure.
 ================
 
 ``make handoff-eco`` builds the views of release 1.2 below in
-``build/fae_eco/handoff`` from the ECO'd final layout (``make handoff`` builds
+``build/fae_eco/handoff`` from its final layout (``make handoff-fae`` builds
 release 1.1's in ``build/fae/handoff``). Each file is also a make target of
 its own in its build, for example ``make build/fae/handoff/fae.TT.lib``.
 
@@ -305,7 +310,7 @@ SDC              ``sdc/fae_func.sdc``,              one stand-alone file per mod
 scan chains      ``fae_scan_chains.rst`` and        every chain traced in the final layout,
                  ``fae_scan_*.csv``                 its segments by clock and edge, the
                                                     lockup latches and the flops in order
-stuck-at         ``fae_stuck_at.stil`` and          chain test and 12,674 capture patterns in
+stuck-at         ``fae_stuck_at.stil`` and          chain test and 13,484 capture patterns in
 patterns         ``fae_stuck_at.rst``               the protocol of the FAE Production Test
                                                     Notes, Section 2.6, and their coverage
                                                     by fault class
@@ -419,36 +424,36 @@ to 3.2 ps late on ``core_clk``, 1.8 to 2.5 ps on ``apb_clk`` and 0.3 ps on
 Every table that the timer reads optimistic therefore carries the
 difference as a margin, rounded up to 0.01 ps, as the port arcs do. Minimum
 tables are lowered and maximum tables raised. The margins of release 1.2's
-views are listed below (run 09 layout, sign-off parasitics). The edges are
+views are listed below (release run, sign-off parasitics). The edges are
 those of the clock port and of the registers.
 
 ====== ========= ========= ========== ==========
 Corner Clock     Edges     Min (ps)   Max (ps)
 ====== ========= ========= ========== ==========
-SS     core_clk  rise-rise -18.24     +16.73
-SS     core_clk  fall-fall -19.23     +17.18
-SS     apb_clk   rise-rise -6.79      +3.86
-SS     apb_clk   fall-fall -7.15      +4.38
-SS     tck       rise-rise -10.20     +10.52
-SS     tck       fall-fall -11.19     +11.43
-SS     tck       rise-fall -10.32     +10.23
-SS     tck       fall-rise -11.28     +11.22
-TT     core_clk  rise-rise -13.74     +11.85
-TT     core_clk  fall-fall -14.62     +12.02
-TT     apb_clk   rise-rise -5.16      +2.48
-TT     apb_clk   fall-fall -5.50      +2.51
-TT     tck       rise-rise -7.64      +7.76
-TT     tck       fall-fall -8.10      +8.18
-TT     tck       rise-fall -7.65      +7.38
-TT     tck       fall-rise -8.15      +7.93
-FF     core_clk  rise-rise -11.08     +9.02
-FF     core_clk  fall-fall -11.85     +9.02
-FF     apb_clk   rise-rise -4.20      +1.64
-FF     apb_clk   fall-fall -4.47      +1.56
-FF     tck       rise-rise -6.03      +6.15
-FF     tck       fall-fall -6.29      +6.45
-FF     tck       rise-fall -6.04      +5.84
-FF     tck       fall-rise -6.34      +6.17
+SS     core_clk  rise-rise -16.71     +19.37
+SS     core_clk  fall-fall -17.96     +20.48
+SS     apb_clk   rise-rise -7.82      +3.63
+SS     apb_clk   fall-fall -8.02      +4.02
+SS     tck       rise-rise -11.24     +12.34
+SS     tck       fall-fall -12.12     +13.18
+SS     tck       rise-fall -11.47     +11.22
+SS     tck       fall-rise -12.53     +12.27
+TT     core_clk  rise-rise -12.15     +14.08
+TT     core_clk  fall-fall -12.79     +14.85
+TT     apb_clk   rise-rise -5.99      +2.13
+TT     apb_clk   fall-fall -6.37      +2.07
+TT     tck       rise-rise -8.44      +9.19
+TT     tck       fall-fall -8.97      +9.72
+TT     tck       rise-fall -8.65      +8.41
+TT     tck       fall-rise -9.27      +9.02
+FF     core_clk  rise-rise -9.54      +11.16
+FF     core_clk  fall-fall -9.92      +11.64
+FF     apb_clk   rise-rise -5.04      +1.06
+FF     apb_clk   fall-fall -5.39      +0.98
+FF     tck       rise-rise -6.72      +7.41
+FF     tck       fall-fall -7.07      +7.76
+FF     tck       rise-fall -6.95      +6.76
+FF     tck       fall-rise -7.35      +7.16
 ====== ========= ========= ========== ==========
 
 With the margins every view reads each minimum at most 0.01 ps earlier and
@@ -488,9 +493,11 @@ The views carry the limits below.
 =========================
 
 Release 1.2 adds the test-mode bypass of the SRAM read data (block
-specification, Section 6.1) to release 1.1's layout as an ECO. The chip sees
-the changes listed below. The pins, their order and shapes, the outline, the
-abstract's obstructions and the clock tree's cells stay as in release 1.1.
+specification, Section 6.1) to release 1.1's function. It is laid out from
+its own synthesis in release 1.1's outline, and its frozen check holds its
+ports, pins, pin order and outline to release 1.1's final layout. The chip
+sees the changes listed below. The pins, their order and shapes, the outline
+and the abstract's obstructions stay as in release 1.1.
 
 ================== ===========================================================
 Item               Change
@@ -498,18 +505,17 @@ Item               Change
 function           none with ``test_mode`` at 0. With ``test_mode`` at 1 every
                    SRAM read returns the bypass word (FAE Interface
                    Specification, Section 6.1)
-stuck-at patterns  12,674 patterns, 75.0 ms of tester time, test coverage
-                   97.95% (release 1.1: 25,816, 152.8 ms, 95.18%), with three
-                   single-clock capture procedures beside the three-clock one
-Liberty views      new characterization of the ECO'd layout, and the clock
-                   tree arcs now carry margins to the flat layout's clock
-                   insertion (Section 8.3)
-clock insertion    core_clk mean 353.0 ps at SS, 2.2 ps later than release 1.1,
-                   and 45.6 ps of skew (Section 4)
-power and drop     parallel MBIST is the heavier load, 168.6 mW at TT, with
-                   1.63% and 1.52% of static drop (Section 6)
-GDS, netlist, SPEF the ECO'd layout: 4,573 cells added, none moved, resized or
-                   removed, 63.1% utilization
+stuck-at patterns  13,484 patterns, 80.2 ms of tester time, test coverage
+                   98.35% (release 1.1: 12,392, 73.7 ms, 95.40%)
+Liberty views      new characterization of its own layout (Section 8)
+clock insertion    new tree: core_clk mean 356.0 ps at SS, 9.6 ps earlier
+                   than release 1.1, with 41.5 ps of skew, apb_clk 25.9 ps
+                   earlier and tck 47.5 ps later (Section 4), so the chip
+                   balances all three again
+power and drop     parallel MBIST is the heavier load, 168.3 mW at TT, with
+                   1.69% and 1.55% of static drop (Section 6)
+GDS, netlist, SPEF its own layout: 89,199 placed cells at 62.5% utilization
+                   (release 1.1: 87,482 at 61.7%)
 ================== ===========================================================
 
 11 Release 1.3, the 1.6 GHz Grade
@@ -522,8 +528,7 @@ west, 330 ps east, 2.0 ns APB, 8 ns TAP), apb_clk and tck, modes and cycle
 latencies. ``make check-handoff`` compares its LEF abstract with release
 1.2's, size and every pin, and the sign-off frozen check holds its ports,
 pins, pin order and outline to release 1.2's final layout. Its placement
-and clock tree are new (run 11 layout, 88,302 placed cells at 63.1%
-utilization). The chip sees the changes listed below.
+and clock tree are new (93,122 placed cells at 63.3% utilization). The chip sees the changes listed below.
 
 ================== ===========================================================
 Item               Change
@@ -535,13 +540,14 @@ clock insertion    new tree, listed below; apb_clk and tck move most
                    against 208.3 ps), so the chip balances all three again
 Liberty views      new characterization at SS, TT and FF, with port arcs and
                    clock tree arcs margined to the flat layout
-power and drop     parallel MBIST 181.45 mW at TT, 1.75% (VDD) and 1.62%
+power and drop     the workload 180.90 mW at TT, 1.71% (VDD) and 1.59%
                    (VSS) of static drop with the SRAM powers scaled to
-                   1.6 GHz; the workload 181.35 mW, 1.73% and 1.61%
+                   1.6 GHz, the heavier load; parallel MBIST 179.97 mW,
+                   1.70% and 1.61% (run 17 layout)
 stuck-at patterns  15,537 patterns, 94.6 ms of tester time, test coverage
-                   98.31%; 32 chains of 606 to 607 flops
+                   98.31%; 32 chains of 608 to 609 flops
 function           none; every cycle at the ports is release 1.2's
-GDS, netlist, SPEF the run 11 layout
+GDS, netlist, SPEF its final layout
 ================== ===========================================================
 
 The delays from each clock port to the register clock pins of the run 11
@@ -565,9 +571,9 @@ tck        FF     87.6      89.8      91.1      3.5
 core_clk reaches the macro clock pins 377.6 ps after its port at SS on
 average, 276.0 ps at TT and 217.5 ps at FF, 9.8 to 18.9 ps after its
 registers' mean. The tree is balanced and has no planned skew, and the
-SRAM input pins keep +78.4 ps of hold at SS and +15.2 ps at FF. The port
-registers of core_clk lie within 29.7 ps of the mean at the worst corner
-(sign-off of the run 11 layout).
+SRAM input pins keep +73.9 ps of hold at SS and +11.5 ps at FF in every
+mode. The port registers of core_clk lie within 20.6 ps of the mean at the
+worst corner (sign-off).
 
 The clock tree arcs of the 1.6 GHz views carry the margins listed below
 (rise to rise, ps), taken as in Section 8.3. Every view reads each port
@@ -604,30 +610,31 @@ with their order, layers and shapes, outline, port budgets, clocks, modes
 and cycle latencies, and drops into release 1.2's slot. ``make
 check-handoff`` compares its LEF abstract with release 1.2's, and the
 sign-off frozen check holds its ports, pins, pin order and outline to
-release 1.2's final layout. Its placement and clock tree are new (run 13
-layout, 92,145 placed cells at 63.5% utilization). The chip sees the
+release 1.2's final layout. Its placement and clock tree are new (90,342
+placed cells at 63.6% utilization). The chip sees the
 changes listed below.
 
 ================== ===========================================================
 Item               Change
 ================== ===========================================================
-power              85.68 mW at TT on the functional workload (release 1.2:
-                   168.13 mW), 127.29 mW in parallel MBIST (168.62 mW)
-power by class     on the workload: macros 60.56 mW (Liberty 20.16, SRAM
-                   powers of the limits 40.40), registers 13.75, clock tree
-                   and gates 8.62, combinational 2.75, leakage 2.86 (in the
-                   classes above)
-static drop        1.02% (VDD) and 0.94% (VSS) at parallel MBIST, the heavier
-                   load; 0.61% and 0.63% at the workload
+power              127.69 mW at TT in parallel MBIST (release 1.2:
+                   168.27 mW), and 85.77 mW on the functional workload
+                   (168.14 mW) in a run on the run 17 layout
+power by class     on the workload of the run 13 layout (85.68 mW in all):
+                   macros 60.56 mW (Liberty 20.16, SRAM powers of the limits
+                   40.40), registers 13.75, clock tree and gates 8.62,
+                   combinational 2.75, leakage 2.86 (in the classes above)
+static drop        1.13% (VDD) and 1.03% (VSS) at parallel MBIST, the heavier
+                   load; 0.74% and 0.68% at the workload (run 17 layout)
 clock insertion    new tree, listed below; at SS core_clk 11.3 ps later on
                    average, apb_clk 43.8 ps later and tck 39.1 ps earlier
                    than in release 1.2, so the chip balances all three again
 Liberty views      new characterization at SS, TT and FF, with port and
                    clock tree arcs checked against the flat layout
 stuck-at patterns  16,864 patterns, 102.7 ms of tester time, test coverage
-                   98.58%; 32 chains of 606 to 607 flops, 2 lockups
+                   98.58%; 32 chains of 608 to 609 flops, 3 lockups
 function           none; every cycle at the ports is release 1.2's
-GDS, netlist, SPEF the run 13 layout
+GDS, netlist, SPEF its final layout
 ================== ===========================================================
 
 The power of a mode follows its activity. In the functional mode the
@@ -659,8 +666,8 @@ core_clk reaches the macro clock pins 384.7 ps after its port at SS on
 average, 280.2 ps at TT and 220.5 ps at FF, 20.4, 14.8 and 11.9 ps after
 its registers' mean. Each gated macro hangs on a leaf of its own unit's
 gated tree. The tree is balanced and has no planned skew. The port
-registers of core_clk lie within 27.5 ps of the mean at the worst corner
-(sign-off of the run 13 layout).
+registers of core_clk lie within 21.7 ps of the mean at the worst corner
+(sign-off).
 
 The Liberty views of the low-power block carry margins from the wrapper in
 func mode and, at the scan ports, in shift mode, where a scan output's
@@ -684,9 +691,7 @@ limits of Section 9 hold for release 1.4 as well.
 
 Release 1.5 serves two DUT sites an engine (specification, Section 13). It
 is release 1.4's engine with ``LANES`` = 2, in its own outline and with its
-own pins, so it does not drop into the four-lane block's slot. Its
-figures below come from the final layout of run 15 and its sign-off at
-commit 868fbce.
+own pins, so it does not drop into the four-lane block's slot.
 
 13.1 Block
 ----------
@@ -699,13 +704,13 @@ lists: per-lane buses of 32 bits, two lane register blocks and ten macros.
 The block's figures are listed below.
 
 ============================ =================================================
-Item                         Release 1.5 (run 15)
+Item                         Release 1.5
 ============================ =================================================
 die                          177.66 x 180.36 um (32,043 um2), the outline of
                              the abstract
 core                         175.50 x 178.20 um, 3,250 sites by 660 rows
 lane bands                   2 of 330 rows, lane 0 at the north
-cells                        44,337 placed and 10 SRAM macros, 60.7%
+cells                        45,970 placed and 10 SRAM macros, 61.0%
                              utilization
 ID (0x000) and IDCODE        0xFAE0_0201 and 0x1FAE_2001 (part 0xFAE2)
 clocks, budgets, modes       those of the 1.5 GHz block (Section 4)
@@ -733,12 +738,15 @@ port registers of core_clk lie within 21.9 ps of it (run 17). The least and most
 delay of each clock at each corner are given in the specification, Section
 13.6. The trees are new, so the chip balances all three clocks again.
 
-The block draws 43.44 mW on the functional workload at TT, about 22 mW a
-lane, and 68.84 mW in parallel MBIST, which is the heavier load (run 17).
+The block draws 68.84 mW in parallel MBIST at TT, which is the heavier
+load, and 43.44 mW on the functional workload, about 22 mW a lane (a run on
+the run 17 layout).
 The static drop was judged with one 50 um bump array shared by both rails,
 with 16 um pads, at the worst of four offsets, with a VSS bump at (152.1,
 102.7) um and 8 bumps of each rail over the core (specification, Section
-13.4). The block's drop from the bump pads to the cells is listed below.
+13.4). The block's drop from the bump pads to the cells is listed below, for
+MBIST from the sign-off and for the workload from the run on the run 17
+layout.
 
 =============== ========== ==========
 Load            VDD        VSS
@@ -752,7 +760,7 @@ which leaves 1.45% of the 3% to the chip's grid, bumps and package. The
 macros' share rests on the typical-only SRAM views and is an estimate.
 
 The 32 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 320 or 321
-flops each (run 17). Every chain starts and ends on a
+flops each. Every chain starts and ends on a
 rising-edge core_clk flop, and the apb_clk and tck flops stand in the middle
 of their chains. MBIST takes 22,621 core cycles (limit 30,000), and on run
 15's final netlist it was done 22,590 cycles after a start over APB, and a
@@ -762,10 +770,6 @@ final netlist reach 98.52% test coverage.
 
 13.4 Hand-off Views
 -------------------
-
-The views listed below were built from run 16's layout. Run 17 moved pins
-and changed the netlist, so they must be built again from run 17's layout
-before hand-off (the pin table above is run 17's).
 
 ``make handoff-2l`` builds the views below in ``build/fae_2l/handoff`` after
 ``make signoff-2l``, whose parasitics they use, and ``make
@@ -777,8 +781,8 @@ View             Content
 ================ =============================================================
 GDS, DEF         the final layout
 LEF              abstract with the 418 signal pins and the two supply pins
-Liberty          SS, TT and FF, with margins on 488, 483 and 504 port checks
-                 in func mode and on 16, 16 and 15 clock tree tables
+Liberty          SS, TT and FF, with margins on 450, 444 and 437 port checks
+                 and on 16 clock tree tables each
 netlist          final Verilog netlist with scan
 SPEF             sign-off's extraction of each corner
 SDC              one file per mode, with the port budgets against the clock
@@ -793,9 +797,9 @@ Check                             Result
 views, func and shift, SS TT FF   pass, no port group or clock insertion more than 0.5 ps
                                   better than the flat layout
 abstract                          pass
-hand-off SDC against sign-off     12 of 12: func, capture and mbist setup +32.74, +157.06 and
-                                  +193.72 ps and hold +20.75, +13.10 and +7.01 ps at SS, TT
-                                  and FF, shift setup +1,749.33 ps
+hand-off SDC against sign-off     12 of 12: func, capture and mbist setup +34.17, +131.21 and
+                                  +176.78 ps and hold +19.66, +10.75 and +5.41 ps at SS, TT
+                                  and FF, shift setup +1,599.14 ps
 ================================= ============================================================
 
 There is no LEF pin comparison, since the block is not a drop-in. The

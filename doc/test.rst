@@ -17,15 +17,11 @@ and read back over the 1149.1 TAP or over APB (block specification "FAE:
 Four-Site NAND Compare and Fail-Analysis Engine", Section 9).
 
 Release 1.3 is the 1.6 GHz speed grade of release 1.2 (``core_clk`` at
-0.625 ns). It has release 1.2's function, outline and pins in a new layout,
-and these notes give its figures from the run 11 build, whose netlist and
-layout are those of run 10h. The figures of release 1.2 (run 09 build, the
-ECO'd netlist) and, where the notes gave them before, of release 1.1 (run 07
-layout, run 08 build) are kept beside them.
-
-Release 1.4 is the low-power 1.5 GHz block, with clock gates at the units
-that idle. Its test figures, from the release run's build of run 13, are
-given in Section 5.
+0.625 ns), with release 1.2's function, outline and pins. Release 1.4 is
+the low-power 1.5 GHz block, with clock gates at the units that idle
+(Section 5), and release 1.5 the two-lane derivative (Section 6). Unless a
+figure names an earlier run, it comes from the final netlist and layout of
+the release run (run 18), whose layouts are those of run 17.
 
 The test ports are listed below (FAE Interface Specification, Section 2).
 
@@ -45,23 +41,19 @@ tap_rst_n   in    1     TAP reset (TRST), active low, asynchronous
 
 The test modes are set by ``test_mode`` and ``scan_en`` as listed below
 (block specification, Section 2). Each was signed off at the slow and fast
-corners. The setup slack at SS is taken from the run 07 sign-off for release
-1.1, the run 09 sign-off for release 1.2 and the run 10h sign-off for
-release 1.3.
+corners. The setup slack at SS is that of the release run's sign-off.
 
 ========= ========= ======= ========================== ========== ========== ==========
 Mode      test_mode scan_en Clocks                     Setup 1.1  Setup 1.2  Setup 1.3
                                                        (ps)       (ps)       (ps)
 ========= ========= ======= ========================== ========== ========== ==========
-shift     1         1       every clock port at 10 ns  +1,579     +1,574.6   +1,749.4
-capture   1         0       functional periods         +24.7      +14.4      +21.5
-mbist     0         0       functional periods         +24.7      +20.7      +21.5
+shift     1         1       every clock port at 10 ns  +1,559.6   +1,707.1   +1,352.8
+capture   1         0       functional periods         +19.5      +39.1      +6.4
+mbist     0         0       functional periods         +19.5      +39.1      +6.4
 ========= ========= ======= ========================== ========== ========== ==========
 
-In releases 1.1 and 1.2 the hold slack is +5.9 ps at FF in every mode (run 07
-and run 09 sign-off). In release 1.3 it is +12.6 ps at SS, +11.1 ps at TT and
-+6.3 ps at FF in every mode, and the func mode's setup slack is +21.5 ps as
-well (run 10h sign-off).
+The worst hold slack is at FF in every mode: +7.0 ps in release 1.1, +5.7
+ps in release 1.2 and +6.4 ps in release 1.3.
 
 2 Scan
 ======
@@ -73,61 +65,61 @@ The chains were stitched in placement order and balanced within one flop.
 Each is traced in the final layout from its ``scan_in`` port through the SI
 pins to its ``scan_out`` port by ``make handoff``, which writes the chain
 table of the hand-off views with every flop and lockup latch in chain order.
-The chains of release 1.3 (run 11 build) are summarized below.
+The chains of release 1.3 are summarized below.
 
 =============== ====== ================================= ========= ===========
 Chains          Flops  Segments (clock, edge, flops)     Lockups   Polarity
 =============== ====== ================================= ========= ===========
-0 to 3          607    core_clk rise 607                 none      inverted
-4 to 13         606    core_clk rise 606                 none      true
-14              606    core_clk rise 69,                 3         true
-                       apb_clk rise 96, tck rise 371,
+0 to 5, 7 to 30 609    core_clk rise 609                 none      inverted
+6               609    core_clk rise 70,                 3         inverted
+                       apb_clk rise 96, tck rise 373,
                        core_clk rise 70
-15 to 31        606    core_clk rise 606                 none      true
+31              608    core_clk rise 608                 none      true
 =============== ====== ================================= ========= ===========
 
-The chains hold 19,396 scan flops, which is every scan flop of the layout.
-Releases 1.1 and 1.2 share the run 07 layout's chains, which are listed
-below for comparison. The ECO of release 1.2 left them unchanged.
+The chains hold 19,487 scan flops, which is every scan flop of the layout.
+The chains of release 1.2 are listed below. Release 1.1's are the same but
+for the chain that carries the other clocks (chain 18 there).
 
 =============== ====== ================================= ========= ===========
 Chains          Flops  Segments (clock, edge, flops)     Lockups   Polarity
 =============== ====== ================================= ========= ===========
-0 to 13         590    core_clk rise 590                 none      true
-14              590    core_clk rise 123,                2         true
-                       apb_clk rise 96, tck rise 371
-15 to 17        590    core_clk rise 590                 none      true
-18 to 31        589    core_clk rise 589                 none      inverted
+0 to 11         593    core_clk rise 593                 none      inverted
+12 to 16        592    core_clk rise 592                 none      true
+17              592    core_clk rise 123,                2         true
+                       apb_clk rise 96, tck rise 373
+18 to 31        592    core_clk rise 592                 none      true
 =============== ====== ================================= ========= ===========
 
-Those chains hold 18,866 scan flops. In release 1.2 chain 14 ends on its
-``tck`` flops, and the path from the last TAP flop to ``scan_out[14]`` is a
-crossing bounded by one ``core_clk`` period. At 0.625 ns it missed that
-bound by 47.5 ps in the first layout of the speed grade (run 10a). In
-release 1.3 a chain that holds flops of other clocks therefore carries them
-between two groups of its ``core_clk`` flops, so every chain starts and ends
-on a ``core_clk`` flop. Chain 14 changes clock three times and carries a
-lockup latch at each change, as listed below (run 11 build).
+Those chains hold 18,956 scan flops. In releases 1.1 and 1.2 the chain that
+carries the other clocks ends on its ``tck`` flops, and the path from the
+last TAP flop to ``scan_out`` is a crossing bounded by one ``core_clk``
+period. At 0.625 ns it missed that bound by 47.5 ps in the first layout of
+the speed grade (run 10a). In release 1.3 a chain that holds flops of other
+clocks therefore carries them between two groups of its ``core_clk`` flops,
+so every chain starts and ends on a ``core_clk`` flop. Chain 6 changes clock
+three times and carries a lockup latch at each change, as listed below.
 
 ================ ============ ========================== =========== =============
 Latch            After flop   Between                    Clock       Transparent
 ================ ============ ========================== =========== =============
-scan_lockup_14_0 69           core_clk and apb_clk       core_clk    while low
-scan_lockup_14_1 165          apb_clk and tck            apb_clk     while low
-scan_lockup_14_2 536          tck and core_clk           tck         while low
+scan_lockup_6_0  70           core_clk and apb_clk       core_clk    while low
+scan_lockup_6_1  166          apb_clk and tck            apb_clk     while low
+scan_lockup_6_2  539          tck and core_clk           tck         while low
 ================ ============ ========================== =========== =============
 
-In release 1.2 the two latches followed flops 123 (``core_clk`` to
-``apb_clk``) and 219 (``apb_clk`` to ``tck``). Each latch is clocked by the
-launching segment's clock and is closed while that clock is high, so it
-holds the bit for half a period after the launching edge. The hop into the
-next segment then does not depend on the skew between the two clock trees.
+In release 1.2 the two latches follow flops 123 (``core_clk`` to
+``apb_clk``) and 219 (``apb_clk`` to ``tck``) of chain 17. Each latch is
+clocked by the launching segment's clock and is closed while that clock is
+high, so it holds the bit for half a period after the launching edge. The
+hop into the next segment then does not depend on the skew between the two
+clock trees.
 
 The kit's scan flop (SDFH) has only a QN output, and each flop's QN drives the
 next SI. A bit is therefore inverted once for every flop that it passes. A
-chain of even length (606 flops in release 1.3, 590 in release 1.2) returns
+chain of even length (608 flops in release 1.3, 592 in release 1.2) returns
 the bit at ``scan_out`` with the polarity that it entered at ``scan_in``, and
-a chain of odd length (607 and 589 flops) returns it inverted. A test pattern
+a chain of odd length (609 and 593 flops) returns it inverted. A test pattern
 tool must take the inversion of each flop into account when it maps a
 load value to a flop.
 
@@ -138,14 +130,14 @@ During shift ``test_mode`` and ``scan_en`` must be held at 1, and every clock
 port (``core_clk``, ``apb_clk`` and ``tck``) is driven by the tester at
 100 MHz (block specification, Sections 2 and 9). The three clock ports must be
 driven in phase from one tester clock, because the hops between clocks in
-chain 14 were timed that way. The clock gates take their test enable from
+chain 6 (chain 17 in release 1.2) were timed that way. The clock gates take their test enable from
 ``scan_en``, so every gated clock runs during shift.
 
 The chains shift on the rising edge. The shift mode's constraints, with which
 it was signed off, let ``scan_in`` and the resets arrive up to 3 ns after the
 rising edge of the tester clock and require ``scan_out`` 3 ns before the next
-rising edge. A full load takes 607 shift cycles in release 1.3 (6.07 us at
-100 MHz) and 590 in release 1.2, and each unload overlaps the next load.
+rising edge. A full load takes 609 shift cycles in release 1.3 (6.09 us at
+100 MHz) and 593 in release 1.2, and each unload overlaps the next load.
 
 ``tap_tdo`` is not strobed during shift. The TAP is held in Test-Logic-Reset
 while ``test_mode`` is 1, so ``tap_tdo`` stays 0 and ``tap_tms`` and
@@ -177,7 +169,7 @@ In capture ``test_mode`` is 1 and ``scan_en`` is 0. The capture mode was
 signed off at the functional periods (core_clk 625 ps in release 1.3 and
 666 ps in release 1.2, apb_clk 5 ns, tck 20 ns), so at-speed capture pulses
 may be one functional period apart. In release 1.3 capture closes at
-0.625 ns without a timing exception (run 10h sign-off).
+0.625 ns without a timing exception (+6.4 ps at SS).
 ``scan_en`` is held at 0 in this mode's timing and is not timed at speed, so
 it must settle before the first capture pulse, which makes at-speed patterns
 launch-off-capture.
@@ -200,16 +192,15 @@ The scan shift simulation runs the final netlist at zero delay with
 clock ports and the resets held high. It shifts random data into every chain
 for the longest chain's length and 64 more cycles and checks that every bit
 leaves each chain after exactly its length, with the chain's polarity. On the
-final netlist of release 1.3 (run 11 build) all 32 chains pass in 671
-cycles:
+final netlist of release 1.3 all 32 chains pass in 673 cycles:
 
 ::
 
-    scan_shift: 671 cycles, 606 to 607 flops a chain
+    scan_shift: 673 cycles, 608 to 609 flops a chain
     scan_shift: 32 passed, 0 failed
 
-All 32 chains passed in 654 cycles on the run 07 layout's netlist and again
-on the ECO'd netlist of release 1.2 (run 09).
+All 32 chains of releases 1.1 and 1.2 pass in 657 cycles (592 to 593
+flops a chain).
 
 2.6 Stuck-At Patterns
 ---------------------
@@ -236,8 +227,8 @@ Time in period   Event
 ``test_mode`` is 1 throughout. A pattern is one ``load_unload`` and one
 capture. The ``load_unload`` procedure holds ``scan_en`` at 1 for one period
 without a clock pulse and then shifts with all three clocks as many times as
-the longest chain has flops (607 in release 1.3, 590 in release 1.2). The
-shorter chains (606 and 589 flops) take one pad bit first. The unload of each
+the longest chain has flops (609 in release 1.3, 593 in release 1.2). The
+shorter chains (608 and 592 flops) take one pad bit first. The unload of each
 pattern's capture overlaps the next pattern's load. The load and unload
 strings are the values at ``scan_in`` and ``scan_out`` in shift order, so the
 inversion of each flop's QN is already taken into account.
@@ -246,17 +237,16 @@ A capture procedure sets ``scan_en`` to 0, forces every input other than the
 clocks, ``test_mode`` and ``scan_en`` to the pattern's values, strobes every
 output and pulses its clocks once. The forced values stay on the inputs
 through the next load. The four capture procedures are listed below with
-their patterns in the release 1.2 set (run 09 build) and the release 1.3 set
-(run 11 build). The single-clock patterns follow the others in the file
+their patterns in the release 1.2 and release 1.3 sets. The single-clock patterns follow the others in the file
 (Section 2.6.3).
 
 ==================== ============================= ============ ============
 Procedure            Clocks pulsed                 Release 1.2  Release 1.3
 ==================== ============================= ============ ============
-``capture``          ``core_clk``, ``apb_clk``,    12,631       15,486
+``capture``          ``core_clk``, ``apb_clk``,    13,446       14,977
                      ``tck``
-``capture_core_clk`` ``core_clk``                  18           17
-``capture_apb_clk``  ``apb_clk``                   23           32
+``capture_core_clk`` ``core_clk``                  14           16
+``capture_apb_clk``  ``apb_clk``                   22           19
 ``capture_tck``      ``tck``                       2            2
 ==================== ============================= ============ ============
 
@@ -312,16 +302,16 @@ to 1 the macros' read data reaches no observed pin, so it is left unobserved
 instead of masking the read-data registers. Release 1.3 carries the same
 bypass in the wrappers' RTL, which synthesis maps to ordinary cells of the
 kit, and its netlist needed no change to the rules either. The scan flops
-are observed as listed below (run 08, run 09 and run 11 builds).
+are observed as listed below.
 
 ======================================== ============ ============ ============
 Scan flops                               Release 1.1  Release 1.2  Release 1.3
 ======================================== ============ ============ ============
-observed in a capture of all clocks      17,724       18,776       19,306
+observed in a capture of all clocks      17,814       18,866       19,397
 masked by the macros' read data          1,052        0            0
 masked across clocks                     90           90           90
-observed by a single-clock capture       0            90           90
-all scan flops                           18,866       18,866       19,396
+observed by a single-clock capture       90           90           90
+all scan flops                           18,956       18,956       19,487
 ======================================== ============ ============ ============
 
 All 330 outputs are observed. The network is split into 32 partitions, one
@@ -368,10 +358,10 @@ build) before it was made. The 43 single-clock patterns (18 of ``core_clk``,
 set on a capture network that also observes the 90 flops, detected 288,971
 faults against 288,107 for the capture set alone. They recover exactly the
 864 faults that release 1.1 lists as masked across clocks, for 0.4% more
-patterns (0.25 ms of tester time), so release 1.2 carries them. On the
-release 1.2 netlist the same 43 patterns recover 864 faults again. On the
-release 1.3 netlist the 51 single-clock patterns (17 of ``core_clk``, 32 of
-``apb_clk`` and 2 of ``tck``) recover 839 faults (run 11 build).
+patterns (0.25 ms of tester time), so every later set carries them. On the
+release run's netlists the single-clock patterns recover 815 faults in
+release 1.1 (45 patterns), 839 in release 1.2 (38) and 915 in release 1.3
+(37).
 
 2.6.4 Coverage
 ~~~~~~~~~~~~~~
@@ -381,26 +371,25 @@ and outputs of every gate of the whole network, before any constant is
 folded or any logic left out. It holds every cell pin of the final netlist
 outside the clock trees, the D and QN pins of every scan flop and the enable
 of every clock gate, with the inner nodes of the AO, OA and full-adder cells.
-The faults of release 1.1 (run 08 build), release 1.2 (run 09 build, the
-ECO'd final netlist) and release 1.3 (run 11 build) are listed below by
-class.
+The faults of releases 1.1, 1.2 and 1.3 on the final netlists of the release
+run (run 18, whose layouts are run 17's) are listed below by class.
 
 ====================================== ================== ================== ==================
 Class                                  Release 1.1        Release 1.2        Release 1.3
 ====================================== ================== ================== ==================
-Detected by the capture patterns       288,107 (84.71%)   302,345 (85.12%)   291,582 (85.56%)
-Detected by the single-clock patterns  none               864 (0.24%)        839 (0.25%)
-Detected by the chain test (scan path) 7,358 (2.16%)      7,384 (2.08%)      6,786 (1.99%)
-Blocked by the macros                  13,948 (4.10%)     6,357 (1.79%)      4,988 (1.46%)
-Masked across clocks                   864 (0.25%)        0                  0
-Redundant                              24,220 (7.12%)     24,935 (7.02%)     23,251 (6.82%)
-Held by test mode                      5,475 (1.61%)      13,154 (3.70%)     13,191 (3.87%)
-Not observed by scan (TAP registers)   155 (0.05%)        155 (0.04%)        148 (0.04%)
+Detected by the capture patterns       284,692 (84.56%)   296,204 (85.82%)   299,640 (85.69%)
+Detected by the single-clock patterns  815 (0.24%)        839 (0.24%)        915 (0.26%)
+Detected by the chain test (scan path) 6,852 (2.04%)      5,948 (1.72%)      8,238 (2.36%)
+Blocked by the macros                  13,921 (4.13%)     4,900 (1.42%)      4,886 (1.40%)
+Masked across clocks                   0                  0                  0
+Redundant                              25,534 (7.58%)     24,626 (7.13%)     23,350 (6.68%)
+Held by test mode                      4,699 (1.40%)      12,463 (3.61%)     12,473 (3.57%)
+Not observed by scan (TAP registers)   171 (0.05%)        175 (0.05%)        173 (0.05%)
 Aborted                                0                  0                  0
 Not run                                0                  0                  0
-All faults                             340,127            355,194            340,785
-Fault coverage                         86.87%             87.44%             87.80%
-Test coverage                          95.18%             97.95%             98.31%
+All faults                             336,684            345,155            349,675
+Fault coverage                         86.83%             87.78%             88.31%
+Test coverage                          95.40%             98.35%             98.39%
 ====================================== ================== ================== ==================
 
 The classes are counted as follows.
@@ -433,9 +422,9 @@ counted as detected:
 * fault coverage = detected / all faults
 * test coverage = detected / (all faults - redundant - held by test mode)
 
-With the bypass the class blocked by the macros shrinks from 13,948 faults in
-release 1.1 to 6,357 in release 1.2 and 4,988 in release 1.3. The class held
-by test mode grows by 7,679 faults in release 1.2, because the macro side of
+With the bypass the class blocked by the macros shrinks from 13,921 faults in
+release 1.1 to 4,900 in release 1.2 and 4,886 in release 1.3. The class held
+by test mode grows by 7,764 faults in release 1.2, because the macro side of
 the bypass multiplexers in front of the 1,052 read-data registers and the
 ``test_mode`` tree that selects the bypass are constant with ``test_mode``
 at 1. MBIST reads through that side with ``test_mode`` at 0.
@@ -458,39 +447,30 @@ pattern simulation shows it for one net of the tree (Section 2.6.6). The
 flops' own SI and SE pins are not in the list, since the tool's network
 models a flop by its D and QN pins.
 
-The test coverage of release 1.3 is 98.31%, above the 98% that a chip team
-expects. Release 1.2 fell short of it by 0.05 points (170 faults). In both
-releases the macros limit it, since the faults blocked by the macros (4,988 in
-release 1.3 and 6,357 in release 1.2) are observed only at the macros' input
-pins. They lie in the cells between the points where the bypass word is
-taken and the macro pins. These cells are listed below by kind, counted on
-each release's final netlist by ``scripts/macro_pin_cells.py`` as the cells
-whose whole fanout ends at macro input pins. Release 1.2's count by that
-script is 1,949 hold buffers, two fewer than its earlier count that the
-table keeps.
+The test coverage of releases 1.2 and 1.3 is 98.35% and 98.39%, above the
+98% that a chip team expects. In both releases the macros limit it, since
+the faults blocked by the macros (4,900 in release 1.2 and 4,886 in release
+1.3) are observed only at the macros' input pins. They lie in the cells
+between the points where the bypass word is taken and the macro pins. These
+cells are listed below by kind, counted on each release's final netlist of
+the release run by ``scripts/macro_pin_cells.py`` as the cells whose whole
+fanout ends at the 1,264 SRAM input pins.
 
-========================== ======== ======== ==================================
-Cells after the bypass     1.2      1.3      Macro pins driven in release 1.2
-========================== ======== ======== ==================================
-hold buffers (HB1 to HB4)  1,951    1,390    write data 1,566, address 342,
-                                             write enable 26, chip enable 19,
-                                             on all 20 macros
-buffers and inverters      391      417      write data 211, address 167,
-                                             write enable 8, chip enable 6
-logic cells                140      17       address 135, write enable 6,
-                                             chip enable 1
-all                        2,482    1,824
-========================== ======== ======== ==================================
+========================== ======== ========
+Cells after the bypass     1.2      1.3
+========================== ======== ========
+hold buffers (HB1 to HB4)  1,330    1,286
+buffers and inverters      470      390
+logic cells                11       1
+all                        1,811    1,677
+========================== ======== ========
 
-The ECO of release 1.2 takes the bypass word at the outputs of the wrappers'
-input multiplexers, while the macro pins are reached through the hold
-buffers, rebuffering and AO and OA logic that layout placed in release 1.1.
-In release 1.3 the bypass taps are in the wrappers' RTL, and the layout was
-built anew rather than by ECO, so its hold buffers and rebuffering were
-placed with the taps already in the netlist, and fewer cells stand between
-the taps and the macro pins. A stuck-at on these cells changes what the
-macro sees, so MBIST's March test exercises them, but no simulation has
-shown that, and they are not counted as detected.
+Both releases take the bypass taps in the wrappers' RTL and are laid out
+with the taps in the netlist, so the cells after the taps are mostly the
+hold buffers and rebuffering in front of the macro pins. A stuck-at on
+these cells changes what the macro sees, so MBIST's March test exercises
+them, but no simulation has shown that, and they are not counted as
+detected.
 
 Taking the bypass word at the macro pins themselves would observe these
 cells and lift the test coverage of either release to about 99.9%. This is
@@ -522,30 +502,31 @@ undetectable there. The tool's SAT result and its fault simulation disagree
 on that fault, and the coverage takes it as detected, since the grading
 found a pattern for it.
 
-The pattern counts and tester times are listed below at 100 MHz shift. Each
-pattern takes 609 tester cycles in release 1.3 (607 shifts, one period with
-``scan_en`` set and the capture) and 592 in release 1.2 (590 shifts). The
-chain test and the last unload add about 1,220 and 1,180 cycles.
+The pattern counts and tester times of the release run's netlists are
+listed below at 100 MHz shift. Each pattern takes 611 tester cycles in
+release 1.3 (609 shifts, one period with ``scan_en`` set and the capture)
+and 595 in releases 1.1 and 1.2 (593 shifts), and the chain test and the
+last unload add about 1,220 and 1,190 cycles.
 
 ================================= ========== ================ ===========
 Set                               Patterns   Tester cycles    Time
 ================================= ========== ================ ===========
-release 1.1                       25,816     15,284,255       152.8 ms
-release 1.2 before merging        26,105     15,455,343       154.6 ms
-release 1.2 after merging         12,674     7,504,191        75.0 ms
-release 1.3 before merging        28,369     17,277,938       172.8 ms
-release 1.3 after merging         15,537     9,463,250        94.6 ms
+release 1.1 before merging        25,185     14,986,264       149.9 ms
+release 1.1 after merging         12,392     7,374,429        73.7 ms
+release 1.2 before merging        26,106     15,534,259       155.3 ms
+release 1.2 after merging         13,484     8,024,169        80.2 ms
+release 1.3 before merging        28,698     17,535,699       175.4 ms
+release 1.3 after merging         15,014     9,174,775        91.7 ms
 ================================= ========== ================ ===========
 
-The release 1.3 set is 15,486 merged capture patterns and 51 single-clock
-patterns (run 11 build), and the release 1.2 set 12,631 and 43 (run 09
-build). The single-clock patterns are not merged, since they pulse other
+The release 1.3 set is 14,977 merged capture patterns and 37 single-clock
+patterns, the release 1.2 set 13,446 and 38, and the release 1.1 set 12,347
+and 45. The single-clock patterns are not merged, since they pulse other
 clocks. MBIST takes 22,588 core cycles in release 1.3 (14.1 us at 1.6 GHz)
 and 22,590 in release 1.2 (15.1 us at 1.5 GHz), so scan test still dominates
-the block's test time. ``make atpg`` took 40 minutes on the run 09 build and
-53 minutes on the run 10h build, whose netlist the run 11 build shares, with
-six ATPG runs and three gradings at a time. A grading of a merged set on the
-whole network takes about 5 minutes and 4.5 GB.
+the block's test time. In the release run the patterns of one release took
+32 to 47 minutes at three threads and their grading 54 to 60 minutes with two
+gradings at a time, about 5 GB each.
 
 Merging stops where partitions read common inputs. In release 1.2 nineteen
 partitions (0 to 5, 10 to 15, 18 to 21 and 27 to 29) share between 20 and
@@ -576,26 +557,27 @@ the next one selected, since a load does not depend on the chains' earlier
 content. The inputs keep their capture values through the next load, so many
 shifts run with a reset asserted and with the TAP pins at pattern values.
 
-The whole set of release 1.2 takes 12 minutes, so the own checks simulate
-2,000 patterns spread evenly over the set (``make own-checks`` for release
-1.2, ``make own-checks-1g6`` for release 1.3). In the release 1.3 set that is
-every 7th or 8th pattern, with seven single-clock patterns among them. The
-runs are listed below. The release 1.3 runs are on the run 11 build, and the
-release 1.2 runs on the run 09 build.
+The whole set of release 1.2 takes about 12 minutes, so the own checks
+simulate 2,000 patterns spread evenly over the set (``make own-checks``,
+``own-checks-eco`` and ``own-checks-1g6``). In the release 1.3 set that is
+every 7th or 8th pattern, with some single-clock patterns among them. The
+runs of the release run's netlists are listed below, with the one
+simulation of a whole set, which was made on release 1.2's run 09 netlist.
 
 ========================================= ======= ============ ================= ==========
 Run                                       Release Patterns     Bits compared     Mismatches
 ========================================= ======= ============ ================= ==========
-every pattern (once, 677 s)               1.2     12,674       242,172,180       0
-own checks, spread selection (100 s)      1.2     2,000        38,231,496        0
-own checks, spread selection (120 s)      1.3     2,000        39,292,026        0
+own checks, spread selection (437 s)      1.1     2,000        36,312,936        0
+own checks, spread selection (161 s)      1.2     2,000        38,411,496        0
+own checks, spread selection (150 s)      1.3     2,000        39,473,937        0
+every pattern, run 09 netlist (677 s)     1.2     12,674       242,172,180       0
 ========================================= ======= ============ ================= ==========
 
-The whole set of release 1.3 was not simulated for these notes. Its run had
-not reported a result when they were written.
+The whole sets of the release run's netlists were not simulated.
 
 The comparison was seen to fail on three bad inputs, all on the spread
-selection. The release 1.3 runs are listed below (run 11 build).
+selection of earlier netlists. The release 1.3 runs are listed below (run 11
+build).
 
 ================================ ============ ======== =================================
 Bad input                        Mismatches   Time     Check
@@ -810,8 +792,8 @@ until the next start or a core reset, and the lanes arm at the next page
 start after MBIST is done (FAE Interface Specification, Section 6.3).
 
 Two results of the final-netlist simulation are listed below, each for one
-stuck-at cell loaded into the SRAM model. The run 07 layout and the run 11
-build gave the same results.
+stuck-at cell loaded into the SRAM model. The final netlists of every
+release gave the same results.
 
 ======================= ================ ============== ======================================
 Fault                   Macro            MBIST_FAIL     MBIST_RESULT[m]
@@ -828,25 +810,20 @@ stuck-at 0, address     5 (lane 1        0x0000_0020    0x8025_04D2: fail, bit 3
 The march takes 10 operations per word, 20,480 cycles on the 2048-word
 macros, and the closing zero pass 2,048 more, about 22,600 core cycles in
 all against a limit of 30,000 (block specification, Section 9). The measured
-figures are listed below in core cycles, at 1.5 GHz for the run 07 layout
-and at 1.6 GHz (``core_clk`` at 0.625 ns) for release 1.3.
+figures are listed below in core cycles, at 1.5 GHz for release 1.2 and at
+1.6 GHz (``core_clk`` at 0.625 ns) for release 1.3, on the final netlists.
 
-========================================== ============ ===========================================
-Measurement                                Core cycles  Source
-========================================== ============ ===========================================
-APB start to the STATUS read showing done  22,621       testbench on the RTL, ``mbist`` run (run 07
-                                                        sign-off)
-APB start to the STATUS read showing done  22,590       final netlist, run 07 layout
-APB start to the STATUS read showing done  22,588       final netlist, run 11 build
-TAP Update-DR to the MBIST_STATUS capture  22,612       final netlist, run 07 layout (752 ``tck``
-showing done                                            periods, polled every 8 periods)
-TAP Update-DR to the MBIST_STATUS capture  22,779       final netlist, run 11 build (711 ``tck``
-showing done                                            periods, polled every 8 periods)
-TAP instruction load to the STATUS read    23,078       final netlist, run 07 layout (includes the
-showing done                                            16 ``tck`` periods of the start)
-TAP instruction load to the STATUS read    23,115       final netlist, run 11 build (includes the
-showing done                                            16 ``tck`` periods of the start)
-========================================== ============ ===========================================
+========================================== ======= ======= ==============================
+Measurement                                1.2     1.3     Note
+========================================== ======= ======= ==============================
+APB start to the STATUS read showing done  22,590  22,588  the locked testbench's
+                                                           ``mbist`` run on the RTL gives
+                                                           22,621
+TAP Update-DR to the MBIST_STATUS capture  22,612  22,779  752 and 711 ``tck`` periods,
+showing done                                               polled every 8 periods
+TAP instruction load to the STATUS read    23,033  23,067  includes the 16 ``tck`` periods
+showing done                                               of the start
+========================================== ======= ======= ==============================
 
 MBIST thus takes about 15.1 us with ``core_clk`` at 1.5 GHz and about
 14.1 us at 1.6 GHz. The netlist figures are taken at the resolution of one
@@ -863,12 +840,12 @@ simulation checks the outputs and the first register reads after a 40 ns
 reset. The first MBIST simulation starts MBIST over APB and then over the
 TAP, polls STATUS over APB and reads the results over both APB and the TAP.
 The second uses the TAP alone with the procedure of Section 3.4. In release
-1.3 they run with ``core_clk`` at 0.625 ns and pass 13 of 13, 23 of 23 and
-10 of 10 checks on the netlist of the run 11 build. Their main checks on the
-run 07 layout's netlist and on the run 11 build's netlist are listed below.
+1.3 they run with ``core_clk`` at 0.625 ns. On the final netlists of
+releases 1.1, 1.2 and 1.3 they pass 13 of 13, 23 of 23 and 10 of 10 checks.
+Their main checks on the netlists of releases 1.2 and 1.3 are listed below.
 
 =========================================================== ============ ========== ==========
-Check                                                       Start        Run 07     Run 11
+Check                                                       Start        1.2        1.3
 =========================================================== ============ ========== ==========
 STATUS.ready after a 40 ns reset (core cycles)              none         2,112      2,119
 MBIST_CTRL write ends without an error, busy seen           APB          pass       pass
@@ -879,7 +856,7 @@ instruction register captures 0001, MBIST_CTRL captures 0   TAP          pass   
 two faulty macros (1 at address 7 bit 0, 19 at address      TAP, during  pass       pass
 255 bit 63) read over MBIST_STATUS alone                    the clear
 second run without faults: done, not failed, results 0      TAP          pass       pass
-control outputs known and data outputs 0 (cycles)           none         72,503     74,101
+control outputs known and data outputs 0 (cycles)           none         72,473     74,037
 =========================================================== ============ ========== ==========
 
 4 Not Simulated
@@ -903,9 +880,9 @@ The following were not simulated on the final netlist:
   ``tck`` edge after its release and across an MBIST start with ``tck``
   stopped. The directed testbench covers these on the RTL of every release
   (verification plan, Section 15).
-- The whole stuck-at set of release 1.3 on the run 11 build. Its spread
-  selection of 2,000 patterns and the three bad inputs were simulated
-  (Section 2.6.6).
+- The whole stuck-at sets of the release run's netlists. A spread selection
+  of 2,000 patterns of each release was simulated on its netlist, and the
+  bad inputs on earlier netlists (Sections 2.6.6, 5 and 6).
 - The macros themselves. The kit's SRAM views are abstracts with
   typical-only timing, so the simulations use the project's own behavioural
   models, and every SRAM timing figure is an estimate.
@@ -919,47 +896,47 @@ capture a gated flop captures when its gate's enable is 1 and holds its
 shifted value otherwise, and the capture model gives every gated flop a
 hold multiplexer on that enable, so the enable and test-enable nets of each
 gate are in the fault list. The patterns were made for the final netlist of
-the release run (the run 13 layout, byte-identical netlist) with the bypass
-in the capture model, merged, and with single-clock captures, as in release
-1.3. The coverage table is listed below.
+the release run with the bypass in the capture model, merged, and with
+single-clock captures, as in release 1.3. The coverage table is listed below.
 
 ====================================== ========= =======
 Class                                  Faults    Share
 ====================================== ========= =======
-Detected by the capture patterns         340,340  85.44%
-Detected by the single-clock patterns        815   0.20%
-Detected by the chain test (scan path)    10,780   2.71%
-Blocked by the macros                      4,928   1.24%
+Detected by the capture patterns         342,193  85.72%
+Detected by the single-clock patterns        832   0.21%
+Detected by the chain test (scan path)    10,806   2.71%
+Blocked by the macros                      4,858   1.22%
 Masked across clocks                           0   0.00%
-Redundant                                 28,046   7.04%
-Held by test mode                         13,266   3.33%
-Not observed by scan (TAP registers)         152   0.04%
+Redundant                                 27,786   6.96%
+Held by test mode                         12,550   3.14%
+Not observed by scan (TAP registers)         173   0.04%
 Aborted                                        0   0.00%
-All faults                               398,327 100.00%
+All faults                               399,198 100.00%
 ====================================== ========= =======
 
-Test coverage is 98.58% and fault coverage 88.35% (release 1.3: 98.31% and
-87.80%). The fault list has 57,542 more faults than release 1.3's. By count,
+Test coverage is 98.60% and fault coverage 88.64% (release 1.3: 98.39% and
+88.31%). The fault list has 49,523 more faults than release 1.3's. By count,
 most of them are the faults of the model's hold multiplexers in front of
-the 8,478 gated flops, about seven each (not traced fault by fault). The set holds 16,864
-patterns (16,821 of all clocks, 19 of core_clk alone, 22 of apb_clk alone
-and 2 of tck alone), 102.7 ms of tester time at 100 MHz shift. Between the
-bypass taps and the SRAM input pins stand 1,890 cells (release 1.2: 2,480;
-release 1.3: 1,824), whose faults no register observes.
+the gated flops, about seven each (not traced fault by fault). The set holds
+14,919 patterns (14,882 of all clocks, 15 of core_clk alone, 20 of apb_clk
+alone and 2 of tck alone), 91.2 ms of tester time at 100 MHz shift. Between
+the bypass taps and the SRAM input pins stand 1,544 cells (release 1.2:
+1,811; release 1.3: 1,677), whose faults no register observes.
 
 The set was simulated on the final netlist by ``scripts/pattern_sim.py``
-as in Section 2.6.6. The runs are listed below (release run build, whose
-netlist is run 13's).
+as in Section 2.6.6. The runs are listed below. The whole set was
+simulated once on the run 13 netlist, and the release run's own checks
+simulated the spread selection of its set.
 
 ========================================= ============ ================= ==========
 Selection                                 Patterns     Bits compared     Mismatches
 ========================================= ============ ================= ==========
-own checks, spread selection (85 s)       2,000        39,291,936        0
-every pattern (once, 998 s)               16,864       331,164,770       0
+own checks, spread selection              2,000        39,473,937        0
+every pattern, run 13 netlist (998 s)     16,864       331,164,770       0
 ========================================= ============ ================= ==========
 
 The comparison was seen to fail on three bad inputs, all on the spread
-selection. The forced net is the enable of lane 0's error-histogram clock
+selection of the run 13 netlist. The forced net is the enable of lane 0's error-histogram clock
 gate (``_059393_`` at the gate's ENA pin), so the run also shows a gate's
 enable fault detected by the patterns.
 
@@ -979,10 +956,10 @@ net ``scan_en_0_0`` held at 1    29,022       104 s    the scan-enable net with 
 On the low-power build these targets run through ``make lp
 LP_STAGE=TARGET``, with ``PATTERN_FORCE='_059393_=0'`` and
 ``PATTERN_FLIP='0:chain14:300'``. The netlist simulations of Section 3.8
-passed on the same netlist at 0.666 ns: reset 13 of 13, MBIST over APB and
-TAP 23 of 23 (done 22,590 cycles after the APB start, 23,078 after the TAP
-start), and TAP-only MBIST 10 of 10, where MBIST_CTRL captures busy 0 after
-reset before the first start.
+passed on the release run's final netlist at 0.666 ns: reset 13 of 13, MBIST
+over APB and TAP 23 of 23 (done 22,590 cycles after the APB start, 23,033 after
+the TAP start), and TAP-only MBIST 10 of 10, where MBIST_CTRL captures busy 0
+after reset before the first start.
 
 
 6 Release 1.5, Two Lanes
@@ -991,48 +968,45 @@ reset before the first start.
 The two-lane derivative keeps the test structures of release 1.4: 32 chains,
 the same scan ports, the clock gates with their test enables on
 ``scan_en``, the bypass and MBIST over the APB and the TAP. Its chains hold
-318 to 319 flops (10,189 scan flops) with 3 lockup latches, where chain 11
+320 to 321 flops (10,244 scan flops) with 3 lockup latches, where chain 7
 passes the apb_clk and tck flops in its middle. Every chain starts and ends
 on a core_clk flop, so no chain ends on a TAP or APB flop (``make check-scan
-SCAN_ENDS="core_clk rise"``, which fails on release 1.4's layout at chain
-12).
+SCAN_ENDS="core_clk rise"``, which fails on release 1.2's layout, whose
+chain 17 ends on a TAP flop).
 
-The patterns of run 17's final netlist, made as in Section 5, reach 98.52%
-test coverage and 88.76% fault coverage over 206,682 faults with 16,257
-patterns (52.5 ms of tester time at 100 MHz shift), and the spread selection
-of 2,000 of them compared 20,782,874 bits on that netlist with 0 mismatches.
-The class table, the simulation of the whole set and the bad inputs below
-are those of run 15's final netlist.
+The patterns of the release run's final netlist, made as in Section 5,
+are listed below by class.
 
 ====================================== ========= =======
 Class                                  Faults    Share
 ====================================== ========= =======
-Detected by the capture patterns         175,070  86.07%
-Detected by the single-clock patterns        796   0.39%
-Detected by the chain test (scan path)     5,154   2.53%
-Blocked by the macros                      2,294   1.13%
+Detected by the capture patterns         177,810  86.03%
+Detected by the single-clock patterns        873   0.42%
+Detected by the chain test (scan path)     4,776   2.31%
+Blocked by the macros                      2,581   1.25%
 Masked across clocks                           0   0.00%
-Redundant                                 13,380   6.58%
-Held by test mode                          6,547   3.22%
-Not observed by scan (TAP registers)         157   0.08%
+Redundant                                 14,062   6.80%
+Held by test mode                          6,397   3.10%
+Not observed by scan (TAP registers)         183   0.09%
 Aborted                                        0   0.00%
-All faults                               203,398 100.00%
+All faults                               206,682 100.00%
 ====================================== ========= =======
 
-Test coverage is 98.66% and fault coverage 89.00%. The set holds 16,918
-patterns (16,867 of all clocks, 19 of core_clk alone, 30 of apb_clk alone
-and 2 of tck alone), 54.3 ms of tester time at 100 MHz shift. The
-simulations of the set on the final netlist are listed below.
+Test coverage is 98.52% and fault coverage 88.76%. The set holds 16,257
+patterns (16,203 of all clocks, 23 of core_clk alone, 29 of apb_clk alone
+and 2 of tck alone), 52.5 ms of tester time at 100 MHz shift. The
+simulations of the set on the final netlist are listed below. The whole set
+was simulated once on run 15's netlist.
 
 ========================================= ============ ================= ==========
 Selection                                 Patterns     Bits compared     Mismatches
 ========================================= ============ ================= ==========
-own checks, spread selection (54 s)       2,000        20,672,729        0
-every pattern (once, 7 min 19 s)          16,918       174,794,637       0
+own checks, spread selection (46 s)       2,000        20,782,874        0
+every pattern, run 15 netlist (439 s)     16,918       174,794,637       0
 ========================================= ============ ================= ==========
 
 The comparison was seen to fail on three bad inputs, all on the spread
-selection, as listed below.
+selection of run 15's netlist, as listed below.
 
 ================================ ============ =================================
 Bad input                        Mismatches   Check
@@ -1050,8 +1024,8 @@ net ``scan_en_0_0`` held at 1    55,067       the scan-enable net with the
 On the derivative these targets run through ``make tl TL_STAGE=TARGET
 LANES=2``, with ``PATTERN_FORCE='_25304_=0'`` and
 ``PATTERN_FLIP='0:chain14:300'``. The netlist simulations of Section 3.8
-passed on the same netlist at two lanes: scan shift of all 32 chains, reset
-13 of 13 (ID 0xFAE0_0201, IDCODE 0x1FAE_2001), MBIST over APB and TAP 25 of
-25 with the results of all ten macros (done 22,590 cycles after the APB
-start, 23,071 after the TAP start), and TAP-only MBIST 11 of 11 with
-MBIST_STATUS 183 bits long (verification plan, Section 14).
+passed on the release run's final netlist at two lanes: scan shift of all
+32 chains, reset 13 of 13 (ID 0xFAE0_0201, IDCODE 0x1FAE_2001), MBIST over
+APB and TAP 25 of 25 with the results of all ten macros (done 22,590 cycles
+after the APB start, 23,071 after the TAP start), and TAP-only MBIST 11 of
+11 with MBIST_STATUS 183 bits long (verification plan, Section 14).

@@ -706,3 +706,13 @@ without a free track. Area is the placed cell area with macros.
      - 0
      - 37,892
      - ``17_status_capture/record.rst``
+   * - 18
+     - c13556c
+     - release run, make signoff --release from a clean clone: every release SIGNOFF PASS, own checks, patterns and hand-off passed, manifest equal
+     - sign-off +19.5 to +39.1
+     - 0
+     - sign-off +5.4 to +7.0
+     - 0 at the two-lane ECO stage
+     - 0
+     - as run 17
+     - ``18_release/record.rst``
